@@ -208,7 +208,8 @@ leaves in two consecutive valid ODU4 words, bits ``[31:16]`` first and then
 (lower 8 bits) of ``odu_data``. ``odu_just[k]`` holds for both halves.
 
 ``odu_valid`` is 1 in eight cycles of each burst. A multiframe has 2,048
-valid words. ``odu_mfs`` is 1 with the upper half of the words of position 0.
+valid words. Between valid words ``odu_data``, ``odu_just``, ``odu_mfs`` and
+``odu_ts1`` are 0. ``odu_mfs`` is 1 with the upper half of the words of position 0.
 
 Tributary slot ``t`` (1 to 80) belongs to slice ``(t-1) mod 8``. The slot
 count runs on across multiframes. The first valid word after reset carries
@@ -404,9 +405,11 @@ effect.
      - 3
      - ``{opcode, slice, error, tag}``, data ``[31:16]``, data ``[15:0]``
 
-A packet with an unknown opcode or too few words gets ``error = 1`` and has
-no effect; words beyond those needed are ignored. A read's data is zero when
-``error`` is 1.
+A packet with an unknown opcode (0 or 8 to 15) gets a one-word response with
+``error = 1``. A packet with too few words gets ``error = 1``, has no effect,
+and gets the response length of its opcode. Words beyond those needed are
+ignored, and so are bits ``[15:8]`` of the address word. A read's data is
+zero when ``error`` is 1. A swap is never an error.
 
 .. list-table::
    :header-rows: 1
@@ -436,10 +439,12 @@ Counters are 16 bits and stop at 65,535.
      - Bits
    * - ``[31]``
      - Active bank
-   * - ``[30]``
-     - Swap pending
+   * - ``[30:16]``
+     - 0
    * - ``[15:0]``
      - Multiframes started since reset, wrapping
+
+Top status registers other than 0 read as zero, without error.
 
 Requests are handled one at a time, in order: ``cfg_in_ready`` stays low
 from the last word of a packet until its response has been accepted in full.
@@ -461,11 +466,12 @@ Meetings on one address or resource
        the state from the bypass, not the memory. A read two or more
        positions later sees the written state.
    * - Calendar write against a swap
-     - The write names its bank and lands in that bank. A swap is armed only
-       once no earlier request is still on its way to a slice, and it takes
-       effect at the next multiframe start in every slice in the same
-       position. The swap's response follows that start, and a calendar
-       request received after a swap waits until then.
+     - The write names its bank and lands in that bank. Because requests are
+       handled one at a time and a write is answered only once it is done, no
+       earlier request is on its way to a slice when a swap is decoded. The
+       swap takes effect at the next multiframe start, in every slice at the
+       same position, and its response follows that start, so no calendar
+       request can reach a slice before the new bank has.
    * - Calendar write or read against an engine read of the same bank
      - The engine goes first, and the access waits for a cycle without a
        position in T1.
@@ -582,6 +588,11 @@ Lane ``i`` of ``cli_in`` and of ``cli_out`` sit at the same height, and so
 do the return lanes, so that neighbours line up across the channel.
 
 The request chain opcodes are those of the packet, plus 0 for no request.
+``creq_in_valid`` is 1 for one cycle per request. Swaps, top status reads
+and packets in error never enter the chain. A slice ignores opcodes 0
+and 6 to 15, and a status read of a register above 3 returns zero. While
+``sub_out_valid[0]`` is 0, ``sub_out_data`` and ``sub_out_just`` of lane 0
+are 0.
 A slice claims a request whose ``creq_in_slice`` equals ``slice_id``. For a
 read it sends ``crsp_out_valid`` with the data once; for a write it sends
 ``crsp_out_valid`` with zero data once the write is done. Only one request

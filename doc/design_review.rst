@@ -1,0 +1,145 @@
+Icefall-SSM design review
+=========================
+
+The plan was reviewed before any design work by readers who had no part in
+it, working concrete cases through it. A second reading of the plan and the
+requirements added S1 to S3. Each row gives the failing case, what we did
+about it and the test or run that shows the fix. A bench run is named as
+``bench:run`` (``ssm_tb`` is the top bench, ``slice_tb`` the slice bench).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Service ``s`` accepts words 2 and 3 just before a burst that reads
+       bank 1 for other services. The row write waits, but the write pointer
+       already says 4, so the position of ``s`` reads the old row and sends a
+       stale word as data.
+     - high
+     - Every accepted word is written at once (an even word as the lower
+       half, the odd word rewrites the row from the held half), and the
+       engine counts only committed words, whose bank write has happened.
+     - @R1@
+   * - R2
+     - After power-up the calendar reads X, so the decision and ``odu_just``
+       are unknown. After a reset in traffic, a service keeps its old read
+       pointer in the state memory while its write pointer restarts, and
+       stale words go out.
+     - high
+     - After reset each slice walks both calendars and the state memory,
+       writing unassigned entries and the initial state. Readies stay low and
+       positions count as unassigned during the walk, and the sequencer
+       starts after it.
+     - @R2@
+   * - R3
+     - At 117 um the 52% rule leaves too little cell area once taps, the
+       clock tree, hold buffers and port buffers are added.
+     - high
+     - The slice is sized from a trial taken through the clock tree and hold
+       repair, and the outline is fixed only from that.
+     - @R3@
+   * - R4
+     - A calendar write for slice 0 is still on the request chain when a
+       swap takes effect, so it lands in the wrong bank or on a bank being
+       read. Reads from different columns return after different delays and
+       can merge.
+     - high
+     - Calendar requests name their bank. A swap is armed only once the
+       chains are empty, calendar requests after a swap wait until the new
+       bank has reached every slice, and one request is in the chains at a
+       time.
+     - @R4@
+   * - R5
+     - With a registered reset the readies stay high for two edges after
+       ``rst_n`` falls, so a word is accepted at the edge that clears the
+       logic behind the port.
+     - medium
+     - Superseded by S3. The readies are registers cleared by the
+       synchronized reset one edge before the logic, and every transfer
+       accepted before that edge is discarded by the reset, as the interface
+       states.
+     - @R5@
+   * - R6
+     - A register in every master's return lane is passed 4 - k times by the
+       word of column k, so the latency differs by slice and reaches 16
+       cycles.
+     - medium
+     - No register in the master's lanes. If placed timing cannot close the
+       one-cycle buses, stations go in by lane index so that every slice
+       passes exactly one each way.
+     - @R6@
+   * - R7
+     - The last word of a five-word frame waits in the held half until the
+       next frame of its service, which may never come.
+     - medium
+     - As R1: every word is written at once, so the last word of an odd
+       frame is in the bank at once.
+     - @R7@
+   * - R8
+     - With ``SERVICES`` below 128, service 100 reads X in RTL but aliases
+       another service in the netlist.
+     - medium
+     - Service numbers of ``SERVICES`` or more are dropped and counted at the
+       ingress, unassigned in the calendar and read as zero at the
+       thresholds.
+     - @R8@
+   * - R9
+     - With one feed point per bump, the top grid alone drops about 2.7%, so
+       a 2% top and 1% slice split cannot hold.
+     - medium
+     - The drop is shared as 0.5% in the slice and 2.5% above it, with feed
+       points along the M9 straps at 50 um or less and denser straps beside
+       the keep-out.
+     - @R9@
+   * - R10
+     - After reset every service's first visit finds an empty buffer, so a
+       10-multiframe window measures 80.9 Gb/s against a limit of 81.9.
+     - medium
+     - The payload is measured over whole multiframes after one warm-up
+       multiframe, with buffers primed and clients offered at their calendar
+       rate.
+     - @R10@
+   * - R11
+     - Client lane 3 into columns 1 to 3 and the readies into column 3 have
+       no driver.
+     - low
+     - They are tied in the top, in the channels and at the row ends.
+     - @R11@
+   * - R12
+     - The plan counted a client lane as 42 bits and used an optimistic wire
+       delay.
+     - low
+     - A lane is 43 signals with its ready, and the budgets use 45 ps per
+       100 um on M7 and 55 to 77 on M4 to M6 at SS.
+     - @R12@
+   * - S1
+     - Service 5 is full with words 0 to 15 unread. Freeing space on every
+       read lets word 16 be written as soon as word 0 is read, and the write
+       of its row (no write mask) overwrites unread word 1.
+     - high
+     - Space is freed two words at a time, when the odd word of a row is
+       sent, so a row is written only once both its words have left.
+     - @S1@
+   * - S2
+     - 2,048 valid words per multiframe is 409 slot cycles plus three words,
+       so a framer cannot tell from ``odu_mfs`` alone which slot a byte
+       carries.
+     - medium
+     - The slot count runs on across multiframes, and ``odu_ts1`` marks
+       every valid word whose byte 0 carries slot 1.
+     - @S2@
+   * - S3
+     - A ready gated combinationally by ``rst_n`` changes at any time, inside
+       a neighbour's setup window, so a mapper can record a word as both
+       accepted and refused.
+     - medium
+     - Both edges of ``rst_n`` are synchronized. The readies are registers
+       cleared one edge before the logic behind them is reset, and these
+       edges are part of the minimum reset length.
+     - @S3@

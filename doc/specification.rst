@@ -1,0 +1,898 @@
+Icefall-SSM specification
+=========================
+
+Icefall-SSM is the fine-grain OTN sub-slot multiplexer of our 100G access
+chip. It takes the frames of up to 1,024 client services and carries them in
+the payload of one ODU4. Eight slices each buffer up to 128 services and build
+one ODUflex of 1,024 sub-slot positions. A position carries one 32-bit word in
+each multiframe of 3.2 µs, which is 10 Mb/s. The top logic steps all slices
+through the same multiframe, collects one word per position from each slice
+and maps the eight ODUflex streams into the 80 tributary slots of a 128-bit
+ODU4 payload stream. The block carries 8 × 1,024 × 32 bits every 3.2 µs, or
+81.92 Gb/s.
+
+The block is built in ASAP7 and runs on one clock, ``clk``, at 1.0625 GHz
+(941 ps). Setup closes at the slow corner (SS, 0.63 V, 100 C), and hold is
+checked at FF as well. What is seen at the ports of both levels is given in
+the Icefall-SSM interface, and its tables are not repeated here.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Signal layers
+   * - Top
+     - ``icefall_ssm``
+     - 1
+     - M1 to M7
+   * - Slice
+     - ``ssm_slice``
+     - 8 (``u_slice0`` to ``u_slice7``), placed from one hardened master
+     - M1 to M6
+
+The block has two modes. In ``func`` the clock runs at 941 ps. In ``shift``
+the same ``clk`` port runs at 10 ns and ``scan_en`` is 1.
+
+The slice parameter ``SERVICES`` is the number of services that a slice
+holds. Its default is 128 and it is not overridden at instantiation, because
+all eight instances must match the hardened master. Any value from 64 to 128
+is acceptable, and the first trial layout settles it (see Floorplan).
+Throughput does not depend on it.
+
+Each slice contains seven macros, 56 in the whole block.
+
+.. list-table:: Slice units
+   :header-rows: 1
+
+   * - Unit
+     - Work
+     - Macros
+   * - ``ssm_ingress``
+     - Takes the slice's client from lane 0 and writes each accepted word
+       into the buffer. Drops and counts words that would overflow their
+       service or that name a service out of range
+     - none
+   * - ``ssm_buffer``
+     - Four single-port banks holding 16 words for each service
+     - 4 × ``fakeram_256x64``
+   * - ``ssm_calendar``
+     - Active and standby calendars of 1,024 entries each, four entries in a
+       word. An entry is ``{valid, service[6:0]}``
+     - 2 × ``fakeram7_256x32``
+   * - ``ssm_engine``
+     - The justification pipeline. Keeps the per-service state (read
+       pointer, fill seen at the last visit, primed flag and counters) in
+       the state memory, and the thresholds in registers
+     - 1 × ``fakeregfile_128x64``
+   * - ``ssm_slice_cfg``
+     - One node of the configuration request and response chains
+     - none
+   * - ``ssm_client_feed``
+     - Client lanes and their readies through the slice
+     - none
+   * - ``ssm_return_feed``
+     - Return lanes through the slice
+     - none
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - Unit
+     - Work
+   * - ``ssm_sequencer``
+     - Multiframe count, burst pattern and the position register (T0). Holds
+       the active calendar bank and carries out swaps
+   * - ``ssm_assembler``
+     - Return registers of the eight slices, a four-word gearbox for each
+       slice, the ODU4 word and the east output registers
+   * - ``ssm_cfg_decoder``
+     - Configuration packets in and out, both ends of the chains, swap
+       arming and the top status
+   * - ``ssm_client_port`` (8)
+     - Port register and two-entry skid buffer of one client at the west
+       edge
+   * - ``ssm_reset_sync``
+     - Synchronizes both edges of ``rst_n`` and drives the registered reset
+       of the top logic and of each slice
+
+Kit cells and macros are instantiated only inside the wrappers below. The
+project keeps behavioural models of the three macros and of the clock
+gate cell. The kit's fakeram model ORs writes into the array, its
+fakeregfile model has the wrong ports, and the kit ships Verilog models only
+for its RVT cells.
+
+.. list-table:: Wrappers
+   :header-rows: 1
+
+   * - Wrapper
+     - Contains
+   * - ``ssm_sram_sp_256x64``
+     - ``fakeram_256x64``
+   * - ``ssm_sram_sp_256x32``
+     - ``fakeram7_256x32``
+   * - ``ssm_sram_tp_128x64``
+     - ``fakeregfile_128x64``, used with one read port and one write port,
+       both on ``clk``
+   * - ``ssm_clock_gate``
+     - ``ICGx1_ASAP7_75t_L``, with its test enable on ``scan_en``
+
+A service number of ``SERVICES`` or more is out of range. The ingress drops
+and counts its words, the engine treats a calendar entry that names it as
+unassigned, and threshold accesses to it are ignored and read as zero. We
+check the range explicitly because an unchecked number behaves differently in
+RTL and netlist when ``SERVICES`` is below 128. In RTL the access reads X,
+while in the netlist the upper address bits are gone and the access lands on
+a lower service, and an equivalence check would not see the difference.
+
+Multiframe and sequencer
+------------------------
+
+A multiframe is 3,400 cycles of 941.18 ps, which is 3.2 µs. Each position of
+each slice is visited once in a multiframe and returns one 32-bit word, so a
+position carries 32 bits every 3.2 µs (10 Mb/s) and a slice carries
+10.24 Gb/s. On average a slice returns one word every 3.3 cycles.
+
+The sequencer sends the 1,024 positions in 256 bursts of four consecutive
+positions. Burst ``b`` carries positions ``4b`` to ``4b + 3`` and starts in
+cycle ``floor(425 b / 32)`` of the multiframe. The average spacing,
+3,400 / 256 = 13.28 cycles, is not a whole number, so the bursts start 13 or
+14 cycles apart. Counting the gap from the last burst to the first burst of
+the next multiframe, there are 72 gaps of 14 cycles and 184 of 13
+(72 × 14 + 184 × 13 = 3,400). For example, bursts 0 to 5 start in cycles 0,
+13, 26, 39, 53 and 66. The pattern is the same in each multiframe, so the
+multiframe is held at 3,400 cycles and each position keeps its 10 Mb/s
+without any adjustment.
+
+A burst covers one calendar word. The cycles between bursts carry no
+position. Calendar accesses from the configuration chain use them, and the
+gearbox in the assembler empties in them before the next burst arrives.
+
+Each position carries the active calendar bank and a multiframe start flag,
+which is set with position 0. A swap therefore reaches all slices at the
+same position (see Configuration).
+
+Pipeline and latency
+--------------------
+
+The stages are listed in the Icefall-SSM interface, section Pipeline and
+latency. Each macro read takes a separate stage. The address is registered
+into the macro at the end of one cycle and its data is used in the next. The
+fakeram views give an access time of 218 ps, and we budget 240 ps with a 10%
+derate. Both figures rest on a typical-only model and are estimates.
+
+The slice makes three reads in a row, one in each of the calendar, the state
+memory and a bank. Besides the calendar data, T2 selects the committed pointer
+and the threshold of the position's service from registers (a 128-way
+selection) and compares the service with that of the previous position. T3 is
+the single-cycle pointer loop. In one cycle it takes the state, computes the
+fill and the decision, writes the new state back and forms the bank address.
+
+A state write at the end of T3 is visible to a read registered at the next
+edge. A position whose service is the same as that of the position just
+before it registers its state read at the same edge as that write, and would
+see the old state. The engine gives such a position the state computed for
+the previous position (the bypass). Only the immediately preceding position
+needs it, and this is what lets one service own adjacent positions.
+
+Let the sequencer load position 0 of a burst at edge ``t``. Position ``j`` of
+the burst is then loaded at ``t + j``, and without a wait its word would reach
+the east output register seven edges later. A 32-bit word leaves the gearbox
+as two halves in consecutive cycles while the words of a burst arrive one per
+cycle, so word ``j`` waits ``j`` cycles behind the halves of the earlier
+words.
+
+.. list-table:: Latency of the four positions of a burst
+   :header-rows: 1
+
+   * - Position ``j``
+     - Sequencer position register
+     - Slice output register
+     - Return register
+     - Upper half at the east output register
+     - Lower half
+     - Latency in cycles
+   * - 0
+     - ``t``
+     - ``t + 5``
+     - ``t + 6``
+     - ``t + 7``
+     - ``t + 8``
+     - 7 and 8
+   * - 1
+     - ``t + 1``
+     - ``t + 6``
+     - ``t + 7``
+     - ``t + 9``
+     - ``t + 10``
+     - 8 and 9
+   * - 2
+     - ``t + 2``
+     - ``t + 7``
+     - ``t + 8``
+     - ``t + 11``
+     - ``t + 12``
+     - 9 and 10
+   * - 3
+     - ``t + 3``
+     - ``t + 8``
+     - ``t + 9``
+     - ``t + 13``
+     - ``t + 14``
+     - 10 and 11
+
+The worst case is 10 cycles for the upper half and 11 for the lower half.
+The limit is 13 cycles, counted to the upper half, and the latency must be
+the same for all slices. It is, because all slices load the same position at
+the same edge (the position bus has no register) and each return path has the
+same registers (the return lanes have none inside the slices). The eight
+halves of a burst leave in the eight consecutive cycles from ``t + 7`` to
+``t + 14``. Longer bursts would raise the wait in the gearbox, so bursts stay
+at four positions. The testbench measures the latency of each slice and
+reports both halves.
+
+Lane-indexed stations
+~~~~~~~~~~~~~~~~~~~~~
+
+The longest one-cycle bus paths have a fair but not generous margin (see
+Sizes and margins). Should placed timing show that they can't close, we add
+one station in each direction. A register simply added to a feedthrough lane
+of the master would be passed a different number of times by the words of
+different columns, and the slices would no longer agree. The stations are
+therefore chosen by lane index.
+
+On the return, each master registers only the lane that moves from index 1 to
+index 2, and the top registers lanes 0 and 1 at the east end of each row. The
+position then travels as four shifted copies, one for each column. A slice
+takes its own position from copy 0 and passes copy ``i + 1`` on as copy ``i``.
+Each master registers only the copy that moves from index 2 to index 1, and
+the top registers copies 0 and 1.
+
+.. list-table:: Stations with lane indexing
+   :header-rows: 1
+
+   * - Column
+     - Return station
+     - Position station
+   * - 0
+     - in column 2
+     - in column 2
+   * - 1
+     - in column 3
+     - in column 3
+   * - 2
+     - in the top, lane 1
+     - in the top, copy 1
+   * - 3
+     - in the top, lane 0
+     - in the top, copy 0
+
+Each slice then passes one station each way, and the long paths of columns 0
+and 1 are cut near the middle of the row. The worst case becomes 12 cycles
+for the upper half and 13 for the lower, still within the limit and equal
+for all slices. The slice ports change with it, since four copies of the
+position enter a slice and three leave it. The first placement of both
+levels decides between the two schemes before RTL freeze, from the placed
+setup slack of each bus path at SS.
+
+Service buffer
+--------------
+
+Each service has 16 words of buffer, 2,048 words in a slice, held in four
+banks of 256 rows by 64 bits. Word ``w`` (0 to 15, the low four bits of the
+pointer) of service ``s`` is placed in bank ``w[2:1]``, row ``{s, w[3]}``,
+half ``w[0]``. An even word and the odd word after it share a row, and the
+pairs of one service go to the four banks in turn. For service 5 this gives
+the rows below.
+
+.. list-table:: Buffer rows of service 5
+   :header-rows: 1
+
+   * - Words
+     - Bank
+     - Row
+   * - 0 and 1
+     - 0
+     - 10
+   * - 2 and 3
+     - 1
+     - 10
+   * - 4 and 5
+     - 2
+     - 10
+   * - 6 and 7
+     - 3
+     - 10
+   * - 8 and 9
+     - 0
+     - 11
+   * - 10 and 11
+     - 1
+     - 11
+   * - 12 and 13
+     - 2
+     - 11
+   * - 14 and 15
+     - 3
+     - 11
+
+The banks have no write mask, so each write replaces a whole row. The
+ingress holds the lower half of the open row of each service in registers.
+An even word is written at once as the lower half of its row, and the odd
+word after it rewrites the row from the held half. Each accepted word thus
+reaches the bank in a separate write, and the last word of an odd-length
+frame leaves without waiting for the next frame.
+
+For each service the ingress keeps an accepted pointer, a committed pointer
+and a write limit. A bank write waits for a cycle in which the engine does
+not read that bank, so the committed pointer can trail the accepted one by a
+few cycles. It advances only after the word's write, and the engine takes
+the fill from it. This matters inside a burst. A row completed one to three
+cycles before its service's position can still be waiting behind engine
+reads of the same bank, and a fill taken from the accepted pointer would
+read the row before the write and send the old word.
+
+Space is freed two words at a time, when the engine sends the odd word of a
+row. The engine then advances the service's write limit. Freeing a word on
+every read would lose data. Take a service with all 16 words stored, of which
+word 0 has just been sent. If that freed a place, the next word accepted
+would be word 16, which belongs in the row of words 0 and 1. Being even, it
+is written at once, and the row write replaces the upper half, which still
+holds word 1 before it is sent. With the rule, word 16 is stored only once
+word 1 has left. The store condition is given in the Icefall-SSM interface,
+section Client interface.
+
+Justification
+-------------
+
+At each position the engine sends either the next word of the position's
+service or a justification word. The fill is the committed count minus the
+read count. Each service has a 4-bit threshold, which configuration sets, and
+a primed flag, which reset clears. A service that is not primed waits until
+its fill is above its threshold, sends its first word and becomes primed. A
+primed service sends a word at each of its positions while it has one. When
+it finds its buffer empty it sends a justification word, counts an underrun
+and drops back to not primed. The table of cases, and the bounds on which
+words a position counts, are in the Icefall-SSM interface, section
+Justification rule.
+
+Clients deliver frames at their own pace, while the calendar takes words at a
+fixed rate. The threshold lets a service collect a few words before it
+starts, so that short gaps in the client's delivery are taken up by the
+buffer and do not appear as justification in the middle of a stream. The
+primed flag adds hysteresis. Without it a service whose fill hovers at the
+threshold would alternate between data and justification words. With it a
+running service keeps sending until the buffer runs dry, and only then
+collects its threshold again. A threshold of 0 starts a service with its
+first word, and the largest threshold, 15, waits for a full buffer.
+
+ODU4 mapping
+------------
+
+The assembler registers the eight return lanes. A gearbox for each slice
+splits each 32-bit word into two 16-bit halves, upper half first. Each valid
+ODU4 word carries one half from each slice, with the half of slice ``k`` in
+bytes ``k`` (upper 8 bits) and ``k + 8`` (lower 8 bits). A multiframe holds
+1,024 words of each slice and so 2,048 valid ODU4 words, and
+2,048 × 128 bits every 3.2 µs is again 81.92 Gb/s.
+
+Tributary slot ``t`` (1 to 80) belongs to slice ``(t-1) mod 8``, so each
+slice has ten slots. Five valid words carry the 80 slots, 16 in each word.
+Byte ``b`` of the ``i``-th word of such a group (``i`` from 0 to 4) carries
+slot ``16 i + b + 1``, and because 16 is a multiple of 8 the byte always
+belongs to slice ``b mod 8``. The byte placement above and the slot numbering
+therefore agree.
+
+The slot count runs on across multiframes and does not restart at
+``odu_mfs``. A multiframe has 2,048 valid words, and 2,048 = 409 × 5 + 3, so
+it holds 409 groups of five and three words more. Restarting the count at
+each multiframe would give slots 1 to 48 one byte more per multiframe than
+slots 49 to 80 (410 against 409), and the slots would run at unequal rates.
+With the count running on, each slot carries 2,048 bytes in five
+multiframes, which is 1.024 Gb/s, and the slot that opens a multiframe
+repeats every five multiframes. ``odu_ts1`` marks each word whose byte 0
+carries slot 1, so the framer can find the groups.
+
+Configuration
+-------------
+
+Requests arrive as packets of 16-bit words. Word 0 is a header with the
+opcode, slice number, calendar bank and a tag. Word 1 is the address, and a
+write adds two data words, upper half first. There are seven requests:
+calendar write and read, threshold write and read, slice status read,
+calendar swap and top status read. Each request gets one response packet,
+which is a header alone for a write or a swap and a header with two data
+words for a read. The field layout, the opcodes, the status registers and
+the error cases are given in the Icefall-SSM interface, section
+Configuration packets. The decoder handles one request at a time, and its
+ready stays low from the last word of a packet until the response has been
+taken.
+
+The decoder turns a request into one word of the request chain, with its
+valid, opcode, slice number, bank, address and data. It sends the word to the
+east end of each row. Each ``ssm_slice_cfg`` registers the request and passes
+it west, so a request reaches column 3 one edge after it leaves the decoder
+and column 0 four edges after. A slice claims a request whose slice number
+equals its ``slice_id``, which the top ties for each instance. Responses
+travel east on the response chain. Each node ORs its own response into the
+chain from the west and registers the result, and the chain into column 0 is
+tied to zero. With one request in the chains at a time there is at most one
+response on them, and the OR can't merge two. Several reads in flight would
+not be safe, because a response from column 0 arrives six edges after one
+from column 3. The register in each slice keeps each hop of the chains
+within one slice and one channel, so the chains stay off the list of long
+one-cycle paths.
+
+Inside a slice the calendars are single-port macros that the engine reads in
+T1. The engine goes first, and a calendar access from the chain waits for a
+cycle without a position in T1, which the gaps between bursts provide.
+Thresholds are registers, so a threshold access and an engine read are served
+in the same cycle.
+
+Calendar swap
+~~~~~~~~~~~~~
+
+In normal use the active calendar runs while the standby one is written, and
+a swap request then exchanges them at a multiframe start. The rules are:
+
+* Each calendar request names its bank, and a write lands in the bank that
+  it names, whichever bank is active when it arrives.
+* A swap is armed only once no earlier request is still on its way to a
+  slice.
+* The sequencer changes the active bank at the next multiframe start. The
+  bank travels with each position, so all slices change bank at position 0
+  of the same multiframe.
+* The swap's response follows that multiframe start, and a calendar request
+  received after the swap waits until the new bank has reached all slices.
+
+Without these rules a write and a swap could pass each other on the chain.
+A write to standby word 255 of slice 0 takes four edges to reach it, while a
+swap decoded one edge later could meet a multiframe start one edge after
+that. Slice 0 would then read the new bank before the write had landed, and
+the write would go to the wrong bank or hit the macro while the engine reads
+it. Since the decoder takes one request at a time, the chains are empty
+whenever a swap is decoded.
+
+Reset and start-up
+------------------
+
+The block has one clock domain and one reset, ``rst_n``, which is
+asynchronous to ``clk``. ``ssm_reset_sync`` synchronizes both edges of
+``rst_n`` in two stages and drives a registered reset to the top logic and
+to the ``rst_n`` pin of each slice. The reset register has one copy for the
+top logic and one for each row of slices, so that each copy can be placed
+near its loads. All flip-flops are reset synchronously,
+because no ASAP7 scan flip-flop has an asynchronous reset. The assertion is
+synchronized as well, because a ready that followed ``rst_n``
+combinationally would change inside a neighbour's setup window.
+
+``cli_ready`` and ``cfg_in_ready`` are registered, and their registers are
+cleared at the same edge as the reset register (edge 2 below), one edge
+before the logic behind them is reset. A word can still be accepted in the
+first edges of a reset, while the logic behind the port is still running, and
+it is discarded with everything else when the reset arrives. No port
+accepts a transfer while the logic behind it is in reset. The edges at which
+each event is seen are given in the Icefall-SSM interface, section Reset and
+start-up.
+
+.. list-table:: Register stages of the reset, counted as in the interface
+   :header-rows: 1
+
+   * - Stage
+     - Assertion sampled at edge
+     - Release sampled at edge
+   * - Synchronizer, first stage
+     - 0
+     - ``r``
+   * - Synchronizer, second stage
+     - 1
+     - ``r + 1``
+   * - Reset register
+     - 2
+     - ``r + 2``
+   * - Logic
+     - 3 (in reset)
+     - ``r + 3`` (running)
+
+The minimum reset length is 4 edges. It covers the three registers that the
+assertion passes on its way to the logic (two synchronizer stages and the
+reset register), and one edge more for a first stage that goes metastable and
+loses its first sample. The logic is then in reset before the release reaches
+it. The reset is synchronous, so once it reaches the logic a single edge
+clears every register with a reset, including the pipeline valids, the
+handshakes and the readies. The memories are not cleared by the pulse but by
+the walk described next, so the minimum length does not depend on them.
+
+After release each slice walks all 256 words of both calendars and all 128
+entries of the state memory, writing unassigned entries and the initial
+state. The two calendars are written in parallel, one word of each per edge,
+and the state memory during the first 128 edges. During the walk the readies
+stay low and all positions count as unassigned, and the sequencer starts
+its first multiframe after it. Without the walk the macros would start with
+unknown contents, so a four-state simulation would show X at ``odu_just``
+from the first positions. After a reset in mid-traffic a service would keep
+its old read pointer while its write pointer restarts at 0, and old words
+would be sent.
+
+The readies return at ``r + 264``. The figure is the sum of three edges of
+synchronizer and reset register, 256 edges of walk and five edges of margin.
+The margin covers the way from a slice's ingress ready to the port registers
+at the west edge and leaves a few edges spare. The top raises both readies
+from its own count, so the figure is the same for all slices and both
+ports.
+
+Throughput measurement
+----------------------
+
+The block's ceiling is 81.92 Gb/s and the specification's limit is
+81.9 Gb/s. In a multiframe the whole block returns 8,192 words, and the
+limit needs 8,190 of them to be data, which leaves room for two justification
+words per multiframe. The testbench therefore measures the payload over
+whole multiframes after one warm-up multiframe, with all positions assigned,
+each service's buffer primed and each client offered words at its calendar
+rate. The payload is the number of data words at the ODU4 output times 32
+bits, divided by the length of the window.
+
+The warm-up is needed because the first visit of each service after reset
+finds an empty buffer. The resulting 1,024 justification words, taken in a
+window of ten multiframes, would give 80.9 Gb/s, which reflects start-up and
+not the throughput of the block.
+
+Buses and feedthroughs
+----------------------
+
+The top may cross a slice only on M7, which runs north-south, so the
+east-west traffic of each row passes through the slices as feedthroughs of
+the master. Lanes shift by one place as they cross a slice, so one master
+serves all four columns. Client lanes shift down. A slice takes its own
+client from lane 0 and passes lane ``i + 1`` on as lane ``i``. Return lanes
+shift up. A slice's own word leaves on lane 0, and return lane ``i`` leaves
+as lane ``i + 1``. Each ready runs against its lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Fields and bits
+     - Width
+     - Route
+     - Registers
+   * - Position ``pos_*``
+     - valid 1, index 10, bank 1, mfs 1
+     - 13
+     - Sequencer to the east end of each row, then west through each slice,
+       which taps it into its position register
+     - none, one cycle
+   * - Return ``sub_*``
+     - valid 1, data 32, just 1
+     - 34 per lane, 4 lanes out and 3 in
+     - Slice output register east through the slices of its row to the
+       assembler. The south row turns north in the channel west of the
+       keep-out
+     - none, one cycle
+   * - Client ``cli_*``
+     - valid 1, data 32, sid 7, sof 1, eof 1, ready 1
+     - 43 per lane with its ready, 4 lanes in and 3 out
+     - Port register at the west edge, east through the row to the ingress
+       of the slice
+     - port register, one cycle
+   * - Request ``creq_*``
+     - valid 1, opcode 4, slice 3, bank 1, address 8, data 32
+     - 49
+     - Decoder to the east end of each row, then west
+     - one in each slice
+   * - Response ``crsp_*``
+     - valid 1, data 32
+     - 33
+     - East along each row, then to the decoder
+     - one in each slice
+
+Lanes that nothing drives are tied in the top. These are client lane 3 into
+the slices of columns 1 to 3 (in the channels), the return lanes and the
+response chain into column 0, and the client readies into column 3 at the
+east end of each row. Outputs that nothing reads are left open.
+
+The bus plan gives each bus its stations, layers, feedthrough route and flat
+setup and hold slack.
+
+Floorplan
+---------
+
+The slices stand in two rows of four, numbered from west to east, with
+slices 0 to 3 in the north row and 4 to 7 in the south row. The north row is
+placed R0 and the south row MX, so each slice turns its inner edge to the
+middle channel. Rotations are not used. The channels between slices are
+8 µm wide, within the limit of 12 µm. A 10 µm strip at the west edge holds
+the client port registers. The east column holds the top region in the north
+and the keep-out for the line-side SerDes PLL in the south-east corner, with
+a 10 µm channel between the keep-out and the slices.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - First estimate
+     - Rule
+   * - Slice
+     - about 123 × 123 µm
+     - (cell area + 3,792 µm² of macros) / 0.52, with the cell area of a
+       trial taken through the clock tree and hold repair
+   * - Die
+     - about 638 × 266 µm
+     - High enough for two slices, the middle channel and a 6 µm margin at
+       the north and south edges (2 × 123 + 8 + 12 = 266), and 2.4 times as
+       wide as high
+   * - East column
+     - about 112 µm wide
+     - The die width less the west strip, four slices and three channels
+       (638 - 10 - 492 - 24)
+   * - Keep-out
+     - about 102 × 166 µm
+     - About 10% of the die (17,000 µm²) at the south-east corner, across
+       the east column less its 10 µm channel
+   * - Top region
+     - about 112 × 100 µm
+     - The east column north of the keep-out, holding the sequencer,
+       assembler, decoder and the ODU4 and configuration port registers
+
+Beside its channel the east column is only about 102 µm wide, so a keep-out
+of 10% must be about 166 µm high, more than the south half of the die. It
+reaches about 30 µm north of the middle channel, and the lower part of the
+east edge of slice 3 faces it across the channel, as does all of slice 7. No
+cells and no routing on any layer go into the keep-out, and the power grid
+stops at its edge.
+
+Utilization is the area of all placed cells, taps and macros over the core
+area, without fill and decap cells, and the target is 52%. The synthesized
+cell area understates it, because layout adds taps, the clock tree, hold
+buffers and port buffers. Each fakeram input needs about 50 ps of hold (524
+inputs in a slice), and a slice has 743 signal pins. Sized from the
+synthesized cell area alone, the slice would come out near 117 µm. That
+leaves 3,326 µm² for cells, of which the per-service registers take
+2,333 µm². The trial therefore runs through the clock tree and hold repair,
+``SERVICES`` and the slice size are settled from it, and the outline is fixed
+from them at RTL freeze. It does not grow afterwards.
+
+Pins
+~~~~
+
+Slice pins sit on the edge that the data flow uses. Lane ``i`` in and lane
+``i`` out sit at the same height on both edges, so that neighbours line up
+across the channel. East and west pins are on the horizontal layers M4 and
+M6.
+
+.. list-table:: Slice pins by edge (master in R0)
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - West
+     - Client lanes in with their readies, return lanes in, position out,
+       requests out, responses in
+   * - East
+     - Client lanes out with their readies, return lanes out, position in,
+       requests in, responses out
+   * - Inner (south)
+     - ``clk``, ``rst_n``, ``scan_en``, ``slice_id``
+   * - Outer (north)
+     - ``scan_in``, ``scan_out``
+
+At the top the eight client ports are on the west edge in slice order from
+north to south. The ODU4 output is on the east edge north of the keep-out,
+and the configuration channel is on the north edge above the top region.
+``clk``, ``rst_n`` and ``scan_en`` enter on the north edge over the channel
+between columns 1 and 2. The scan ports are on the north edge west of the
+middle and on the south edge west of the keep-out.
+
+Macros
+~~~~~~
+
+Inside a slice the macros line the outer edge. All their signal pins are on
+M4 along one long side, and they stand in facing pairs with the pins turned
+to a common channel, MY on the west of a pair and R0 on the east. The pairs
+are banks 0 and 1, banks 2 and 3, and the two calendars. The state memory
+has no partner and turns its pins toward the engine. Along the outer edge
+the seven macros take 92 µm of the 123 µm, which leaves about 31 µm for the
+pair channels and the gaps between pairs. The engine, the ingress and the
+feedthroughs fill the inner part of the slice.
+
+Layers
+~~~~~~
+
+Slices route signals and supplies on M1 to M6. The top routes signals on M1
+to M7 and crosses slices on M7 alone. M8 and M9 carry power.
+
+Clocking
+--------
+
+There are no asynchronous clocks, and configuration runs on ``clk``. The top
+clock tree starts at the ``clk`` pin on the north edge, runs down the channel
+between columns 1 and 2 to a trunk in the middle channel and taps each
+slice's ``clk`` pin at the centre of its inner edge. Branches from the trunk
+serve the west strip and the top region. Inside each slice a separate tree
+starts at that pin.
+
+Registers in the top and in a slice that share a bus must see the clock at
+nearly the same time. The top tree therefore reaches each slice pin earlier
+than the top registers by the slice's insertion delay. That delay is measured
+from the pin to the slice registers on the slice layout and is given to the
+top's tree as the latency of the pin. The top's port registers at the
+west strip, the ODU4 output and the configuration channel must stay within
+30 ps of their mean arrival.
+
+Clock gates use ``ssm_clock_gate``, and gates that synthesis infers use the
+same kit cell. Their test enable is tied to ``scan_en``, so gated registers
+shift in ``shift`` mode. ``scan_en`` is buffered as a tree, like a clock.
+
+Power grid and IR drop
+----------------------
+
+The slice grid has M1 rails and straps on M5 and M6, with M5 straps laid
+across the M4 supply pins of each macro. The slice supply pins are on M6. The
+top runs its grid on M8 and M9 and steps down through M7 to the slice supply
+pins and to the top cells in the channels and the top region. The grid is fed
+at bump pads on M9, with feed points along the M9 straps 50 µm apart or less
+on each rail and none over the keep-out. The M8 and M9 straps are denser
+beside the keep-out, where slices 3 and 7 are fed from one side only.
+
+The macros are budgeted as accessed every cycle, at 3.0 mW for each
+256x64 bank, 2.0 mW for each calendar and 2.5 mW for the state memory. That
+is 18.5 mW in a slice and 148 mW in the block, or about 1.2 W/mm² over eight
+slices of 123 µm before any logic.
+
+The static IR drop may be at most 3% on each rail, and the drops of the two
+levels add. We give 0.5% to the slice and 2.5% to the top. The top carries
+all the current from the bumps down through M9, M8 and M7 to the slice pins,
+while a slice grid of M5 and M6 straps spans one slice only and drops far
+less.
+
+Threshold voltage mix
+---------------------
+
+Cells are LVT. SLVT is used only where a path needs it and never for more
+than 35% of the cells of a level. RVT cells are not used.
+
+Scan
+----
+
+Scan is full, with four chains in each slice and four in the top, 36 in all.
+No chain holds more than 2,000 flip-flops, so a slice can hold at most 8,000.
+The top brings all chains out, the top chains first and then four for each
+slice in slice order, as listed in the Icefall-SSM interface, section Top
+ports. The chains of a slice are stitched by placement and end at its outer
+edge. In ``shift`` mode the clock runs at 100 MHz.
+
+Sizes and margins
+-----------------
+
+Macro area
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (µm)
+     - In a slice
+     - Area (µm²)
+   * - ``fakeram_256x64``
+     - 16.72 × 42
+     - 4
+     - 2,809
+   * - ``fakeram7_256x32``
+     - 8.36 × 42
+     - 2
+     - 702
+   * - ``fakeregfile_128x64``
+     - 8.36 × 33.6
+     - 1
+     - 281
+   * - Total
+     -
+     - 7
+     - 3,792
+
+Per-service registers
+~~~~~~~~~~~~~~~~~~~~~
+
+The registers kept for each service are the part of the slice that scales
+with ``SERVICES``. The pointers have five bits to tell a full buffer of 16
+words from an empty one. The write limit moves two words at a time and needs
+four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Unit
+     - Bits per service
+   * - Accepted pointer
+     - ``ssm_ingress``
+     - 5
+   * - Committed pointer
+     - ``ssm_ingress``
+     - 5
+   * - Held lower half
+     - ``ssm_ingress``
+     - 32
+   * - Write limit
+     - ``ssm_ingress``
+     - 4
+   * - Threshold
+     - ``ssm_engine``
+     - 4
+   * - Total
+     -
+     - 50
+
+At 128 services this is 6,400 flip-flops, which take 2,333 µm² as scan
+flip-flops of 0.3645 µm² (``SDFHx1_ASAP7_75t_L``). Against the 8,000 that
+four chains allow, that leaves 1,600 for the pipeline, the configuration
+node, the counters and the walk.
+
+Slice pins
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+   * - Position in and out
+     - 26
+   * - Client lanes, 4 in and 3 out with their readies
+     - 301
+   * - Return lanes, 3 in and 4 out
+     - 238
+   * - Request chain in and out
+     - 98
+   * - Response chain in and out
+     - 66
+   * - Clock, reset, scan enable, slice number and scan chains
+     - 14
+   * - Total
+     - 743
+
+Longest one-cycle path
+~~~~~~~~~~~~~~~~~~~~~~
+
+The longest one-cycle path is the return of slice 4, the west end of the
+south row. Its word runs east through the feedthroughs of slices 5 to 7 and
+then north in the channel west of the keep-out to the assembler, about
+620 µm with repeaters. Repeated wire in this kit costs about 45 ps per 100 µm
+on M7 and 55 to 77 ps per 100 µm on M4 to M6 at SS. Inside the slices the
+lane runs on M4 to M6, and we take the whole length at that rate. A part on
+M7 in the channel only shortens the path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Delay (ps)
+   * - Wire, 620 µm at 55 to 77 ps per 100 µm
+     - 341 to 477
+   * - Flip-flops, end gates, 5% OCV and 28 ps of uncertainty
+     - about 225
+   * - Path
+     - 565 to 700
+   * - Slack in 941 ps
+     - 240 to 375
+
+This is enough but not generous, which is why the lane-indexed stations are
+designed in advance.
+
+Slice port budgets
+------------------
+
+The input and output budgets of the slice ports follow from the first
+placement of both levels and will be given in this section.
+
+Planned sizes
+-------------
+
+The cell counts of both levels come from the first synthesis and will be
+filled in here.
