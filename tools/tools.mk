@@ -1,0 +1,41 @@
+# Tool commands and their fixed options
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# Synthesis
+SYNTH_THREADS ?= 4
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+
+# Place and route
+PNR_THREADS ?= 4
+PNR = laypnr -threads $(PNR_THREADS) -no_init -no_splash -exit
+
+# Simulation
+SIM_THREADS ?= 4
+SIM = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+SIM_VERILATE = poppy verilate -j $(SIM_THREADS)
+
+# Equivalence
+# The reference is the RTL as word-level cells, written by synthesis.
+EQCHECK_THREADS ?= 4
+EQCHECK = eqcheck
+EQCHECK_REFERENCE = gatesyn ref --threads $(EQCHECK_THREADS) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS))
+EQCHECK_LIBERTY = [$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS) $(MACRO_LIBS)))]
+
+# $(call EQUIVALENCE,TOP,NETLIST,STAGES,JOB,FOLDER,RTL) proves NETLIST equal
+# to the RTL with the job tools/eqcheck/JOB.yaml. The checker refuses paths
+# through links and inputs in its own folder, so FOLDER must be a real path
+# and the inputs go one level down.
+define EQUIVALENCE
+rm -rf $(5)
+mkdir -p $(5)/in
+$(EQCHECK_REFERENCE) --top $(1) -o $(5)/in/reference.v --findings $(5)/in/reference.findings $(6)
+cp $(2) $(5)/in/$(1).v
+cp -r $(3) $(5)/in/stages
+sed -e 's|@LIBERTY@|$(EQCHECK_LIBERTY)|' -e 's|@TOP@|$(1)|' -e 's|@THREADS@|$(EQCHECK_THREADS)|' \
+    tools/eqcheck/$(4).yaml > $(5)/job.yaml
+cd $(5) && $(EQCHECK) --config job.yaml 2>&1 | tee check.log
+endef
