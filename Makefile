@@ -1,0 +1,84 @@
+# Icefall-SSM build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+BUILD := build
+SLICE_BUILD := $(BUILD)/ssm_slice
+TOP_BUILD := $(BUILD)/icefall_ssm
+
+# RTL
+COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
+SLICE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+# Kit views
+# LVT comes first in every list, because the first library sets the units and
+# gives the flip-flops and clock buffers.
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := LVT SLVT
+MACROS := fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
+
+cell_libs = $(foreach vt,$(VTS), \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+
+export SLOW_LIBS := $(strip $(call cell_libs,SS))
+export FAST_LIBS := $(strip $(call cell_libs,FF))
+export TYPICAL_LIBS := $(strip $(call cell_libs,TT))
+export MACRO_LIBS := $(MACROS:%=$(LIB_DIR)/%.lib)
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export MACRO_LEFS := $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+
+.PHONY: all synth-slice synth-top eqcheck-slice clean
+
+all: synth-slice synth-top
+
+# Synthesis
+SLICE_SYNTH := $(SLICE_BUILD)/synth
+TOP_SYNTH := $(TOP_BUILD)/synth
+
+synth-slice: $(SLICE_SYNTH)/ssm_slice.v
+
+$(SLICE_SYNTH)/ssm_slice.v: $(SLICE_RTL) constraints/slice/func.sdc $(SYNTH_SCRIPT)
+	rm -rf $(SLICE_SYNTH)
+	mkdir -p $(SLICE_SYNTH)
+	$(SYNTH) $(SYNTH_SCRIPT) top=ssm_slice out=$(SLICE_SYNTH) sdc=constraints/slice/func.sdc \
+	    threads=$(SYNTH_THREADS) $(SLICE_RTL) 2>&1 | tee $(SLICE_SYNTH)/synth.log
+	cp constraints/slice/func.sdc $(SLICE_SYNTH)/ssm_slice.sdc
+	cat $(SLICE_SYNTH)/reports/summary.txt
+
+# The top sees each slice as a hardened black box.
+synth-top: $(TOP_SYNTH)/icefall_ssm.v
+
+$(TOP_SYNTH)/icefall_ssm.v: $(TOP_RTL) constraints/top/func.sdc $(SYNTH_SCRIPT)
+	rm -rf $(TOP_SYNTH)
+	mkdir -p $(TOP_SYNTH)
+	$(SYNTH) $(SYNTH_SCRIPT) top=icefall_ssm out=$(TOP_SYNTH) sdc=constraints/top/func.sdc \
+	    blackbox=ssm_slice threads=$(SYNTH_THREADS) $(TOP_RTL) 2>&1 | tee $(TOP_SYNTH)/synth.log
+	cp constraints/top/func.sdc $(TOP_SYNTH)/icefall_ssm.sdc
+	cat $(TOP_SYNTH)/reports/summary.txt
+
+# Equivalence
+SLICE_EQUIVALENCE = $(or $(realpath $(BUILD)),$(error $(BUILD) is missing))/ssm_slice/equivalence/synth
+
+eqcheck-slice: $(SLICE_SYNTH)/ssm_slice.v
+	$(call EQUIVALENCE,ssm_slice,$<,$(SLICE_SYNTH)/stages,synth,$(SLICE_EQUIVALENCE),$(SLICE_RTL))
+
+# Layout of the slice (flow/slice)
+
+# Layout of the top (flow/top)
+
+# Sign-off
+
+clean:
+	rm -rf $(SLICE_BUILD) $(TOP_BUILD)
