@@ -7,6 +7,19 @@ SHELL := bash
 include tools/tools.mk
 
 BUILD := build
+
+# Content stamps
+# A stage depends on the stamps of its inputs, not on the files, so it is
+# redone when an input's content changes and not when only its date does.
+SUM_DIR := $(BUILD)/.sums
+sums = $(patsubst %,$(SUM_DIR)/%.sum,$(1))
+
+$(SUM_DIR)/%.sum: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+
+.PHONY: FORCE
+FORCE:
 SLICE_BUILD := $(BUILD)/ssm_slice
 TOP_BUILD := $(BUILD)/icefall_ssm
 
@@ -49,7 +62,7 @@ TOP_SYNTH := $(TOP_BUILD)/synth
 
 synth-slice: $(SLICE_SYNTH)/ssm_slice.v
 
-$(SLICE_SYNTH)/ssm_slice.v: $(SLICE_RTL) constraints/slice/func.sdc $(SYNTH_SCRIPT)
+$(SLICE_SYNTH)/ssm_slice.v: $(call sums,$(SLICE_RTL) constraints/slice/func.sdc $(SYNTH_SCRIPT) tools/tools.mk)
 	rm -rf $(SLICE_SYNTH)
 	mkdir -p $(SLICE_SYNTH)
 	$(SYNTH) $(SYNTH_SCRIPT) top=ssm_slice out=$(SLICE_SYNTH) sdc=constraints/slice/func.sdc \
@@ -60,7 +73,7 @@ $(SLICE_SYNTH)/ssm_slice.v: $(SLICE_RTL) constraints/slice/func.sdc $(SYNTH_SCRI
 # The top sees each slice as a hardened black box.
 synth-top: $(TOP_SYNTH)/icefall_ssm.v
 
-$(TOP_SYNTH)/icefall_ssm.v: $(TOP_RTL) constraints/top/func.sdc $(SYNTH_SCRIPT)
+$(TOP_SYNTH)/icefall_ssm.v: $(call sums,$(TOP_RTL) constraints/top/func.sdc $(SYNTH_SCRIPT) tools/tools.mk)
 	rm -rf $(TOP_SYNTH)
 	mkdir -p $(TOP_SYNTH)
 	$(SYNTH) $(SYNTH_SCRIPT) top=icefall_ssm out=$(TOP_SYNTH) sdc=constraints/top/func.sdc \

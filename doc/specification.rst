@@ -888,11 +888,83 @@ designed in advance.
 Slice port budgets
 ------------------
 
-The input and output budgets of the slice ports follow from the first
-placement of both levels and will be given in this section.
+Every bus between the slices and the top is a one-cycle path, so each must
+fit in 913 ps, the 941 ps period less 28 ps of setup uncertainty. One slice
+master serves all four columns, so each budget is set for the column where
+its path is longest, and every feedthrough gets at most 150 ps from pin to
+pin. Port delays count from the mean clock arrival at the slice's registers,
+and every minimum delay is 0. A feedthrough enters on one edge and leaves on
+the other without a register, so its input and output delays add up to
+913 - 150 = 763 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Longest case
+     - Outside the slice (ps)
+     - Port delays (ps)
+     - Inside the slice (ps)
+   * - Position
+     - Sequencer register to the position register of column 0, through
+       columns 3 to 1
+     - 200 in the top (register, wire to the row's east end, channels) plus
+       3 x 150
+     - ``pos_in`` 650, ``pos_out`` 113
+     - 263, ``pos_in`` to the position register
+   * - Return
+     - Output register of column 0 to the return register in the
+       assembler, through columns 1 to 3
+     - 3 x 150 plus 153 in the top (channels, wire to the assembler, setup)
+     - ``sub_out`` 603, ``sub_in`` 160
+     - 310, output register to ``sub_out``
+   * - Client
+     - Port register in the west strip to the ingress of column 3, through
+       columns 0 to 2
+     - 110 for the port register and its wire plus 3 x 150
+     - ``cli_in`` 560, ``cli_out`` 203
+     - 353, ``cli_in`` to the ingress
+   * - Client ready
+     - Ingress of column 3 to the skid buffer in the west strip, through
+       columns 2 to 0
+     - 3 x 150 plus 60 for the wire and setup at the port
+     - ``cli_in_ready`` 510, ``cli_out_ready`` 253
+     - 403, ingress to ``cli_in_ready``
+   * - Configuration
+     - Chain register of one slice to that of its neighbour
+     - the neighbour's half and the 8 um channel
+     - ``creq_*`` and ``crsp_*`` 465 each way
+     - 448 on each side, 17 for the channel
+   * - Reset
+     - Registered reset in the top, buffered to every slice
+     - 500
+     - ``rst_n`` 500
+     - 413
+
+The slice number is tied in the top and only meets a request in the slice's
+own compare, so it takes the request's 465 ps. The scan ports carry nothing
+in functional mode and get 520 ps each way, the top's 470 ps plus 50 ps of
+wire in the top. In scan shift every port gets 4.0 ns each way of the 10 ns
+period. Every slice port is loaded with 3 fF, since it meets a neighbour's
+port buffer across a channel of 8 um or less.
+
+For example, the position for column 0 leaves the sequencer's register and
+takes up to 200 ps to reach the east pin of column 3. It crosses columns 3,
+2 and 1 in 450 ps, so it arrives at ``pos_in`` of column 0 at 650 ps and has
+263 ps left to reach the position register. A budget of 120 ps a
+feedthrough was tried first, but a port buffer and its load take about 70
+ps of it before any wire, which leaves too little for 123 um.
 
 Planned sizes
 -------------
 
-The cell counts of both levels come from the first synthesis and will be
-filled in here.
+The first synthesis of the slice at ``SERVICES`` = 128 gave 19,060 cells
+(7,089 flip-flops, 146 clock gates, 2.1% SLVT), and the top gave 5,653
+cells besides the eight slices. The slice grows by about 126 cells a service
+(10,922 at 64, 14,770 at 96, 16,911 at 112), so the 24,000 cells of the
+first estimate would need about 168 services. ``SERVICES`` therefore stays
+at 128, the largest accepted value, and the planned sizes are corrected
+instead of padding the design: about 19,000 cells a slice, 5,700 in the top
+and 158,000 in the block, of which 7,300 flip-flops a slice stay under the
+8,000 that four chains of 2,000 allow. The figures come from synthesis at
+the slow corner with registers kept.
