@@ -87,7 +87,8 @@ SLICE_EQUIVALENCE = $(or $(realpath $(BUILD)),$(error $(BUILD) is missing))/ssm_
 eqcheck-slice: $(SLICE_SYNTH)/ssm_slice.v
 	$(call EQUIVALENCE,ssm_slice,$<,$(SLICE_SYNTH)/stages,synth,$(SLICE_EQUIVALENCE),$(SLICE_RTL))
 
-# Layout of the slice (flow/slice)
+# Layout of the slice: floorplan, scan, placement, the sizing trial and views
+include flow/slice.mk
 
 # Layout of the top (flow/top)
 

@@ -1,0 +1,92 @@
+# Settings of the slice (ssm_slice), by stage
+
+source [file join [file dirname [info script]] .. common kit.tcl]
+source [file join [file dirname [info script]] .. common stage.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
+
+set design ssm_slice
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+set out [kit_setting SLICE_OUT $root/build/$design]
+
+# Inputs
+set netlist [kit_setting SLICE_NETLIST $out/synth/$design.v]
+set sdc(func) [kit_setting SLICE_SDC_FUNC $root/constraints/slice/func.sdc]
+set sdc(shift) [kit_setting SLICE_SDC_SHIFT $root/constraints/slice/shift.sdc]
+
+# Floorplan
+# The outline is (cell area + 3,792 um2 of macros) / 0.52, with the cell area
+# taken from the trial through the clock tree and hold repair. The width is a
+# whole number of 0.432 um (site, M3 and M5 pitches) and the height of two
+# rows. The top puts each copy on its own tracks when it places it.
+set die_width [kit_setting SLICE_WIDTH 126.144]
+set die_height [kit_setting SLICE_HEIGHT 126.36]
+set core_margin(x) 0.864
+set core_margin(y) 0.81
+set row_halo 0.54
+set tap_distance 20.0
+set utilization_target 52.0
+
+# Macros
+# West to east along the outer edge: two bank pairs, the state memory alone
+# and the calendar pair. Pairs face each other over a common pin channel.
+set macro_row {
+    {bank 0 MY} {channel} {bank 1 R0} {back}
+    {bank 2 MY} {channel} {bank 3 R0} {back}
+    {state 0 MY} {channel}
+    {calendar 0 MY} {channel} {calendar 1 R0}
+}
+set macro_master(bank) fakeram_256x64
+set macro_master(calendar) fakeram7_256x32
+set macro_master(state) fakeregfile_128x64
+set macro_back_gap 1.08
+set macro_halo 0.54
+
+# Pins
+# Side pins stand below the macro row on M4, one bus after another from the
+# inner edge. Lane i of a bus has the same height on both edges.
+set pin_layer(side) M4
+set pin_layer(end) M5
+set pin_pitch 0.144
+set pin_bus_gap 0.96
+set pin_side_start 1.08
+set pin_end_spacing 1.296
+set pin_side_order {
+    cli 0 cli 1 cli 2 cli 3
+    sub 0 sub 1 sub 2 sub 3
+    pos 0 creq 0 crsp 0
+}
+
+# Power grid
+set grid(rail_width) 0.018
+set grid(m5_width) 0.12
+set grid(m5_spacing) 0.072
+set grid(m5_pitch) 5.4
+set grid(m5_offset) 0.3
+set grid(m6_width) 0.288
+set grid(m6_spacing) 0.096
+set grid(m6_pitch) 5.4
+set grid(m6_offset) 0.513
+set grid(macro_m5_pitch) 2.7
+
+# Scan
+set scan(chains) 4
+set scan(max_length) 2000
+set scan(enable) scan_en
+
+# Placement
+set place_density 0.62
+set routing_layers(signal) M2-M6
+set routing_layers(clock) M4-M6
+
+# Clock tree
+set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts(root) BUFx12f_ASAP7_75t_L
+# Macro clocks run this many ps ahead of the mean register.
+set cts(macro_buffer) BUFx12f_ASAP7_75t_L
+set cts(macro_advance) 40
+set cts(wire_layer) M5
+
+# Hold repair
+# Every fakeram input needs about 50 ps of hold, and the flat run reads hold
+# inside a block 4 to 6 ps worse than the block alone.
+set hold_margin 8
