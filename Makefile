@@ -90,7 +90,8 @@ eqcheck-slice: $(SLICE_SYNTH)/ssm_slice.v
 # Layout of the slice: floorplan, scan, placement, the sizing trial and views
 include flow/slice.mk
 
-# Layout of the top (flow/top)
+# Layout of the top: floorplan with the hardened slices, placement, flat timing
+include flow/top.mk
 
 # Sign-off
 
