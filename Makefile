@@ -93,6 +93,19 @@ include flow/slice.mk
 # Layout of the top: floorplan with the hardened slices, placement, flat timing
 include flow/top.mk
 
+# Flow guard
+# A constraint that matches nothing fails the placement stages.
+.PHONY: flow-guard flow-guard-bad
+
+flow-guard: $(SLICE_BUILD)/place/ssm_slice.odb $(TOP_BUILD)/place/icefall_ssm.odb
+	scripts/flow_guard.sh $(SLICE_BUILD)/place/place.log $(TOP_BUILD)/place/place.log
+
+# The guard must be seen to fail on a bad SDC.
+flow-guard-bad: $(SLICE_BUILD)/place/ssm_slice.odb
+	mkdir -p $(BUILD)/flow_guard_bad
+	$(PNR) tests/cases/flow_guard_read.tcl > $(BUILD)/flow_guard_bad/read.log 2>&1
+	! scripts/flow_guard.sh $(BUILD)/flow_guard_bad/read.log
+
 # Sign-off
 
 clean:
