@@ -18,6 +18,17 @@ SIM_THREADS ?= 4
 SIM = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 SIM_VERILATE = poppy verilate -j $(SIM_THREADS)
 
+# Four-state and gate-level checks
+# poppy sim simulates in four states unless a two-state option is given, and
+# every variable, flop and memory then starts at X. Files without a time unit
+# (RTL, netlists) take 1 ps, and netlists run without specify blocks. Each
+# call writes its log and keeps the simulator's exit code.
+# $(call FOURSTATE_RUN,BENCH,FILES,LOG)
+# $(call GATE_RUN,BENCH,FILES,LOG,PLUSARGS)
+CHECK_SIM = $(SIM) --timescale 1ps/1ps --seed 1
+FOURSTATE_RUN = $(CHECK_SIM) --top $(1) $(2) > $(3) 2>&1
+GATE_RUN = $(CHECK_SIM) -nospecify --top $(1) $(4) $(2) > $(3) 2>&1
+
 # Equivalence
 # The reference is the RTL as word-level cells, written by synthesis.
 EQCHECK_THREADS ?= 4
