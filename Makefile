@@ -93,6 +93,9 @@ include flow/slice.mk
 # Layout of the top: floorplan with the hardened slices, placement, flat timing
 include flow/top.mk
 
+# Own checks: four-state run and scan shift through every chain
+include scripts/checks.mk
+
 # Flow guard
 # A constraint that matches nothing fails the placement stages.
 .PHONY: flow-guard flow-guard-bad

@@ -1,0 +1,121 @@
+# Four-state start-up and scan shift checks
+
+BUILD ?= build
+CHECKS := $(BUILD)/checks
+PYTHON ?= python3
+
+CHECK_MODELS := $(sort $(wildcard macros/models/*.v))
+CHECK_SLICE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+CHECK_TOP_RTL := $(CHECK_SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+# Kit cells are modelled from the slow Liberty files at run time, and cells
+# with no logic (taps, fillers) from the cell LEFs. The project's own models
+# take precedence.
+CHECK_LIBERTY = $(SLOW_LIBS)
+CHECK_CELL_LEFS = $(CELL_LEFS)
+cell_models = $(PYTHON) scripts/fourstate/liberty_models.py $(addprefix --liberty ,$(CHECK_LIBERTY)) \
+    $(addprefix --lef ,$(CHECK_CELL_LEFS)) $(addprefix --skip ,$(CHECK_MODELS)) -o $(1) $(2)
+
+# $(call check_passed,LOG,WORD) follows a run that left its exit code in
+# status. It prints the summary and needs exit code 0 and the line WORD PASS,
+# so a run that stopped early or tripped an assertion fails.
+check_passed = grep -E '^(fourstate|scan):|^(FOURSTATE|SCAN) ' $(1) || true; \
+    if [ $$status -ne 0 ] || ! grep -qx '$(2) PASS' $(1); then tail -40 $(1); echo "$(1): FAILED"; exit 1; fi
+
+# $(call check_failed,LOG,WORD) needs a bench that ran to its verdict and
+# rejected the input, not one that failed to build.
+check_failed = grep -m 10 ERROR $(1) || true; grep -E '^(fourstate|scan):|^(FOURSTATE|SCAN) ' $(1) || true; \
+    if [ $$status -eq 0 ] || ! grep -q '^$(2) FAIL' $(1); then echo "$(1): the bad input was not rejected"; exit 1; fi
+
+.PHONY: fourstate-rtl fourstate-gates scan-shift fourstate-bad-case scan-bad-case
+
+# Four-state runs
+FOURSTATE_SLICE_NETLIST ?= $(BUILD)/ssm_slice/synth/ssm_slice.v
+FOURSTATE_TOP_NETLIST ?= $(BUILD)/icefall_ssm/synth/icefall_ssm.v
+
+fourstate-rtl:
+	mkdir -p $(CHECKS)/fourstate
+	status=0; $(call FOURSTATE_RUN,fourstate_slice_tb,$(CHECK_MODELS) $(CHECK_SLICE_RTL) \
+	    scripts/fourstate/slice_tb.sv,$(CHECKS)/fourstate/rtl_slice.log) || status=$$?; \
+	$(call check_passed,$(CHECKS)/fourstate/rtl_slice.log,FOURSTATE)
+	status=0; $(call FOURSTATE_RUN,fourstate_top_tb,$(CHECK_MODELS) $(CHECK_TOP_RTL) \
+	    scripts/fourstate/top_tb.sv,$(CHECKS)/fourstate/rtl_top.log) || status=$$?; \
+	$(call check_passed,$(CHECKS)/fourstate/rtl_top.log,FOURSTATE)
+
+# The top's netlist keeps the slice as a module, and the slice's netlist fills it.
+fourstate-gates: $(FOURSTATE_SLICE_NETLIST) $(FOURSTATE_TOP_NETLIST)
+	mkdir -p $(CHECKS)/fourstate
+	$(call cell_models,$(CHECKS)/fourstate/cells.v,$^)
+	status=0; $(call GATE_RUN,fourstate_slice_tb,$(CHECK_MODELS) $(CHECKS)/fourstate/cells.v \
+	    $(FOURSTATE_SLICE_NETLIST) scripts/fourstate/slice_tb.sv,$(CHECKS)/fourstate/gates_slice.log) || status=$$?; \
+	$(call check_passed,$(CHECKS)/fourstate/gates_slice.log,FOURSTATE)
+	status=0; $(call GATE_RUN,fourstate_top_tb,$(CHECK_MODELS) $(CHECKS)/fourstate/cells.v $^ \
+	    scripts/fourstate/top_tb.sv,$(CHECKS)/fourstate/gates_top.log) || status=$$?; \
+	$(call check_passed,$(CHECKS)/fourstate/gates_top.log,FOURSTATE)
+
+# The top without the reset of ports_open must fail.
+FOURSTATE_CASE := tests/cases/fourstate_missing_reset/ssm_reset_sync.sv
+
+fourstate-bad-case:
+	mkdir -p $(CHECKS)/cases
+	status=0; $(call FOURSTATE_RUN,fourstate_top_tb,$(CHECK_MODELS) \
+	    $(filter-out rtl/top/ssm_reset_sync.sv,$(CHECK_TOP_RTL)) $(FOURSTATE_CASE) scripts/fourstate/top_tb.sv,\
+	    $(CHECKS)/cases/fourstate_missing_reset.log) || status=$$?; \
+	$(call check_failed,$(CHECKS)/cases/fourstate_missing_reset.log,FOURSTATE)
+
+# Scan shift
+# The netlists are those the placement writes beside its database, with
+# every chain stitched. The lengths that the layout reports are compared
+# with the measured ones when the reports are there.
+SCAN_SLICE_DB ?= $(BUILD)/ssm_slice/place/ssm_slice.odb
+SCAN_TOP_DB ?= $(BUILD)/icefall_ssm/place/icefall_ssm.odb
+SCAN_SLICE_NETLIST = $(SCAN_SLICE_DB:.odb=.v)
+SCAN_TOP_NETLIST = $(SCAN_TOP_DB:.odb=.v)
+SCAN_SLICE_REPORT = $(dir $(SCAN_SLICE_DB))figures.txt
+SCAN_TOP_REPORT = $(dir $(SCAN_TOP_DB))scan_chains.txt
+SCAN_BLOCKS := --block u_slice0:4 --block u_slice1:8 --block u_slice2:12 --block u_slice3:16 \
+    --block u_slice4:20 --block u_slice5:24 --block u_slice6:28 --block u_slice7:32
+
+slice_lengths = $$(awk '$$1 == "scan_chain_lengths" { print $$2 }' $(SCAN_SLICE_REPORT) 2>/dev/null)
+top_lengths = $$(awk '$$1 == "chain" { printf "%s,", $$3 }' $(SCAN_TOP_REPORT) 2>/dev/null)
+
+scan-shift: $(SCAN_SLICE_DB) $(SCAN_TOP_DB)
+	mkdir -p $(CHECKS)/scan
+	$(call cell_models,$(CHECKS)/scan/cells.v,$(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST))
+	$(PYTHON) scripts/scan/scan_bench.py --top ssm_slice -o $(CHECKS)/scan/slice_tb.sv $(SCAN_SLICE_NETLIST)
+	slice=$(slice_lengths); status=0; \
+	$(call GATE_RUN,scan_shift_tb,$(CHECK_MODELS) $(CHECKS)/scan/cells.v $(SCAN_SLICE_NETLIST) \
+	    scripts/scan/scan_checker.sv $(CHECKS)/scan/slice_tb.sv,$(CHECKS)/scan/slice.log,\
+	    $${slice:++scan_lengths=$$slice}) || status=$$?; \
+	$(call check_passed,$(CHECKS)/scan/slice.log,SCAN)
+	$(PYTHON) scripts/scan/scan_bench.py --top icefall_ssm $(SCAN_BLOCKS) -o $(CHECKS)/scan/top_tb.sv \
+	    $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)
+	slice=$(slice_lengths); lengths=$(top_lengths); status=0; \
+	if [ -n "$$slice" ] && [ -n "$$lengths" ]; then \
+	    for copy in 0 1 2 3 4 5 6 7; do lengths="$$lengths$$slice,"; done; \
+	else \
+	    lengths=; \
+	fi; \
+	$(call GATE_RUN,scan_shift_tb,$(CHECK_MODELS) $(CHECKS)/scan/cells.v $(SCAN_TOP_NETLIST) \
+	    $(SCAN_SLICE_NETLIST) scripts/scan/scan_checker.sv $(CHECKS)/scan/top_tb.sv,$(CHECKS)/scan/top.log,\
+	    $${lengths:++scan_lengths=$$lengths}) || status=$$?; \
+	$(call check_passed,$(CHECKS)/scan/top.log,SCAN)
+
+# A small netlist passes, and its copy with one scan input tied low must fail.
+SCAN_CASE := tests/cases/scan_broken_chain
+
+scan-bad-case:
+	mkdir -p $(CHECKS)/cases
+	$(call cell_models,$(CHECKS)/cases/scan_cells.v,$(SCAN_CASE)/stitched.v $(SCAN_CASE)/broken.v)
+	for netlist in stitched broken; do \
+	    $(PYTHON) scripts/scan/scan_bench.py --top scan_case -o $(CHECKS)/cases/scan_$${netlist}_tb.sv \
+	        $(SCAN_CASE)/$$netlist.v || exit 1; \
+	done
+	status=0; $(call GATE_RUN,scan_shift_tb,$(CHECK_MODELS) $(CHECKS)/cases/scan_cells.v $(SCAN_CASE)/stitched.v \
+	    scripts/scan/scan_checker.sv $(CHECKS)/cases/scan_stitched_tb.sv,$(CHECKS)/cases/scan_stitched.log,\
+	    +scan_lengths=3$(comma)4) || status=$$?; \
+	$(call check_passed,$(CHECKS)/cases/scan_stitched.log,SCAN)
+	status=0; $(call GATE_RUN,scan_shift_tb,$(CHECK_MODELS) $(CHECKS)/cases/scan_cells.v $(SCAN_CASE)/broken.v \
+	    scripts/scan/scan_checker.sv $(CHECKS)/cases/scan_broken_tb.sv,$(CHECKS)/cases/scan_broken.log,\
+	    +scan_lengths=3$(comma)4) || status=$$?; \
+	$(call check_failed,$(CHECKS)/cases/scan_broken.log,SCAN)
