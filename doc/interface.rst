@@ -592,7 +592,8 @@ The request chain opcodes are those of the packet, plus 0 for no request.
 and packets in error never enter the chain. A slice ignores opcodes 0
 and 6 to 15, and a status read of a register above 3 returns zero. While
 ``sub_out_valid[0]`` is 0, ``sub_out_data`` and ``sub_out_just`` of lane 0
-are 0.
+are 0, and while a slice sends no response its share of ``crsp_out_data``
+is 0, so that the chain's OR carries only the answering slice's data.
 A slice claims a request whose ``creq_in_slice`` equals ``slice_id``. For a
 read it sends ``crsp_out_valid`` with the data once; for a write it sends
 ``crsp_out_valid`` with zero data once the write is done. Only one request
@@ -603,7 +604,8 @@ Slice timing
 
 The slice's ``rst_n`` is the top's registered reset, so at the slice it is a
 synchronous reset. The slice is in reset at every edge where ``rst_n`` is
-sampled low. Let ``s`` be the first edge at which it is sampled high. The
+sampled low, and one such edge is enough to reset it. The slice's outputs
+are defined from the second edge of a reset on. Let ``s`` be the first edge at which it is sampled high. The
 walk writes one calendar word of both banks and, in its first 128 cycles,
 one state entry, at each edge from ``s`` to ``s + 255``. ``cli_in_ready[0]``
 is sampled 1 from edge ``s + 256`` on, and positions loaded into the slice's
