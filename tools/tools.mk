@@ -50,3 +50,26 @@ sed -e 's|@LIBERTY@|$(EQCHECK_LIBERTY)|' -e 's|@TOP@|$(1)|' -e 's|@THREADS@|$(EQ
     tools/eqcheck/$(4).yaml > $(5)/job.yaml
 cd $(5) && $(EQCHECK) --config job.yaml 2>&1 | tee check.log
 endef
+
+# The placed netlist has scan chains that the RTL lacks. scan_en is held low
+# by the job, and the scan outputs are taken off the reference and off a
+# copy of the netlist.
+# $(call EQUIVALENCE_LAYOUT,TOP,NETLIST,STAGES,FOLDER,RTL)
+define EQUIVALENCE_LAYOUT
+rm -rf $(4)
+mkdir -p $(4)/in
+$(EQCHECK_REFERENCE) --top $(1) --remove-port scan_out -o $(4)/in/reference.v \
+    --findings $(4)/in/reference.findings $(5)
+python3 scripts/strip_port.py $(2) $(4)/in/$(1).v $(1) scan_out
+cp -r $(3) $(4)/in/stages
+sed -e 's|@LIBERTY@|$(EQCHECK_LIBERTY)|' -e 's|@TOP@|$(1)|' -e 's|@THREADS@|$(EQCHECK_THREADS)|' \
+    tools/eqcheck/layout.yaml > $(4)/job.yaml
+cd $(4) && $(EQCHECK) --config job.yaml 2>&1 | tee check.log
+endef
+
+# The commands above, for the CI's check that the machine has them
+TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
+
+.PHONY: print-tools
+print-tools:
+	@echo $(TOOL_COMMANDS)
