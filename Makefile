@@ -4,6 +4,10 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
+.DEFAULT_GOAL := all
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
 include tools/tools.mk
 
 BUILD := build
@@ -86,6 +90,13 @@ SLICE_EQUIVALENCE = $(or $(realpath $(BUILD)),$(error $(BUILD) is missing))/ssm_
 
 eqcheck-slice: $(SLICE_SYNTH)/ssm_slice.v
 	$(call EQUIVALENCE,ssm_slice,$<,$(SLICE_SYNTH)/stages,synth,$(SLICE_EQUIVALENCE),$(SLICE_RTL))
+
+# The last netlist of the flow that CI runs: the placed slice
+SLICE_PLACE_EQUIVALENCE = $(or $(realpath $(BUILD)),$(error $(BUILD) is missing))/ssm_slice/equivalence/place
+
+.PHONY: eqcheck-slice-place
+eqcheck-slice-place: $(SLICE_BUILD)/place/ssm_slice.odb
+	$(call EQUIVALENCE_LAYOUT,ssm_slice,$(SLICE_BUILD)/place/ssm_slice.v,$(SLICE_SYNTH)/stages,$(SLICE_PLACE_EQUIVALENCE),$(SLICE_RTL))
 
 # Layout of the slice: floorplan, scan, placement, the sizing trial and views
 include flow/slice.mk
