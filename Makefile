@@ -107,6 +107,21 @@ include flow/top.mk
 # Own checks: four-state run and scan shift through every chain
 include scripts/checks.mk
 
+# Floorplan check of the placed top
+.PHONY: check-floorplan-top
+check-floorplan-top: $(TOP_BUILD)/place/check_floorplan.log
+
+$(TOP_BUILD)/place/check_floorplan.log: $(TOP_BUILD)/place/icefall_ssm.odb \
+        $(call sums,scripts/check_floorplan.tcl flow/top/settings.tcl)
+	CHECK_DEF=$(TOP_BUILD)/place/icefall_ssm.def CHECK_LEFS=$(SLICE_LEF) $(OPENROAD) -no_init -no_splash -exit \
+	    scripts/check_floorplan.tcl 2>&1 | tee $@.running
+	mv $@.running $@
+
+# Continuous integration, the README's test command
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
 # Flow guard
 # A constraint that matches nothing fails the placement stages.
 .PHONY: flow-guard flow-guard-bad
