@@ -40,7 +40,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/ssm_slice_model.sv",
-  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeregfile_128x64", "ICGx1_ASAP7_75t_L"],
+  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeregfile_128x64"],
   "platform": "asap7",
   "flow": null,
   "goal": null,

@@ -2,9 +2,8 @@
 include = "signoff/ssm_slice.limits.toml"
 design = "designs/ssm_slice.json"
 
-# Behavioural models of the memories and of the clock gate cell, because the
-# kit's fakeram model ORs writes, its fakeregfile model has other ports and the
-# kit has Verilog models for RVT cells only
+# Behavioural models of the memories, because the kit's fakeram model ORs
+# writes and its fakeregfile model has other ports
 [[macro]]
 name = "fakeram_256x64"
 model = ["macros/models/fakeram_256x64.v"]
@@ -17,9 +16,6 @@ model = ["macros/models/fakeram7_256x32.v"]
 name = "fakeregfile_128x64"
 model = ["macros/models/fakeregfile_128x64.v"]
 
-[[macro]]
-name = "ICGx1_ASAP7_75t_L"
-model = ["macros/models/ICGx1_ASAP7_75t_L.v"]
 
 # Modes, each with its own constraints
 [[mode]]
@@ -32,6 +28,8 @@ sdc = ["constraints/slice/shift.sdc"]
 
 [files]
 synth = "build/ssm_slice/synth/ssm_slice.v"
+def = "build/ssm_slice/finish/ssm_slice.def"
+gds = "build/ssm_slice/handoff/ssm_slice.gds"
 
 # Scan chains are stitched in layout, so the RTL has the ports with its
 # outputs tied low. The function checks compare with scan_en held low.
