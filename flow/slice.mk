@@ -1,4 +1,4 @@
-# Slice layout up to the sizing trial, and its views for the top
+# Slice layout from the floorplan to the hand-off views
 
 OPENROAD ?= openroad
 SLICE_BUILD ?= build/ssm_slice
@@ -48,8 +48,10 @@ $(SLICE_BUILD)/abstract/ssm_slice.lef: $(SLICE_BUILD)/$(SLICE_ABSTRACT_SOURCE)/s
 	done
 
 # Project checks and pictures on a stage's DEF
-SLICE_CHECKED := $(SLICE_BUILD)/place/check_floorplan.log $(SLICE_BUILD)/cts_trial/check_floorplan.log
-SLICE_PICTURES := $(SLICE_BUILD)/place/ssm_slice.png $(SLICE_BUILD)/cts_trial/ssm_slice.png
+SLICE_CHECKED := $(SLICE_BUILD)/place/check_floorplan.log $(SLICE_BUILD)/cts_trial/check_floorplan.log \
+    $(SLICE_BUILD)/finish/check_floorplan.log
+SLICE_PICTURES := $(SLICE_BUILD)/place/ssm_slice.png $(SLICE_BUILD)/cts_trial/ssm_slice.png \
+    $(SLICE_BUILD)/route/ssm_slice.png
 
 $(SLICE_CHECKED): $(SLICE_BUILD)/%/check_floorplan.log: $(SLICE_BUILD)/%/ssm_slice.odb \
         $(call sums,scripts/check_floorplan.tcl flow/slice/settings.tcl)
@@ -69,3 +71,76 @@ picture-slice: $(SLICE_BUILD)/place/ssm_slice.png
 check-floorplan-bad:
 	! CHECK_DEF=tests/cases/check_floorplan_bad_slice.def $(OPENROAD) -no_init -no_splash -exit \
 	    scripts/check_floorplan.tcl
+
+# Clock tree, routing, ECO and fill of the slice, and its hand-off views
+SLICE_CTS_FLOW := $(SLICE_COMMON) flow/slice/cts.tcl flow/slice/bus_paths.tcl
+SLICE_ROUTE_FLOW := $(SLICE_COMMON) flow/slice/route.tcl flow/slice/bus_paths.tcl
+SLICE_ECO_FLOW := $(SLICE_COMMON) flow/slice/eco.tcl flow/slice/bus_paths.tcl
+SLICE_FINISH_FLOW := $(SLICE_COMMON) flow/slice/finish.tcl flow/slice/bus_paths.tcl
+SLICE_VIEWS_FLOW := $(SLICE_COMMON) flow/slice/views.tcl
+SLICE_HANDOFF := $(SLICE_BUILD)/handoff
+SLICE_CORNERS := ff tt ss
+
+.PHONY: cts-slice route-slice eco-slice finish-slice views-slice spef-slice gds-slice handoff-slice
+
+cts-slice: $(SLICE_BUILD)/cts/ssm_slice.odb
+route-slice: $(SLICE_BUILD)/route/ssm_slice.odb $(SLICE_BUILD)/route/ssm_slice.png
+eco-slice: $(SLICE_BUILD)/eco/ssm_slice.odb
+finish-slice: $(SLICE_BUILD)/finish/ssm_slice.odb $(SLICE_BUILD)/finish/check_floorplan.log
+views-slice: $(SLICE_HANDOFF)/ssm_slice.lef
+spef-slice: $(SLICE_HANDOFF)/ssm_slice.spef
+gds-slice: $(SLICE_HANDOFF)/ssm_slice.gds
+handoff-slice: views-slice spef-slice gds-slice $(SLICE_HANDOFF)/ssm_slice.v \
+    $(SLICE_HANDOFF)/ssm_slice_func.sdc $(SLICE_HANDOFF)/ssm_slice_shift.sdc
+
+$(SLICE_BUILD)/cts/ssm_slice.odb: $(SLICE_BUILD)/place/ssm_slice.odb $(call sums,$(SLICE_SDCS) $(SLICE_CTS_FLOW))
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(SLICE_ENV) $(PNR) flow/slice/cts.tcl 2>&1 | tee $(@D)/cts.log
+
+$(SLICE_BUILD)/route/ssm_slice.odb: $(SLICE_BUILD)/cts/ssm_slice.odb $(call sums,$(SLICE_SDCS) $(SLICE_ROUTE_FLOW))
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(SLICE_ENV) $(PNR) flow/slice/route.tcl 2>&1 | tee $(@D)/route.log
+
+$(SLICE_BUILD)/eco/ssm_slice.odb: $(SLICE_BUILD)/route/ssm_slice.odb $(call sums,$(SLICE_SDCS) $(SLICE_ECO_FLOW))
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(SLICE_ENV) $(PNR) flow/slice/eco.tcl 2>&1 | tee $(@D)/eco.log
+
+$(SLICE_BUILD)/finish/ssm_slice.odb: $(SLICE_BUILD)/eco/ssm_slice.odb $(call sums,$(SLICE_SDCS) $(SLICE_FINISH_FLOW))
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(SLICE_ENV) $(PNR) flow/slice/finish.tcl 2>&1 | tee $(@D)/finish.log
+
+# One session for each corner, and the LEF with the slow one. Each session
+# also measures the clock at its corner and fails on a limit.
+$(SLICE_HANDOFF)/ssm_slice.lef: $(SLICE_BUILD)/finish/ssm_slice.odb $(call sums,$(SLICE_SDCS) $(SLICE_VIEWS_FLOW))
+	rm -rf $(SLICE_BUILD)/views $(SLICE_HANDOFF)/ssm_slice.lef $(SLICE_CORNERS:%=$(SLICE_HANDOFF)/ssm_slice_%.lib)
+	mkdir -p $(SLICE_BUILD)/views $(SLICE_HANDOFF)
+	for corner in $(SLICE_CORNERS); do \
+	    $(SLICE_ENV) VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(SLICE_HANDOFF)) \
+	        $(PNR) flow/slice/views.tcl 2>&1 | tee $(SLICE_BUILD)/views/views_$$corner.log; \
+	done
+
+$(SLICE_HANDOFF)/ssm_slice.spef $(SLICE_HANDOFF)/ssm_slice.v: $(SLICE_HANDOFF)/%: $(SLICE_BUILD)/finish/ssm_slice.odb
+	mkdir -p $(@D)
+	cp $(SLICE_BUILD)/finish/$* $@
+
+$(SLICE_HANDOFF)/ssm_slice_%.sdc: $(call sums,constraints/slice/%.sdc)
+	mkdir -p $(@D)
+	cp constraints/slice/$*.sdc $@
+
+# GDS
+# The kit has no layout of the three memories, so they stay empty cells
+# that sign-off takes as black boxes.
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+SLICE_GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+SLICE_EMPTY_CELLS := $(subst $(space),|,$(MACROS))
+
+$(SLICE_HANDOFF)/ssm_slice.gds: $(SLICE_BUILD)/finish/ssm_slice.odb $(call sums,scripts/gds_merge.py)
+	mkdir -p $(@D)
+	$(PYTHON) scripts/gds_merge.py --def $(SLICE_BUILD)/finish/ssm_slice.def \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) \
+	    $(addprefix --gds ,$(SLICE_GDS_CELLS)) --allow-empty '$(SLICE_EMPTY_CELLS)' \
+	    --output $@ 2>&1 | tee $(SLICE_BUILD)/finish/gds_merge.log

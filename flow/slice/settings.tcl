@@ -78,6 +78,9 @@ set place_density 0.62
 set routing_layers(signal) M2-M6
 set routing_layers(clock) M4-M6
 
+# Port buffers, added ahead of the clock tree
+set port_buffer BUFx4_ASAP7_75t_L
+
 # Clock tree
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts(root) BUFx12f_ASAP7_75t_L
@@ -85,8 +88,48 @@ set cts(root) BUFx12f_ASAP7_75t_L
 set cts(macro_buffer) BUFx12f_ASAP7_75t_L
 set cts(macro_advance) 40
 set cts(wire_layer) M5
+# The clock slew limit of 60 ps is met at SS on every pin of the tree. The
+# tree aims at 50 ps there, so that the routed wires, which the estimates do
+# not see, stay inside the limit. Each macro is fed from one of the eight
+# tree nets nearest it or from a net above them.
+set cts(max_slew) 50
+set cts(feed_candidates) 8
+# slice_id reaches the write and chip enables of the calendars within the
+# cycle, so the calendars count among the port registers, which must stay
+# within 30 ps of the mean arrival. They run only 15 ps ahead.
+set cts(port_macro_advance) [list $macro_master(calendar) 15]
+
+# Setup repair after the tree
+# Detailed routing changes the slack little, so a small margin is enough.
+set setup_margin 10
+
+# Routing
+# Signals use M2 to M6 and the clock M4 to M6 (placement settings). The
+# global route keeps the full capacity of the tracks, because it uses 14% of
+# them and never more than 90% of a gcell.
+set route(setup_margin) 5
+set route(end_iteration) 64
+set route(seed) 0
 
 # Hold repair
 # Every fakeram input needs about 50 ps of hold, and the flat run reads hold
 # inside a block 4 to 6 ps worse than the block alone.
 set hold_margin 8
+
+# Timing ECO
+# The routed layout is repaired where setup misses or hold falls under the
+# margin of the earlier stages, feedthroughs aside (see eco.tcl).
+set eco(setup_margin) 0
+set eco(hold_margin) $hold_margin
+
+# Fill and layout files
+# Fill has no decap cells, because decaps added after routing can break
+# spacing to the wires. Gaps beside SLVT cells need the SLVT fillers.
+set finish(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set finish(physical_cells) {FILLER* TAPCELL*}
+
+# Views and clock figures
+# Every corner fails on a clock pin slower than 60 ps, and on a port
+# register more than 30 ps from the mean arrival.
+set views(clock_slew_limit) 60
+set views(port_skew_limit) 30
