@@ -10,10 +10,13 @@ export TOP_OUT ?= $(abspath $(TOP_BUILD))
 export SLICE_OUT ?= $(abspath $(SLICE_BUILD))
 export TOP_NETLIST ?= $(abspath $(TOP_SYNTH))/icefall_ssm.v
 
-SLICE_ABSTRACT ?= $(SLICE_BUILD)/abstract
+# The top is laid out on the slice's hand-off views. The slice writes no TT
+# Liberty there, so the one of its sizing trial serves the TT clock readings.
+SLICE_ABSTRACT ?= $(SLICE_BUILD)/handoff
 export SLICE_LEF ?= $(SLICE_ABSTRACT)/ssm_slice.lef
 export SLICE_LIB_SS ?= $(SLICE_ABSTRACT)/ssm_slice_ss.lib
 export SLICE_LIB_FF ?= $(SLICE_ABSTRACT)/ssm_slice_ff.lib
+export SLICE_LIB_TT ?= $(SLICE_BUILD)/abstract/ssm_slice_tt.lib
 
 TOP_FLOORPLAN := $(TOP_BUILD)/floorplan
 TOP_PLACE := $(TOP_BUILD)/place
@@ -59,3 +62,83 @@ picture-top: $(TOP_PLACE)/icefall_ssm.png
 $(TOP_PLACE)/icefall_ssm.png: $(TOP_PLACE)/icefall_ssm.odb $(call sums,flow/top/picture.tcl)
 	QT_QPA_PLATFORM=offscreen openroad -threads $(PNR_THREADS) -no_init -no_splash -exit \
 	    flow/top/picture.tcl 2>&1 | tee $(TOP_PLACE)/picture.log
+
+# Clock tree, routing and final views
+TOP_CTS := $(TOP_BUILD)/cts
+TOP_ROUTE := $(TOP_BUILD)/route
+TOP_FINISH := $(TOP_BUILD)/finish
+TOP_HANDOFF := $(TOP_BUILD)/handoff
+TOP_SDCS := constraints/top/func.sdc constraints/top/shift.sdc
+SLICE_GDS ?= $(SLICE_BUILD)/handoff/ssm_slice.gds
+TOP_KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+TOP_VIEWS := icefall_ssm.v icefall_ssm.spef icefall_ssm_func.sdc icefall_ssm_shift.sdc
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: cts-top route-top finish-top gds-top handoff-top picture-top-routed flat-timing-routed
+
+cts-top: $(TOP_CTS)/icefall_ssm.odb
+
+$(TOP_CTS)/icefall_ssm.odb: $(TOP_PLACE)/icefall_ssm.odb $(SLICE_LIB_SS) $(SLICE_LIB_FF) \
+        $(call sums,$(TOP_SDCS) flow/top/cts.tcl flow/top/bus_paths.tcl $(TOP_LAYOUT_SCRIPTS))
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(PNR) flow/top/cts.tcl 2>&1 | tee $(@D)/cts.log
+
+route-top: $(TOP_ROUTE)/icefall_ssm.odb
+
+$(TOP_ROUTE)/icefall_ssm.odb: $(TOP_CTS)/icefall_ssm.odb \
+        $(call sums,$(TOP_SDCS) flow/top/route.tcl flow/top/bus_paths.tcl $(TOP_LAYOUT_SCRIPTS))
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(PNR) flow/top/route.tcl 2>&1 | tee $(@D)/route.log
+
+# Final timing in both modes and the views that go with the GDS
+finish-top: $(TOP_FINISH)/icefall_ssm.odb
+
+$(TOP_FINISH)/icefall_ssm.odb: $(TOP_ROUTE)/icefall_ssm.odb $(SLICE_LIB_TT) \
+        $(call sums,$(TOP_SDCS) flow/top/finish.tcl flow/top/bus_paths.tcl $(TOP_LAYOUT_SCRIPTS))
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(PNR) flow/top/finish.tcl 2>&1 | tee $(@D)/finish.log
+
+# The top's GDS holds the slice's own GDS in each of the eight places.
+gds-top: $(TOP_HANDOFF)/icefall_ssm.gds
+
+$(TOP_HANDOFF)/icefall_ssm.gds: $(TOP_FINISH)/icefall_ssm.odb $(SLICE_GDS) $(SLICE_LEF) \
+        $(call sums,scripts/gds_merge_top.py)
+	mkdir -p $(@D)
+	$(PYTHON) scripts/gds_merge_top.py --def $(TOP_FINISH)/icefall_ssm.def \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLICE_LEF)) \
+	    $(addprefix --gds ,$(TOP_KIT_GDS)) --block ssm_slice=$(SLICE_GDS) \
+	    --allow-empty 'fake.*' --output $@ 2>&1 | tee $(TOP_FINISH)/gds.log
+
+handoff-top: $(TOP_HANDOFF)/icefall_ssm.gds $(addprefix $(TOP_HANDOFF)/,$(TOP_VIEWS))
+
+$(addprefix $(TOP_HANDOFF)/,$(TOP_VIEWS)): $(TOP_HANDOFF)/%: $(TOP_FINISH)/icefall_ssm.odb
+	mkdir -p $(@D)
+	cp $(TOP_FINISH)/views/$* $@
+
+# Picture of the routed top
+picture-top-routed: $(TOP_FINISH)/icefall_ssm.png
+
+$(TOP_FINISH)/icefall_ssm.png: $(TOP_FINISH)/icefall_ssm.odb $(call sums,flow/top/picture.tcl)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_FINISH)/icefall_ssm.def PICTURE_PNG=$@ \
+	    openroad -threads $(PNR_THREADS) -no_init -no_splash -exit flow/top/picture.tcl \
+	    2>&1 | tee $(TOP_FINISH)/picture.log
+
+# Flat timing of both routed levels, one run a mode
+# Each level's own flow extracts its routed parasitics with the platform's
+# rules, and the slice's are read once for every instance.
+SLICE_ROUTED ?= $(SLICE_BUILD)/finish
+TOP_FLAT_ROUTED := $(TOP_BUILD)/flat/route
+
+flat-timing-routed: $(TOP_FLAT_ROUTED)/func_bus_paths.txt $(TOP_FLAT_ROUTED)/shift_bus_paths.txt
+
+$(TOP_FLAT_ROUTED)/%_bus_paths.txt: $(TOP_FINISH)/icefall_ssm.odb $(SLICE_ROUTED)/ssm_slice.odb \
+        $(SUM_DIR)/constraints/top/%.sdc.sum \
+        $(call sums,scripts/flat_timing.tcl flow/top/bus_paths.tcl $(TOP_LAYOUT_SCRIPTS))
+	mkdir -p $(@D)
+	FLAT_MODE=$* FLAT_STAGE=route FLAT_SLICE_STAGE=$(notdir $(SLICE_ROUTED)) \
+	    FLAT_TOP_NETLIST=$(abspath $(TOP_FINISH))/views/icefall_ssm.v \
+	    $(PNR) scripts/flat_timing.tcl 2>&1 | tee $(@D)/$*.log

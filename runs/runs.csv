@@ -5,3 +5,12 @@ place_slice,place_1,50ba285,0,0,-2.3,0,,,50.82,"setup slack +48.0 ps at SS; hold
 cts_trial_slice,place_1,50ba285,0,0,8.0,0,,4216.3,51.60,"setup +20.7 ps SS, hold +18.5 SS / +8.0 FF; sizing trial"
 place_top,place_1,6fc60b7,0,0,1.5,0,,,72.75,"setup slack +41.0 ps at SS, +81.3 on global-route parasitics"
 flat_place,place_1,6fc60b7,0,0,1.5,,,,,"func: setup +12.3 ps SS, hold +1.5 ps FF; shift: +693.2 / +5.3 ps; every bus path >= +107.6 ps"
+cts_slice,slice_route_1,8e8aff5,0,0,8.2,,,4217.7,51.61,"setup +9.9 ps SS on estimates; 334 tree buffers, 139 port buffers; clock slew 49.5 ps SS; latency 201.7 SS / 120.0 FF"
+route_slice,slice_route_1,8e8aff5,0,0,0.3,0,0,4234.1,51.72,"extracted: setup +22.4 ps SS, hold +0.3 FF (feedthrough); +6.3 ps on global routes after repair"
+eco_slice,slice_route_1,8e8aff5,0,0,1.3,0,0,4254.5,51.85,"612 cells, 1,613 nets rerouted; every end but the feedthroughs >= 8 ps of hold; setup +22.0 ps SS"
+finish_slice,slice_route_1,8e8aff5,0,0,1.3,,0,4254.5,51.85,"filled; shift +1844.0 / +1.3 ps; sign-off copy: setup +44.7, hold +10.6, port skew 15.3 of 47.05 ps"
+views_slice,slice_route_1,8e8aff5,,,,,,,,"clock slew 37.5 / 39.3 / 46.0 ps FF / TT / SS; latency 115.7 / 143.9 / 194.0 ps; port registers within 15.4 ps, calendars 24.8 ps"
+cts_top,top_route_1,8e8aff5,0,0,6.5,,,1426.7,72.83,"setup +3.6 ps SS on placement estimates, hold +24.1 SS / +6.5 FF; slice registers +5.8 ps of the top mean at most; 484 input hold buffers; flow files uncommitted"
+route_top,top_route_1,8e8aff5,0,0,8.0,0,0,1667.5,72.97,"extracted: setup +33.6 ps SS; clock slew 44.6 ps SS; port registers -6.0 to +9.1 ps about the mean"
+finish_top,top_route_1,8e8aff5,0,0,8.0,0,0,1667.5,72.97,"func +34.8 / +8.0 ps, shift +246.3 / +8.0 ps; TT clock slew 32.2 ps; sign-off copy: setup +45.9, hold +8.0, sdc fails on func scan port budgets"
+flat_route,top_route_1,8e8aff5,0,0,8.0,,,,,"routed top and slice: func +44.4 / +8.0 ps, shift +257.9 / +8.0 ps; bus paths >= +110.7 ps setup, >= +53.1 ps hold"

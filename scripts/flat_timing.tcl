@@ -18,24 +18,27 @@ if {[info exists ::env(FLAT_ESTIMATE)]} {
     exit
 }
 
+# The slice's stage can differ from the top's, for instance a routed slice
+# that has had an ECO under a routed top.
 set stage [kit_setting FLAT_STAGE place]
+set slice_stage [kit_setting FLAT_SLICE_STAGE $stage]
 set mode [kit_setting FLAT_MODE func]
 set flat_dir [kit_setting FLAT_OUT $out/flat/$stage]
 file mkdir $flat_dir
 set top_netlist [kit_setting FLAT_TOP_NETLIST $out/$stage/$design.v]
-set slice_netlist [kit_setting FLAT_SLICE_NETLIST $slice_out/$stage/ssm_slice.v]
+set slice_netlist [kit_setting FLAT_SLICE_NETLIST $slice_out/$slice_stage/ssm_slice.v]
 
 # Parasitics
 # Each level's file comes from the same stage as its netlist: extracted
 # (parasitics/CORNER.spef) where the stage has it, else estimated from the
 # placement by the stage itself or, for a level that wrote none, by this
 # script's estimate run into the flat folder.
-proc level_spef {variable folder name corner} {
+proc level_spef {variable folder stage name corner} {
     set candidates [list \
         [kit_setting ${variable}_[string toupper $corner] ""] \
-        $folder/$::stage/parasitics/$corner.spef \
-        $folder/$::stage/${name}_$corner.spef \
-        $folder/$::stage/$name.spef \
+        $folder/$stage/parasitics/$corner.spef \
+        $folder/$stage/${name}_$corner.spef \
+        $folder/$stage/$name.spef \
         $::flat_dir/$name.spef]
     foreach file $candidates {
         if {$file ne "" && [file exists $file]} {
@@ -72,10 +75,10 @@ if {$stage ne "place"} {
 }
 
 foreach corner $corners {
-    set file [level_spef TOP_SPEF $out $design $corner]
+    set file [level_spef TOP_SPEF $out $stage $design $corner]
     puts "parasitics: top $corner $file"
     read_spef -corner $corner $file
-    set file [level_spef SLICE_SPEF $slice_out ssm_slice $corner]
+    set file [level_spef SLICE_SPEF $slice_out $slice_stage ssm_slice $corner]
     puts "parasitics: slices $corner $file"
     foreach slice $slices {
         read_spef -corner $corner -path $slice $file
@@ -85,10 +88,22 @@ foreach corner $corners {
 # Whole block
 set summary [open $flat_dir/${mode}_summary.txt w]
 puts $summary "stage $stage"
+puts $summary "slice_stage $slice_stage"
 puts $summary "mode $mode"
 foreach {check delay corner} {setup max ss hold min ff} {
     puts $summary [format "%s_%s_slack_ps %.1f" $check $corner [worst_slack -corner $corner -$delay]]
     puts $summary [format "%s_%s_tns_ps %.1f" $check $corner [total_negative_slack -corner $corner -$delay]]
+}
+
+# The port budgets take the mean arrival of every register of both levels
+# here, where the top's own sign-off takes that of the top's registers. So
+# paths between registers are also given alone.
+foreach {check delay corner} {setup max ss hold min ff} {
+    set paths [find_timing_paths -corner $corner -path_delay $delay \
+        -from [all_registers -clock_pins] -to [all_registers -data_pins]]
+    if {[llength $paths]} {
+        puts $summary [format "register_%s_%s_slack_ps %.1f" $check $corner [get_property [lindex $paths 0] slack]]
+    }
 }
 close $summary
 report_checks -corner ss -path_delay max -group_path_count 20 -format full_clock_expanded \

@@ -28,10 +28,11 @@ set out [kit_setting TOP_OUT $root/build/$design]
 
 # Inputs
 set netlist [kit_setting TOP_NETLIST $out/synth/$design.v]
-set slice_abstract [kit_setting SLICE_ABSTRACT $root/build/ssm_slice/abstract]
+set slice_abstract [kit_setting SLICE_ABSTRACT $root/build/ssm_slice/handoff]
 set slice_lef [kit_setting SLICE_LEF $slice_abstract/ssm_slice.lef]
 set slice_lib(ss) [kit_setting SLICE_LIB_SS $slice_abstract/ssm_slice_ss.lib]
 set slice_lib(ff) [kit_setting SLICE_LIB_FF $slice_abstract/ssm_slice_ff.lib]
+set slice_lib(tt) [kit_setting SLICE_LIB_TT $root/build/ssm_slice/abstract/ssm_slice_tt.lib]
 set sdc(func) [kit_setting TOP_SDC_FUNC $root/constraints/top/func.sdc]
 set sdc(shift) [kit_setting TOP_SDC_SHIFT $root/constraints/top/shift.sdc]
 
@@ -93,3 +94,165 @@ set clock_wire_layer M5
 # Scan
 set max_chain_length 2000
 set chain_band 5.0
+
+# Clock tree
+# The trunk is laid by hand from the clk pin down the channel between columns
+# 1 and 2 to the middle channel. There it splits west and east, and once more
+# at the middle of each half, so that every slice pin sits behind the same
+# run of buffers and wire. The west strip and the top region branch off at
+# the two inner split points.
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_spacing 67.0
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set delay_buffer BUFx4_ASAP7_75t_L
+set max_delay_buffers 24
+# Trees aim at 45 ps at SS, so that routing stays under the 60 ps allowed at
+# the clock pins.
+set clock_slew_aim 45
+# The gated trees of the assembler hang from the point of the region's branch
+# that brings them nearest the free registers, searched this many buffers up.
+set gate_search_depth 4
+# The port registers' hold checks pay the derates on the whole latency, so
+# every input takes hold buffers. The margin is kept small to avoid padding
+# those further than routing needs.
+set hold_margin 5
+set port_buffer BUFx4_ASAP7_75t_L
+set port_hold_buffer BUFx2_ASAP7_75t_L
+set port_hold_step 10.0
+set port_hold_rounds 3
+
+# Clock measurements for the stages after the tree
+# An arrival is that of the rising edge at a pin, midway between its early
+# and late value, as the port budgets take it.
+proc rise_arrival_range {pin corner} {
+    with_output_to_variable text {
+        report_arrival -scene $corner -digits 3 $pin
+    }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin] at $corner"
+    }
+    return [list $early $late]
+}
+
+proc rise_arrival {pin corner} {
+    lassign [rise_arrival_range $pin $corner] early late
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc mean_rise_arrival {pins corner} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [rise_arrival $pin $corner]}]
+    }
+    return [expr {$total / max([llength $pins], 1)}]
+}
+
+# Clock pins of the top's own registers, the slices left out
+proc top_register_clock_pins {} {
+    set pins {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {![get_property [$pin instance] is_macro]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Clock pins of the registers on a timed path from or to a top port, in the
+# mode that is loaded. scan_en is held constant in both modes.
+proc port_register_clock_pins {} {
+    set names {}
+    set inputs [get_ports -filter "direction == input && name != clk && name != scan_en" *]
+    foreach scope [list [list -from $inputs] [list -to [all_outputs]]] {
+        set paths [find_timing_paths {*}$scope -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+        foreach path $paths {
+            foreach end [list [get_property $path startpoint] [get_property $path endpoint]] {
+                if {[get_property $end is_port]} {
+                    continue
+                }
+                dict set names [get_full_name [$end instance]] 1
+            }
+        }
+    }
+    set pins {}
+    foreach pin [top_register_clock_pins] {
+        if {[dict exists $names [get_full_name [$pin instance]]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Insertion delay of the slice's Liberty model at its clock pin. With the
+# clock ideal the timer puts the pin at minus that delay, so the clock is
+# made ideal for the reading and propagated again after it.
+proc slice_insertion {corner} {
+    unset_propagated_clock [all_clocks]
+    set late [lindex [rise_arrival_range [get_pins u_slice0/clk] $corner] 1]
+    set_propagated_clock [all_clocks]
+    return [expr {-$late}]
+}
+
+# Worst slew at a pin of the clock network: buffers, gates and clock pins
+proc clock_slew {corner} {
+    set worst 0.0
+    foreach pin [get_pins -hierarchical *] {
+        if {![sta::is_clock $pin]} {
+            continue
+        }
+        with_output_to_variable text {
+            report_slews -scene $corner $pin
+        }
+        if {[regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+            set worst [expr {max($worst, $rise, $fall)}]
+        }
+    }
+    return $worst
+}
+
+# Arrival of each slice's registers (pin plus insertion) and of the top's
+# registers, the spread of the port registers about the mean, and the worst
+# clock slew, at each corner of the session
+proc report_tree_offsets {dir tag {corners {ss ff}}} {
+    set slices [concat $::north_row $::south_row]
+    set top [top_register_clock_pins]
+    set ports [port_register_clock_pins]
+    set file [open $dir/${tag}_clock.txt w]
+    foreach corner $corners {
+        set insertion [slice_insertion $corner]
+        set mean [mean_rise_arrival $top $corner]
+        puts $file [format "%s top registers mean %.1f ps, slice insertion %.1f ps" $corner $mean $insertion]
+        set worst 0.0
+        foreach name $slices {
+            set pin_arrival [rise_arrival [get_pins $name/clk] $corner]
+            set offset [expr {$pin_arrival + $insertion - $mean}]
+            set worst [expr {max($worst, abs($offset))}]
+            puts $file [format "%s %s pin %.1f registers %.1f offset %+.1f" $corner $name \
+                $pin_arrival [expr {$pin_arrival + $insertion}] $offset]
+        }
+        set low 1e9
+        set high -1e9
+        foreach pin $ports {
+            set arrival [rise_arrival $pin $corner]
+            set low [expr {min($low, $arrival - $mean)}]
+            set high [expr {max($high, $arrival - $mean)}]
+        }
+        set slew [clock_slew $corner]
+        puts $file [format "%s port registers %d from %+.1f to %+.1f ps about the mean" $corner \
+            [llength $ports] $low $high]
+        puts $file [format "%s worst clock slew %.1f ps" $corner $slew]
+        stage_figure $dir ${tag}_${corner}_clock_latency_ps [format %.1f $mean]
+        stage_figure $dir ${tag}_${corner}_slice_offset_ps [format %.1f $worst]
+        stage_figure $dir ${tag}_${corner}_port_skew_ps [format %.1f [expr {max(abs($low), abs($high))}]]
+        stage_figure $dir ${tag}_${corner}_clock_slew_ps [format %.1f $slew]
+    }
+    close $file
+}
+
+# Routing
+# Layer adjustments are the platform's. Global routing must end with no
+# overflow, and the router with no violation.
+set route_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set extraction_rules $kit_platform/rcx_patterns.rules
