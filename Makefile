@@ -107,6 +107,9 @@ include flow/top.mk
 # Own checks: four-state run and scan shift through every chain
 include scripts/checks.mk
 
+# Own measurements of the targets that sign-off does not report
+include scripts/measure.mk
+
 # Floorplan check of the placed top
 .PHONY: check-floorplan-top
 check-floorplan-top: $(TOP_BUILD)/place/check_floorplan.log

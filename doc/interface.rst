@@ -177,8 +177,9 @@ Client interface
 
 A client sends words with a service number ``cli_sid`` (0 to 127) and frame
 markers. A frame is the words of one service from a word with ``cli_sof`` to
-a word with ``cli_eof`` (both set on a one-word frame). The markers are
-counted, and are not otherwise checked: the buffer keeps words, not frames.
+a word with ``cli_eof`` (both set on a one-word frame). The buffer keeps
+words, not frames: frames are counted at their last word, and ``cli_sof`` is
+carried to the slice but not used.
 
 ``cli_ready`` is registered. It is 1 except during reset, during the start-up
 walk and while the client's port buffer is full. A word is accepted at every

@@ -31,6 +31,14 @@ synth = "build/ssm_slice/synth/ssm_slice.v"
 def = "build/ssm_slice/finish/ssm_slice.def"
 gds = "build/ssm_slice/handoff/ssm_slice.gds"
 
+# The buffer keeps words, not frames, and counts frames at their last word,
+# so the first-word marker of the slice's own lane is carried to the slice
+# but read by nothing.
+[[allow]]
+what = "unread_input"
+names = ["cli_in_sof[0]"]
+reason = "frames are counted at cli_eof; cli_sof has no use in a word buffer"
+
 # Scan chains are stitched in layout, so the RTL has the ports with its
 # outputs tied low. The function checks compare with scan_en held low.
 [[inserted]]

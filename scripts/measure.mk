@@ -1,0 +1,55 @@
+# Targets that sign-off does not measure, on a stage's DEF
+
+BUILD ?= build
+OPENROAD ?= openroad
+SLICE_BUILD ?= $(BUILD)/ssm_slice
+TOP_BUILD ?= $(BUILD)/icefall_ssm
+SLICE_LEF ?= $(SLICE_BUILD)/abstract/ssm_slice.lef
+MEASURE_THREADS ?= 2
+MEASURE_ROOT ?= $(BUILD)
+
+# STAGE names the stage to measure. Without it the latest routed stage that
+# has a DEF is taken, else the placement.
+# $(call measure_stage,FOLDER,DESIGN,ROUTED STAGES LATEST FIRST)
+measure_stage = $(or $(STAGE),$(firstword $(foreach stage,$(3),$(if $(wildcard $(1)/$(stage)/$(2).def),$(stage)))),place)
+
+MEASURE_SLICE_STAGE = $(call measure_stage,$(SLICE_BUILD),ssm_slice,finish eco route)
+MEASURE_TOP_STAGE = $(call measure_stage,$(TOP_BUILD),icefall_ssm,finish route)
+
+# $(call measure_run,DEF,FOLDER,EXTRA ENVIRONMENT) writes FOLDER/targets.txt,
+# one session log for each corner beside it, and its own output to
+# FOLDER/measure.log. It fails when a target fails, because the shell's
+# pipefail keeps the session's exit code through tee.
+define measure_run
+test -f $(1) || { echo "measure: $(1) does not exist"; exit 1; }
+mkdir -p $(2)
+$(3) CHECK_DEF=$(1) MEASURE_OUT=$(2)/targets.txt MEASURE_THREADS=$(MEASURE_THREADS) \
+    $(OPENROAD) -threads $(MEASURE_THREADS) -no_init -no_splash -exit scripts/measure_targets.tcl \
+    2>&1 | tee $(2)/measure.log | grep -v -E '^\[(INFO|WARNING) '
+endef
+
+.PHONY: measure-slice measure-top measure-bad
+
+measure-slice:
+	$(call measure_run,$(SLICE_BUILD)/$(MEASURE_SLICE_STAGE)/ssm_slice.def,$(MEASURE_ROOT)/ssm_slice/$(MEASURE_SLICE_STAGE))
+
+# The slices are read as their abstract, and timed by the slice Liberty that
+# the top's layout takes (SLICE_LIB_SS, SLICE_LIB_TT, SLICE_LIB_FF).
+measure-top:
+	$(call measure_run,$(TOP_BUILD)/$(MEASURE_TOP_STAGE)/icefall_ssm.def,$(MEASURE_ROOT)/icefall_ssm/$(MEASURE_TOP_STAGE),CHECK_LEFS=$(SLICE_LEF))
+
+# The script must be seen to fail on a slice whose SLVT share is over the
+# limit, with that target alone failed.
+MEASURE_CASE := tests/cases/measure_slvt_slice.def
+MEASURE_BAD := $(BUILD)/measure_bad
+
+measure-bad:
+	mkdir -p $(MEASURE_BAD)
+	status=0; CHECK_DEF=$(MEASURE_CASE) MEASURE_OUT=$(MEASURE_BAD)/targets.txt \
+	    $(OPENROAD) -threads $(MEASURE_THREADS) -no_init -no_splash -exit scripts/measure_targets.tcl \
+	    > $(MEASURE_BAD)/measure.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|NOT MEASURED) ' $(MEASURE_BAD)/measure.log || true; \
+	if [ $$status -ne 1 ] || ! grep -qx 'verdict_vt_mix FAIL' $(MEASURE_BAD)/targets.txt \
+	    || ! grep -qx 'targets_failed 1' $(MEASURE_BAD)/targets.txt; then \
+	    echo "measure-bad: the bad layout was not rejected on its Vt mix alone"; exit 1; \
+	fi
