@@ -25,7 +25,7 @@ about it and the test or run that shows the fix. A bench run is named as
      - Every accepted word is written at once (an even word as the lower
        half, the odd word rewrites the row from the held half), and the
        engine counts only committed words, whose bank write has happened.
-     - @R1@
+     - ``slice_tb:r1`` (85 rows completed one to three cycles ahead, thresholds 0 and 1); ``ssm_tb:workload`` (row scenarios in slices 1 and 2)
    * - R2
      - After power-up the calendar reads X, so the decision and ``odu_just``
        are unknown. After a reset in traffic, a service keeps its old read
@@ -36,14 +36,14 @@ about it and the test or run that shows the fix. A bench run is named as
        writing unassigned entries and the initial state. Readies stay low and
        positions count as unassigned during the walk, and the sequencer
        starts after it.
-     - @R2@
+     - ``slice_tb:reset_traffic``, ``ssm_tb:resets``; the four-state run on RTL and synthesized netlists (``make fourstate-rtl fourstate-gates``)
    * - R3
      - At 117 um the 52% rule leaves too little cell area once taps, the
        clock tree, hold buffers and port buffers are added.
      - high
      - The slice is sized from a trial taken through the clock tree and hold
        repair, and the outline is fixed only from that.
-     - @R3@
+     - run place_1 (trial: 51.60% on 126.144 x 126.36 um), run slice_route_1 (final: 51.85%)
    * - R4
      - A calendar write for slice 0 is still on the request chain when a
        swap takes effect, so it lands in the wrong bank or on a bank being
@@ -54,7 +54,7 @@ about it and the test or run that shows the fix. A bench run is named as
        chains are empty, calendar requests after a swap wait until the new
        bank has reached every slice, and one request is in the chains at a
        time.
-     - @R4@
+     - ``ssm_tb:workload`` (write then swap with the multiframe start at offsets 0 to 8, all slices), ``ssm_tb:config`` (reads of different slices back to back)
    * - R5
      - With a registered reset the readies stay high for two edges after
        ``rst_n`` falls, so a word is accepted at the edge that clears the
@@ -64,7 +64,7 @@ about it and the test or run that shows the fix. A bench run is named as
        synchronized reset one edge before the logic, and every transfer
        accepted before that edge is discarded by the reset, as the interface
        states.
-     - @R5@
+     - ``ssm_tb:reset_cycles``, ``slice_tb:reset_sweep``
    * - R6
      - A register in every master's return lane is passed 4 - k times by the
        word of column k, so the latency differs by slice and reaches 16
@@ -73,14 +73,14 @@ about it and the test or run that shows the fix. A bench run is named as
      - No register in the master's lanes. If placed timing cannot close the
        one-cycle buses, stations go in by lane index so that every slice
        passes exactly one each way.
-     - @R6@
+     - runs place_1 and top_route_1 (every bus keeps at least 110 ps after routing, so no stations); ``ssm_tb:workload`` (latency per slice, spread 0)
    * - R7
      - The last word of a five-word frame waits in the held half until the
        next frame of its service, which may never come.
      - medium
      - As R1: every word is written at once, so the last word of an odd
        frame is in the bank at once.
-     - @R7@
+     - ``slice_tb:odd``, ``ssm_tb:workload`` (frames of odd length)
    * - R8
      - With ``SERVICES`` below 128, service 100 reads X in RTL but aliases
        another service in the netlist.
@@ -88,7 +88,7 @@ about it and the test or run that shows the fix. A bench run is named as
      - Service numbers of ``SERVICES`` or more are dropped and counted at the
        ingress, unassigned in the calendar and read as zero at the
        thresholds.
-     - @R8@
+     - ``slice_tb:config`` (threshold addresses 128 to 255), ``ssm_tb:lanes``
    * - R9
      - With one feed point per bump, the top grid alone drops about 2.7%, so
        a 2% top and 1% slice split cannot hold.
@@ -96,7 +96,7 @@ about it and the test or run that shows the fix. A bench run is named as
      - The drop is shared as 0.5% in the slice and 2.5% above it, with feed
        points along the M9 straps at 50 um or less and denser straps beside
        the keep-out.
-     - @R9@
+     - the sign-off command's ir check at both levels with the feed points; open in the slice (0.594%), see ``signoff/pending``
    * - R10
      - After reset every service's first visit finds an empty buffer, so a
        10-multiframe window measures 80.9 Gb/s against a limit of 81.9.
@@ -104,20 +104,20 @@ about it and the test or run that shows the fix. A bench run is named as
      - The payload is measured over whole multiframes after one warm-up
        multiframe, with buffers primed and clients offered at their calendar
        rate.
-     - @R10@
+     - ``ssm_tb:workload`` (81.92 Gb/s)
    * - R11
      - Client lane 3 into columns 1 to 3 and the readies into column 3 have
        no driver.
      - low
      - They are tied in the top, in the channels and at the row ends.
-     - @R11@
+     - ``ssm_tb:lanes`` (garbage on idle inputs, nothing leaks), the four-state run
    * - R12
      - The plan counted a client lane as 42 bits and used an optimistic wire
        delay.
      - low
      - A lane is 43 signals with its ready, and the budgets use 45 ps per
        100 um on M7 and 55 to 77 on M4 to M6 at SS.
-     - @R12@
+     - the specification, section Slice port budgets; run top_route_1 (flat bus slacks)
    * - S1
      - Service 5 is full with words 0 to 15 unread. Freeing space on every
        read lets word 16 be written as soon as word 0 is read, and the write
@@ -125,7 +125,7 @@ about it and the test or run that shows the fix. A bench run is named as
      - high
      - Space is freed two words at a time, when the odd word of a row is
        sent, so a row is written only once both its words have left.
-     - @S1@
+     - ``slice_tb:overflow`` (a service held at full buffer), ``ssm_tb:workload`` (slice 3 floods service 5)
    * - S2
      - 2,048 valid words per multiframe is 409 slot cycles plus three words,
        so a framer cannot tell from ``odu_mfs`` alone which slot a byte
@@ -133,7 +133,7 @@ about it and the test or run that shows the fix. A bench run is named as
      - medium
      - The slot count runs on across multiframes, and ``odu_ts1`` marks
        every valid word whose byte 0 carries slot 1.
-     - @S2@
+     - every ``ssm_tb`` run checks ``odu_ts1`` and the slot of every byte; ``ssm_tb:workload`` runs 17 multiframes, which start with slots 1, 49, 17, 65, 33 and 1
    * - S3
      - A ready gated combinationally by ``rst_n`` changes at any time, inside
        a neighbour's setup window, so a mapper can record a word as both
@@ -142,4 +142,4 @@ about it and the test or run that shows the fix. A bench run is named as
      - Both edges of ``rst_n`` are synchronized. The readies are registers
        cleared one edge before the logic behind them is reset, and these
        edges are part of the minimum reset length.
-     - @S3@
+     - ``ssm_tb:reset_cycles`` (readies sampled 0 from edge 3), the four-state run (readies known from edge 3)
