@@ -14,3 +14,4 @@ cts_top,top_route_1,8e8aff5,0,0,6.5,,,1426.7,72.83,"setup +3.6 ps SS on placemen
 route_top,top_route_1,8e8aff5,0,0,8.0,0,0,1667.5,72.97,"extracted: setup +33.6 ps SS; clock slew 44.6 ps SS; port registers -6.0 to +9.1 ps about the mean"
 finish_top,top_route_1,8e8aff5,0,0,8.0,0,0,1667.5,72.97,"func +34.8 / +8.0 ps, shift +246.3 / +8.0 ps; TT clock slew 32.2 ps; sign-off copy: setup +45.9, hold +8.0, sdc fails on func scan port budgets"
 flat_route,top_route_1,8e8aff5,0,0,8.0,,,,,"routed top and slice: func +44.4 / +8.0 ps, shift +257.9 / +8.0 ps; bus paths >= +110.7 ps setup, >= +53.1 ps hold"
+signoff_slice,signoff_slice_1,30155c2,0,0,10.6,0,78,4173.1,51.85,"whole sign-off run: 24 passed; fails structure (unread cli_in_sof[0], since listed), ir 0.594% VDD, drc 78 V1.S.3, record; setup +44.7 ps"
