@@ -279,6 +279,12 @@ position enter a slice and three leave it. The first placement of both
 levels decides between the two schemes before RTL freeze, from the placed
 setup slack of each bus path at SS.
 
+The first placement decided for the plain one-cycle buses (run place_1):
+every bus path kept at least 107 ps of setup slack at SS, and after routing
+at least 110 ps (run top_route_1). The stations are therefore not built, the
+slice ports stay as in the interface, and the worst latency stays at 10
+cycles for the upper half and 11 for the lower.
+
 Service buffer
 --------------
 
@@ -656,6 +662,43 @@ leaves 3,326 µm² for cells, of which the per-service registers take
 2,333 µm². The trial therefore runs through the clock tree and hold repair,
 ``SERVICES`` and the slice size are settled from it, and the outline is fixed
 from them at RTL freeze. It does not grow afterwards.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen once both levels had been routed and the benches passed
+(commit of the freeze is the one that declares it in the README). The
+sizing trial of run place_1 measured 51.60% on a slice of 126.144 x
+126.36 µm (the rule asked for 125.82 µm of height, and one row pair was
+kept as margin), and the routed slice measured 51.85% (run
+slice_route_1). The outline follows from that slice.
+
+.. list-table:: Outline at RTL freeze (runs place_1 and top_route_1)
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Slice
+     - 126.144 x 126.36 µm, 15,940 µm²
+   * - Die
+     - 654.480 x 272.700 µm, 178,477 µm², 2.40:1
+   * - Slice columns (x)
+     - 10.032, 144.144, 278.304 and 412.464 µm
+   * - Rows (y)
+     - south row 6.000 µm (MX), north row 140.400 µm (R0)
+   * - Channels between slices
+     - 7.968 to 8.040 µm (the slices snap to the pin tracks)
+   * - West strip
+     - x 0 to 10.032 µm
+   * - Keep-out
+     - x 548.608 to 654.480 µm, y 0 to 168.480 µm (9.99% of the die)
+   * - Channel beside the keep-out
+     - 10.0 µm
+   * - Top region
+     - x 548.608 to 653.940 µm, y 170.480 to 272.160 µm
+
+The die area of 178,477 µm² and the slice area of 15,940 µm² stand as goals
+in the sign-off configurations, and the outline never grows.
 
 Pins
 ~~~~

@@ -37,11 +37,11 @@ signoff_step() {
     return "$status"
 }
 
-# Function: lock, design description, benches and mutants at both levels
+# Function: lock, design description, benches, coverage and mutants at both levels
 step slice_function signoff_step "$out/slice_function.out" signoff/ssm_slice.toml \
-    --only lock,design,bench,mutants --out "$out/signoff/slice_function"
+    --only lock,design,bench,coverage,mutants --out "$out/signoff/slice_function"
 step top_function signoff_step "$out/top_function.out" signoff/icefall_ssm.toml \
-    --only lock,design,bench,mutants --out "$out/signoff/top_function"
+    --only lock,design,bench,coverage,mutants --out "$out/signoff/top_function"
 
 # Flow of the slice through placement, and the top placed on it
 step place make place-slice abstract-slice place-top
