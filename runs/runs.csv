@@ -15,3 +15,6 @@ route_top,top_route_1,8e8aff5,0,0,8.0,0,0,1667.5,72.97,"extracted: setup +33.6 p
 finish_top,top_route_1,8e8aff5,0,0,8.0,0,0,1667.5,72.97,"func +34.8 / +8.0 ps, shift +246.3 / +8.0 ps; TT clock slew 32.2 ps; sign-off copy: setup +45.9, hold +8.0, sdc fails on func scan port budgets"
 flat_route,top_route_1,8e8aff5,0,0,8.0,,,,,"routed top and slice: func +44.4 / +8.0 ps, shift +257.9 / +8.0 ps; bus paths >= +110.7 ps setup, >= +53.1 ps hold"
 signoff_slice,signoff_slice_1,30155c2,0,0,10.6,0,78,4173.1,51.85,"whole sign-off run: 24 passed; fails structure (unread cli_in_sof[0], since listed), ir 0.594% VDD, drc 78 V1.S.3, record; setup +44.7 ps"
+finish_slice,slice_fix_1,dc858ae,0,0,1.9,,0,4174.1,51.85,"M2 rails under the rows, M5 at 5.4 um; sign-off ir 0.481% VDD / 0.492% VSS, drc 0 V1.S.3; setup +18.2 ps SS; grid change uncommitted"
+finish_slice,slice_fix_1,dc858ae,0,0,2.3,,0,4173.7,51.85,"M2 rails and M5 at 2.7 um; setup +20.5 ps SS, hold +6.2 SS / +2.3 FF; grid change uncommitted"
+signoff_slice,slice_fix_1,dc858ae,0,0,10.4,,0,4173.7,51.85,"--only ir, drc, slack on the M5 2.7 um layout: drop 0.396% VDD / 0.374% VSS at the state memory, drc 0 in 36 of 169 windows; setup +28.9 ps"

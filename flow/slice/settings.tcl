@@ -60,7 +60,10 @@ set pin_side_order {
 set grid(rail_width) 0.018
 set grid(m5_width) 0.12
 set grid(m5_spacing) 0.072
-set grid(m5_pitch) 5.4
+# M5 straps at half the M6 pitch, so that the rows in the pin channels
+# between macros, where the macro clock buffers stand, lie within about
+# 1.4 um of a strap.
+set grid(m5_pitch) 2.7
 set grid(m5_offset) 0.3
 set grid(m6_width) 0.288
 set grid(m6_spacing) 0.096
