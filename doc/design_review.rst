@@ -25,7 +25,7 @@ about it and the test or run that shows the fix. A bench run is named as
      - Every accepted word is written at once (an even word as the lower
        half, the odd word rewrites the row from the held half), and the
        engine counts only committed words, whose bank write has happened.
-     - ``slice_tb:r1`` (85 rows completed one to three cycles ahead, thresholds 0 and 1); ``ssm_tb:workload`` (row scenarios in slices 1 and 2)
+     - ``slice_tb:r1`` (85 rows completed one to three cycles ahead, thresholds 0 and 1); ``ssm_tb:workload`` (row scenarios in slices 1, 2 and 7)
    * - R2
      - After power-up the calendar reads X, so the decision and ``odu_just``
        are unknown. After a reset in traffic, a service keeps its old read
