@@ -774,13 +774,20 @@ shift in ``shift`` mode. ``scan_en`` is buffered as a tree, like a clock.
 Power grid and IR drop
 ----------------------
 
-The slice grid has M1 rails and straps on M5 and M6, with M5 straps laid
-across the M4 supply pins of each macro. The slice supply pins are on M6. The
-top runs its grid on M8 and M9 and steps down through M7 to the slice supply
-pins and to the top cells in the channels and the top region. The grid is fed
-at bump pads on M9, with feed points along the M9 straps 50 µm apart or less
-on each rail and none over the keep-out. The M8 and M9 straps are denser
-beside the keep-out, where slices 3 and 7 are fed from one side only.
+The slice grid has M1 rails with M2 rails over them, and straps on M5 (at
+2.7 µm) and M6, with M5 straps laid across the M4 supply pins of each macro.
+The M2 rails carry more than half of the rail current and give the grid's
+vias an M2 end cap, which the kit's V1 spacing rule needs beside the scan
+flops (run slice_fix_1). The slice supply pins are on M6. The top runs its
+grid on M8 and M9 and steps down through M7 to the slice supply pins and to
+the top cells in the channels and the top region. Each slice column gets a
+pair of M7 straps centred on the slice's pins. The grid is fed at bump pads
+on M9, 50 µm apart or less on each rail and none over the keep-out, and each
+bump feeds every M9 strap of its rail under its 16 µm pad. The plan asked
+for denser M8 and M9 straps beside the keep-out, where slices 3 and 7 are
+fed from one side only. At 1.6 µm the wide-metal spacing of 1.0 µm allows
+no pitch below 5.2 µm, so the straps run at 5.4 µm over the whole core
+instead, the density first planned for that band (run top_ir_1).
 
 The macros are budgeted as accessed every cycle, at 3.0 mW for each
 256x64 bank, 2.0 mW for each calendar and 2.5 mW for the state memory. That

@@ -18,3 +18,6 @@ signoff_slice,signoff_slice_1,30155c2,0,0,10.6,0,78,4173.1,51.85,"whole sign-off
 finish_slice,slice_fix_1,dc858ae,0,0,1.9,,0,4174.1,51.85,"M2 rails under the rows, M5 at 5.4 um; sign-off ir 0.481% VDD / 0.492% VSS, drc 0 V1.S.3; setup +18.2 ps SS; grid change uncommitted"
 finish_slice,slice_fix_1,dc858ae,0,0,2.3,,0,4173.7,51.85,"M2 rails and M5 at 2.7 um; setup +20.5 ps SS, hold +6.2 SS / +2.3 FF; grid change uncommitted"
 signoff_slice,slice_fix_1,dc858ae,0,0,10.4,,0,4173.7,51.85,"--only ir, drc, slack on the M5 2.7 um layout: drop 0.396% VDD / 0.374% VSS at the state memory, drc 0 in 36 of 169 windows; setup +28.9 ps"
+ir_top,top_ir_1,e609e3f,,,,,,,,"before: whole sign-off run, ir 3.764% VDD (26.3 mV, u_slice6) / 4.089% VSS (28.6 mV, u_slice1), one feed point a bump"
+ir_top,top_ir_1,e609e3f,,,,,,,,"--only ir: feed points along the 16 um pads, M8 and M9 at 5.4 um: 2.16% VDD / 2.30% VSS, pass"
+finish_top,top_ir_1,f583452,0,0,7.7,0,0,1695.4,72.99,"M7 pairs on the slice pins as well: func +19.7 / +7.7 ps, shift +212.0 / +7.7 ps; --only ir 1.25% VDD, VSS 1.39% by hand (no verdict yet); slice views of f583452; grid change uncommitted"

@@ -60,15 +60,15 @@ set pin_layer(south) M5
 
 # Power grid
 # M7 carries the grid over the slices down to their M6 supply pins, and M8
-# and M9 spread it from the bumps. Beside the keep-out the M8 and M9 straps
-# run at half pitch, because slices 3 and 7 are fed from one side there.
+# and M9 spread it from the bumps. Straps of 1.6 um on M8 and M9 need 1.0 um
+# of spacing to their neighbours (the LEF's wide-metal rule), so a pair at
+# 5.4 um sits just above the tightest pitch of 5.2 um.
 set rail_width 0.018
 set strap(M5) {width 0.12 pitch 2.16 offset 1.08}
 set strap(M6) {width 0.288 pitch 4.32 offset 1.08}
-set strap(M7) {width 0.544 pitch 10.8}
-set strap(M8) {width 1.6 pitch 10.8}
-set strap(M9) {width 1.6 pitch 10.8}
-set dense_band 32.4
+set strap(M7) {width 0.544 pitch 10.8 pair_gap 0.256 run_margin 1.0}
+set strap(M8) {width 1.6 pitch 5.4}
+set strap(M9) {width 1.6 pitch 5.4}
 set cut_pitch(M6-M7) 0.078
 set cut_pitch(M8-M9) 0.114
 set feed_pitch 50.0
