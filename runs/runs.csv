@@ -23,3 +23,4 @@ ir_top,top_ir_1,e609e3f,,,,,,,,"--only ir: feed points along the 16 um pads, M8 
 finish_top,top_ir_1,f583452,0,0,7.7,0,0,1695.4,72.99,"M7 pairs on the slice pins as well: func +19.7 / +7.7 ps, shift +212.0 / +7.7 ps; --only ir 1.25% VDD, VSS 1.39% by hand (no verdict yet); slice views of f583452; grid change uncommitted"
 signoff_top,signoff_top_1,3c816ef,0,0,8.0,0,181,1667.5,72.97,"whole sign-off run: 24 passed; fails gatesim (slice assertions from random start), ir 3.76% VDD / 4.09% VSS, drc 181 V1.S.3, levels, stale mutant row; setup +45.9 ps"
 signoff_slice,signoff_slice_2,f583452,0,0,10.4,0,0,4173.7,51.85,"whole sign-off run with --record: every applicable check passes (ir 0.396% / 0.374%, drc clean); verdict FAIL only on a stale pending row, since removed; setup +28.9 ps"
+signoff_slice,signoff_slice_3,f583452,0,0,10.4,0,0,4173.7,51.85,"whole sign-off run on the configuration of e1a1f0e: SIGNOFF PASS, 29 checks passed"

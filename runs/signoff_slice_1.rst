@@ -25,3 +25,17 @@ The record row is written by the first whole run that passes the rest.
 The GDS holds the memories as empty cells, because the kit has no layout
 for them, so drc and lvs judged them by their LEF pins only. Power and drop
 rest on Liberty and on the memories' stated power, and are estimates.
+
+Follow-up runs
+--------------
+
+After the grid change of run slice_fix_1 (commit f583452), the whole run
+signoff_slice_2 passed every applicable check (drop 0.396% on VDD and
+0.374% on VSS, no judged DRC marker, setup +28.9 ps, hold +10.4 ps) and
+wrote ``runs/signoff.csv``; its verdict read FAIL only on the pending row of
+the missing record. With that row removed, the whole run signoff_slice_3
+ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS ssm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
