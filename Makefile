@@ -56,7 +56,7 @@ export CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export MACRO_LEFS := $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
 
-.PHONY: all synth-slice synth-top eqcheck-slice clean
+.PHONY: all synth-slice synth-top equivalence-slice clean
 
 all: synth-slice synth-top
 
@@ -88,14 +88,14 @@ $(TOP_SYNTH)/icefall_ssm.v: $(call sums,$(TOP_RTL) constraints/top/func.sdc $(SY
 # Equivalence
 SLICE_EQUIVALENCE = $(or $(realpath $(BUILD)),$(error $(BUILD) is missing))/ssm_slice/equivalence/synth
 
-eqcheck-slice: $(SLICE_SYNTH)/ssm_slice.v
+equivalence-slice: $(SLICE_SYNTH)/ssm_slice.v
 	$(call EQUIVALENCE,ssm_slice,$<,$(SLICE_SYNTH)/stages,synth,$(SLICE_EQUIVALENCE),$(SLICE_RTL))
 
 # The last netlist of the flow that CI runs: the placed slice
 SLICE_PLACE_EQUIVALENCE = $(or $(realpath $(BUILD)),$(error $(BUILD) is missing))/ssm_slice/equivalence/place
 
-.PHONY: eqcheck-slice-place
-eqcheck-slice-place: $(SLICE_BUILD)/place/ssm_slice.odb
+.PHONY: equivalence-slice-place
+equivalence-slice-place: $(SLICE_BUILD)/place/ssm_slice.odb
 	$(call EQUIVALENCE_LAYOUT,ssm_slice,$(SLICE_BUILD)/place/ssm_slice.v,$(SLICE_SYNTH)/stages,$(SLICE_PLACE_EQUIVALENCE),$(SLICE_RTL))
 
 # Layout of the slice: floorplan, scan, placement, the sizing trial and views

@@ -49,7 +49,7 @@ step flow_guard make flow-guard
 step flow_guard_bad make flow-guard-bad
 
 # Equivalence of the flow's last slice netlist with the RTL
-step equivalence make eqcheck-slice-place
+step equivalence make equivalence-slice-place
 
 # Constraints and taps of every level before routing
 step slice_early signoff_step "$out/slice_early.out" signoff/ssm_slice.toml \
