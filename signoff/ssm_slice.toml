@@ -130,8 +130,3 @@ output_ns = [0.0, 4.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3.0
-
-# Outline fixed at RTL freeze (specification, Outline at RTL freeze)
-[[goal]]
-figure = "die_area_um2"
-max = 15940
