@@ -5,6 +5,11 @@ create_clock -name clk -period 941 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
+# Clock tree slew
+# Sign-off's bar of 60 ps at the register clock pins holds at every pin of the
+# tree and at every corner, so the tree is built to it at the slow corner.
+set_max_transition 60 -clock_path [get_clocks clk]
+
 # Test
 # scan_en is low in functional operation. Holding it at 0 times the scan
 # flops through their data inputs and keeps the clock gates under their enables.

@@ -5,6 +5,11 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
+# Clock tree slew
+# Sign-off's bar of 60 ps at the register clock pins holds at every pin of the
+# tree and at every corner, so the tree is built to it at the slow corner.
+set_max_transition 60 -clock_path [get_clocks clk]
+
 # Test
 # scan_en is high through the whole shift, so every scan flop takes its scan
 # input and every clock gate is open.

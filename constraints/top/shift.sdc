@@ -5,6 +5,11 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
+# Clock tree slew
+# Sign-off's bar of 60 ps at the register clock pins holds at every pin of the
+# tree and at every corner, so the tree is built to it at the slow corner.
+set_max_transition 60 -clock_path [get_clocks clk]
+
 # Test
 # scan_en is high through the whole shift, so every scan flop takes its scan
 # input and every clock gate is open.
@@ -17,7 +22,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The driver is left out where a timing view is written (::timing_view set
+# to 1), because its delay would otherwise go into every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 # The specification gives the clients 5 fF in functional mode only, and every
 # port 10 fF in shift.
 set_load 10 [get_ports {clk rst_n scan_en scan_in* scan_out* cfg_* cli_*}]
