@@ -4,7 +4,7 @@ BUILD ?= build
 OPENROAD ?= openroad
 SLICE_BUILD ?= $(BUILD)/ssm_slice
 TOP_BUILD ?= $(BUILD)/icefall_ssm
-SLICE_LEF ?= $(SLICE_BUILD)/abstract/ssm_slice.lef
+SLICE_LEF ?= $(SLICE_BUILD)/handoff/ssm_slice.lef
 MEASURE_THREADS ?= 2
 MEASURE_ROOT ?= $(BUILD)
 

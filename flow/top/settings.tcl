@@ -32,7 +32,7 @@ set slice_abstract [kit_setting SLICE_ABSTRACT $root/build/ssm_slice/handoff]
 set slice_lef [kit_setting SLICE_LEF $slice_abstract/ssm_slice.lef]
 set slice_lib(ss) [kit_setting SLICE_LIB_SS $slice_abstract/ssm_slice_ss.lib]
 set slice_lib(ff) [kit_setting SLICE_LIB_FF $slice_abstract/ssm_slice_ff.lib]
-set slice_lib(tt) [kit_setting SLICE_LIB_TT $root/build/ssm_slice/abstract/ssm_slice_tt.lib]
+set slice_lib(tt) [kit_setting SLICE_LIB_TT $slice_abstract/ssm_slice_tt.lib]
 set sdc(func) [kit_setting TOP_SDC_FUNC $root/constraints/top/func.sdc]
 set sdc(shift) [kit_setting TOP_SDC_SHIFT $root/constraints/top/shift.sdc]
 
