@@ -65,6 +65,9 @@ $(SLICE_PICTURES): $(SLICE_BUILD)/%/ssm_slice.png: $(SLICE_BUILD)/%/ssm_slice.od
 
 check-floorplan-slice: $(SLICE_BUILD)/place/check_floorplan.log
 
+.PHONY: check-floorplan-slice-finish
+check-floorplan-slice-finish: $(SLICE_BUILD)/finish/check_floorplan.log
+
 picture-slice: $(SLICE_BUILD)/place/ssm_slice.png
 
 # The check must be seen to fail on a layout that breaks its rules.

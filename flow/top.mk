@@ -10,13 +10,12 @@ export TOP_OUT ?= $(abspath $(TOP_BUILD))
 export SLICE_OUT ?= $(abspath $(SLICE_BUILD))
 export TOP_NETLIST ?= $(abspath $(TOP_SYNTH))/icefall_ssm.v
 
-# The top is laid out on the slice's hand-off views. The slice writes no TT
-# Liberty there, so the one of its sizing trial serves the TT clock readings.
+# The top is laid out on the slice's hand-off views.
 SLICE_ABSTRACT ?= $(SLICE_BUILD)/handoff
 export SLICE_LEF ?= $(SLICE_ABSTRACT)/ssm_slice.lef
 export SLICE_LIB_SS ?= $(SLICE_ABSTRACT)/ssm_slice_ss.lib
 export SLICE_LIB_FF ?= $(SLICE_ABSTRACT)/ssm_slice_ff.lib
-export SLICE_LIB_TT ?= $(SLICE_BUILD)/abstract/ssm_slice_tt.lib
+export SLICE_LIB_TT ?= $(SLICE_ABSTRACT)/ssm_slice_tt.lib
 
 TOP_FLOORPLAN := $(TOP_BUILD)/floorplan
 TOP_PLACE := $(TOP_BUILD)/place
@@ -113,7 +112,20 @@ $(TOP_HANDOFF)/icefall_ssm.gds: $(TOP_FINISH)/icefall_ssm.odb $(SLICE_GDS) $(SLI
 	    $(addprefix --gds ,$(TOP_KIT_GDS)) --block ssm_slice=$(SLICE_GDS) \
 	    --allow-empty 'fake.*' --output $@ 2>&1 | tee $(TOP_FINISH)/gds.log
 
-handoff-top: $(TOP_HANDOFF)/icefall_ssm.gds $(addprefix $(TOP_HANDOFF)/,$(TOP_VIEWS))
+handoff-top: $(TOP_HANDOFF)/icefall_ssm.gds $(addprefix $(TOP_HANDOFF)/,$(TOP_VIEWS)) $(TOP_HANDOFF)/icefall_ssm.lef
+
+# Liberty of the top for each corner, each in a session of its own, and its
+# LEF with the slow one
+TOP_CORNERS := ff tt ss
+
+$(TOP_HANDOFF)/icefall_ssm.lef: $(TOP_FINISH)/icefall_ssm.odb $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF) \
+        $(call sums,$(TOP_SDCS) flow/top/views.tcl $(TOP_LAYOUT_SCRIPTS))
+	rm -rf $(TOP_BUILD)/views $@ $(TOP_CORNERS:%=$(TOP_HANDOFF)/icefall_ssm_%.lib)
+	mkdir -p $(TOP_BUILD)/views $(TOP_HANDOFF)
+	for corner in $(TOP_CORNERS); do \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(TOP_HANDOFF)) \
+	        $(PNR) flow/top/views.tcl 2>&1 | tee $(TOP_BUILD)/views/views_$$corner.log; \
+	done
 
 $(addprefix $(TOP_HANDOFF)/,$(TOP_VIEWS)): $(TOP_HANDOFF)/%: $(TOP_FINISH)/icefall_ssm.odb
 	mkdir -p $(@D)
@@ -133,7 +145,11 @@ $(TOP_FINISH)/icefall_ssm.png: $(TOP_FINISH)/icefall_ssm.odb $(call sums,flow/to
 SLICE_ROUTED ?= $(SLICE_BUILD)/finish
 TOP_FLAT_ROUTED := $(TOP_BUILD)/flat/route
 
-flat-timing-routed: $(TOP_FLAT_ROUTED)/func_bus_paths.txt $(TOP_FLAT_ROUTED)/shift_bus_paths.txt
+flat-timing-routed: flat-timing-routed-func flat-timing-routed-shift
+
+.PHONY: flat-timing-routed-func flat-timing-routed-shift flat-timing-bad
+flat-timing-routed-func: $(TOP_FLAT_ROUTED)/func_bus_paths.txt
+flat-timing-routed-shift: $(TOP_FLAT_ROUTED)/shift_bus_paths.txt
 
 $(TOP_FLAT_ROUTED)/%_bus_paths.txt: $(TOP_FINISH)/icefall_ssm.odb $(SLICE_ROUTED)/ssm_slice.odb \
         $(SUM_DIR)/constraints/top/%.sdc.sum \
@@ -142,3 +158,22 @@ $(TOP_FLAT_ROUTED)/%_bus_paths.txt: $(TOP_FINISH)/icefall_ssm.odb $(SLICE_ROUTED
 	FLAT_MODE=$* FLAT_STAGE=route FLAT_SLICE_STAGE=$(notdir $(SLICE_ROUTED)) \
 	    FLAT_TOP_NETLIST=$(abspath $(TOP_FINISH))/views/icefall_ssm.v \
 	    $(PNR) scripts/flat_timing.tcl 2>&1 | tee $(@D)/$*.log
+
+# The flat run must be seen to fail on constraints that no path meets.
+flat-timing-bad: $(TOP_FINISH)/icefall_ssm.odb $(SLICE_ROUTED)/ssm_slice.odb
+	mkdir -p $(BUILD)/flat_timing_bad
+	! FLAT_MODE=func FLAT_STAGE=route FLAT_SLICE_STAGE=$(notdir $(SLICE_ROUTED)) \
+	    FLAT_TOP_NETLIST=$(abspath $(TOP_FINISH))/views/icefall_ssm.v FLAT_OUT=$(abspath $(BUILD))/flat_timing_bad \
+	    TOP_SDC_FUNC=$(abspath tests/cases/flat_timing_tight.sdc) \
+	    $(PNR) scripts/flat_timing.tcl > $(BUILD)/flat_timing_bad/func.log 2>&1
+	grep -E '^flat func FAIL setup_ss -' $(BUILD)/flat_timing_bad/func.log
+
+# Floorplan check of the routed top
+.PHONY: check-floorplan-top-finish
+check-floorplan-top-finish: $(TOP_FINISH)/check_floorplan.log
+
+$(TOP_FINISH)/check_floorplan.log: $(TOP_FINISH)/icefall_ssm.odb \
+        $(call sums,scripts/check_floorplan.tcl flow/top/settings.tcl)
+	CHECK_DEF=$(TOP_FINISH)/icefall_ssm.def CHECK_LEFS=$(SLICE_LEF) $(OPENROAD) -no_init -no_splash -exit \
+	    scripts/check_floorplan.tcl 2>&1 | tee $@.running
+	mv $@.running $@

@@ -125,3 +125,18 @@ foreach pin [all_registers -data_pins] {
 }
 
 report_bus_paths $flat_dir/${mode}_bus_paths inside
+
+# Verdict
+# A mode with no timed path fails as well as one with a negative slack.
+set setup [worst_slack -corner ss -max]
+set hold [worst_slack -corner ff -min]
+if {abs($setup) > 1e6 || abs($hold) > 1e6} {
+    puts "flat $mode FAIL no timed path (stage $stage, slices $slice_stage)"
+    exit 1
+}
+set verdict [expr {$setup >= 0 && $hold >= 0 ? "PASS" : "FAIL"}]
+puts [format "flat %s %s setup_ss %+.1f ps hold_ff %+.1f ps (stage %s, slices %s)" \
+    $mode $verdict $setup $hold $stage $slice_stage]
+if {$verdict ne "PASS"} {
+    exit 1
+}
