@@ -12,15 +12,16 @@ set bus_pins(ready) [bits cli_in_ready 0 1]
 set bus_pins(request) [concat creq_in_valid creq_in_bank [bits creq_in_op 0 4] [bits creq_in_slice 0 3] \
     [bits creq_in_addr 0 8] [bits creq_in_data 0 32]]
 set bus_pins(response) [concat crsp_out_valid [bits crsp_out_data 0 32]]
-set bus_into {position 1 return 0 client 1 ready 0 request 1 response 0}
+set bus_pins(reset) rst_n
+set bus_into {position 1 return 0 client 1 ready 0 request 1 response 0 reset 1}
 
 proc report_bus_paths {prefix endpoints_name} {
     upvar 1 $endpoints_name endpoints
     set detail $prefix.rpt
     close [open $detail w]
     set table [open $prefix.txt w]
-    puts $table [format "%-9s %-9s %9s %9s  %s" bus slice setup_ss hold_ff "worst setup path"]
-    foreach bus {position return client ready request response} {
+    puts $table [format "%-11s %-9s %9s %9s %9s %9s  %s" bus slice setup_ss setup_ff hold_ss hold_ff "worst setup path"]
+    foreach bus {position return client ready request response reset} {
         foreach slice [concat $::north_row $::south_row] {
             set pins [get_pins [lmap name $::bus_pins($bus) { string cat $slice/ $name }]]
             if {![dict get $::bus_into $bus]} {
@@ -32,7 +33,7 @@ proc report_bus_paths {prefix endpoints_name} {
             }
             set row [list $bus $slice]
             set ends ""
-            foreach {delay corner} {max ss min ff} {
+            foreach {delay corner} {max ss max ff min ss min ff} {
                 set paths [find_timing_paths {*}$scope -path_delay $delay -corner $corner]
                 if {[llength $paths] == 0} {
                     lappend row "-"
@@ -40,7 +41,7 @@ proc report_bus_paths {prefix endpoints_name} {
                 }
                 set path [lindex $paths 0]
                 lappend row [format %.1f [get_property $path slack]]
-                if {$delay eq "max"} {
+                if {$delay eq "max" && $corner eq "ss"} {
                     set ends "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
                 }
                 set file [open $detail a]
@@ -49,7 +50,7 @@ proc report_bus_paths {prefix endpoints_name} {
                 report_checks {*}$scope -path_delay $delay -corner $corner -format full_clock_expanded \
                     -digits 1 >> $detail
             }
-            puts $table [format "%-9s %-9s %9s %9s  %s" {*}$row $ends]
+            puts $table [format "%-11s %-9s %9s %9s %9s %9s  %s" {*}$row $ends]
         }
     }
     close $table

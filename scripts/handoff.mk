@@ -1,0 +1,128 @@
+# Clock-tree slew, pin orders and bus-plan tables on the finished layouts
+
+BUILD ?= build
+SLICE_BUILD ?= $(BUILD)/ssm_slice
+TOP_BUILD ?= $(BUILD)/icefall_ssm
+PYTHON ?= python3
+
+SLICE_FINISH_DEF ?= $(SLICE_BUILD)/finish/ssm_slice.def
+TOP_FINISH_DEF ?= $(TOP_BUILD)/finish/icefall_ssm.def
+SLICE_HANDOFF_VIEWS ?= $(SLICE_BUILD)/handoff
+
+# Clock-tree slew
+# One session for each mode and corner. Each level has one extraction, which
+# serves every corner, unless a parasitics/CORNER.spef stands beside the
+# layout. Every session runs, and the target fails after the last one if any
+# of them failed.
+CLOCK_SLEW_OUT ?= $(BUILD)/clock_slew
+CLOCK_SLEW_MODES ?= func shift
+CLOCK_SLEW_CORNERS ?= ss tt ff
+SLICE_FINISH_SPEF ?= $(SLICE_BUILD)/finish/ssm_slice.spef
+TOP_FINISH_SPEF ?= $(TOP_BUILD)/finish/views/icefall_ssm.spef
+
+# $(call clock_slew_sessions,LEVEL,LAYOUT,SPEF,FOLDER,EXTRA ENVIRONMENT)
+define clock_slew_sessions
+mkdir -p $(4)
+rm -f $(4)/summary.txt
+failed=0; \
+for mode in $(CLOCK_SLEW_MODES); do \
+    for corner in $(CLOCK_SLEW_CORNERS); do \
+        spef=$(dir $(2))parasitics/$$corner.spef; \
+        [ -f $$spef ] || spef=$(3); \
+        log=$(4)/$${mode}_$$corner.log; \
+        CLOCK_LEVEL=$(1) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_LAYOUT=$(2) CLOCK_SPEF=$$spef \
+            CLOCK_REPORT=$(4)/$${mode}_$$corner.txt $(5) $(PNR) scripts/clock_slew.tcl > $$log 2>&1 || failed=1; \
+        grep '^clock_slew ' $$log | tee -a $(4)/summary.txt \
+            || { echo "clock_slew $(1) $$mode $$corner FAIL the session stopped, see $$log" | tee -a $(4)/summary.txt; failed=1; }; \
+    done; \
+done; \
+exit $$failed
+endef
+
+.PHONY: clock-slew clock-slew-slice clock-slew-top clock-slew-bad
+
+clock-slew: clock-slew-slice clock-slew-top
+
+clock-slew-slice:
+	$(call clock_slew_sessions,slice,$(SLICE_FINISH_DEF),$(SLICE_FINISH_SPEF),$(CLOCK_SLEW_OUT)/ssm_slice)
+
+# The slices are read as their hand-off abstract and the Liberty of the corner.
+CLOCK_SLEW_SLICE_VIEWS = CLOCK_BLOCK_LEFS=$(SLICE_HANDOFF_VIEWS)/ssm_slice.lef \
+    CLOCK_BLOCK_LIBS=$(SLICE_HANDOFF_VIEWS)/ssm_slice_$$corner.lib
+
+clock-slew-top:
+	$(call clock_slew_sessions,top,$(TOP_FINISH_DEF),$(TOP_FINISH_SPEF),$(CLOCK_SLEW_OUT)/icefall_ssm,$(CLOCK_SLEW_SLICE_VIEWS))
+
+# The measurement must be seen to fail on the finished slice under a limit
+# that its tree misses, under no limit, and with a clock that reaches no
+# clock pin, each for its own reason.
+CLOCK_SLEW_BAD := $(BUILD)/clock_slew_bad
+
+# $(call clock_slew_case,CASE,EXPECTED VERDICT)
+define clock_slew_case
+status=0; CLOCK_LEVEL=slice CLOCK_MODE=func CLOCK_CORNER=ss CLOCK_LAYOUT=$(SLICE_FINISH_DEF) \
+    CLOCK_SPEF=$(SLICE_FINISH_SPEF) CLOCK_SDC=tests/cases/clock_slew_$(1).sdc CLOCK_REPORT=$(CLOCK_SLEW_BAD)/$(1).txt \
+    $(PNR) scripts/clock_slew.tcl > $(CLOCK_SLEW_BAD)/$(1).log 2>&1 || status=$$?; \
+grep '^clock_slew ' $(CLOCK_SLEW_BAD)/$(1).log || true; \
+if [ $$status -eq 0 ] || ! grep -qE '^clock_slew slice func ss $(2)' $(CLOCK_SLEW_BAD)/$(1).log; then \
+    echo "clock-slew-bad: the case $(1) was not rejected for its own reason"; exit 1; \
+fi
+endef
+
+clock-slew-bad:
+	mkdir -p $(CLOCK_SLEW_BAD)
+	$(call clock_slew_case,tight,FAIL worst [0-9.]+ at [^ ]+ \([0-9]+ pins\)$$)
+	$(call clock_slew_case,no_limit,FAIL worst - at none \(0 pins\): the constraints set no -clock_path)
+	$(call clock_slew_case,wrong_root,FAIL worst [0-9.]+ at [^ ]+ \([0-9]+ pins\): no clock pin found)
+
+# Pin orders
+# Every side of the slice as laid out (R0), as placed mirrored (MX), and of
+# the top, with the abstract's pins held to the layout's.
+PIN_ORDERS ?= $(BUILD)/handoff/pin_orders
+
+.PHONY: pin-orders pin-order-bad
+
+pin-orders:
+	$(PYTHON) scripts/pin_order.py --slice-def $(SLICE_FINISH_DEF) --slice-lef $(SLICE_HANDOFF_VIEWS)/ssm_slice.lef \
+	    --top-def $(TOP_FINISH_DEF) --out $(PIN_ORDERS)
+
+# A slice abstract with one pin moved must be refused.
+PIN_ORDER_CASE := tests/cases/pin_order_moved
+PIN_ORDER_BAD := $(BUILD)/pin_order_bad
+
+pin-order-bad:
+	mkdir -p $(PIN_ORDER_BAD)
+	status=0; $(PYTHON) scripts/pin_order.py --slice-def $(PIN_ORDER_CASE)/slice.def \
+	    --slice-lef $(PIN_ORDER_CASE)/slice.lef --top-def $(PIN_ORDER_CASE)/top.def --out $(PIN_ORDER_BAD) \
+	    > $(PIN_ORDER_BAD)/pin_order.log 2>&1 || status=$$?; \
+	cat $(PIN_ORDER_BAD)/pin_order.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'disagree on 1 pins (cli_out_data\[0\])' $(PIN_ORDER_BAD)/pin_order.log; then \
+	    echo "pin-order-bad: the moved pin was not found"; exit 1; \
+	fi
+
+# Slack tables of the bus plan
+# Read from the flat run of both routed levels, which must be newer than
+# their layouts. BUS_PLAN_RUN names that run as the runs table does.
+BUS_PLAN_FLAT ?= $(TOP_BUILD)/flat/route
+BUS_PLAN_TABLES ?= $(BUILD)/bus_plan/slack_tables.rst
+BUS_PLAN_RUN ?=
+
+.PHONY: bus-plan-tables bus-plan-tables-bad
+
+bus-plan-tables:
+	$(PYTHON) scripts/bus_plan_tables.py --flat $(BUS_PLAN_FLAT) --output $(BUS_PLAN_TABLES) \
+	    $(if $(BUS_PLAN_RUN),--run $(BUS_PLAN_RUN)) \
+	    --layout $(TOP_BUILD)/finish/icefall_ssm.odb --layout $(SLICE_BUILD)/finish/ssm_slice.odb
+
+# A flat run that lost the figures of one slice must be refused.
+BUS_PLAN_CASE := tests/cases/bus_plan_gap
+BUS_PLAN_BAD := $(BUILD)/bus_plan_bad
+
+bus-plan-tables-bad:
+	mkdir -p $(BUS_PLAN_BAD)
+	status=0; $(PYTHON) scripts/bus_plan_tables.py --flat $(BUS_PLAN_CASE) --modes func --buses position \
+	    --output $(BUS_PLAN_BAD)/slack_tables.rst > $(BUS_PLAN_BAD)/bus_plan_tables.log 2>&1 || status=$$?; \
+	cat $(BUS_PLAN_BAD)/bus_plan_tables.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'position u_slice7: no row' $(BUS_PLAN_BAD)/bus_plan_tables.log; then \
+	    echo "bus-plan-tables-bad: the missing slice was not found"; exit 1; \
+	fi
