@@ -110,6 +110,9 @@ include scripts/checks.mk
 # Own measurements of the targets that sign-off does not report
 include scripts/measure.mk
 
+# Clock-tree slew, pin orders and the bus plan's tables on the final layouts
+include scripts/handoff.mk
+
 # Floorplan check of the placed top
 .PHONY: check-floorplan-top
 check-floorplan-top: $(TOP_BUILD)/place/check_floorplan.log
@@ -138,7 +141,32 @@ flow-guard-bad: $(SLICE_BUILD)/place/ssm_slice.odb
 	$(PNR) tests/cases/flow_guard_read.tcl > $(BUILD)/flow_guard_bad/read.log 2>&1
 	! scripts/flow_guard.sh $(BUILD)/flow_guard_bad/read.log
 
+# Hand-off
+# Every view of both levels and the flat timing reports in one folder
+HANDOFF := $(BUILD)/handoff
+SLICE_VIEWS_OUT := ssm_slice.gds ssm_slice.lef ssm_slice_ss.lib ssm_slice_tt.lib ssm_slice_ff.lib ssm_slice.v \
+    ssm_slice.spef ssm_slice_func.sdc ssm_slice_shift.sdc
+TOP_VIEWS_OUT := icefall_ssm.gds icefall_ssm.lef icefall_ssm_ss.lib icefall_ssm_tt.lib icefall_ssm_ff.lib \
+    icefall_ssm.v icefall_ssm.spef icefall_ssm_func.sdc icefall_ssm_shift.sdc
+FLAT_REPORTS := $(foreach mode,func shift,$(mode)_setup_ss.rpt $(mode)_hold_ff.rpt $(mode)_summary.txt \
+    $(mode)_bus_paths.txt $(mode)_bus_paths.rpt)
+
+.PHONY: handoff
+handoff: handoff-slice handoff-top flat-timing-routed pin-orders
+	rm -rf $(HANDOFF)/ssm_slice $(HANDOFF)/icefall_ssm $(HANDOFF)/flat
+	mkdir -p $(HANDOFF)/ssm_slice $(HANDOFF)/icefall_ssm $(HANDOFF)/flat
+	cp $(addprefix $(SLICE_BUILD)/handoff/,$(SLICE_VIEWS_OUT)) $(HANDOFF)/ssm_slice/
+	cp $(addprefix $(TOP_BUILD)/handoff/,$(TOP_VIEWS_OUT)) $(HANDOFF)/icefall_ssm/
+	cp $(addprefix $(TOP_BUILD)/flat/route/,$(FLAT_REPORTS)) $(HANDOFF)/flat/
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF)"
+
 # Sign-off
+# Both levels from synthesis to GDS, the sign-off command on each, and the
+# project's own checks on the final layouts. It stays out of CI.
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
 
 clean:
 	rm -rf $(SLICE_BUILD) $(TOP_BUILD)

@@ -1,30 +1,27 @@
 #!/usr/bin/env bash
-# Runs the landing checks in order, each as one step, and ends with a line
-# of passed and failed steps. A failed step does not stop the ones after it
-# unless they need its results.
+# Runs the landing checks in three lanes side by side and ends with a line
+# of passed and failed steps.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/ci
+rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+start=$SECONDS
 
+# Each step writes its log and a result line of its own. A failed step does
+# not stop the ones after it unless they need its results.
 step() {
     local name=$1
     shift
-    local start=$SECONDS
+    local begin=$SECONDS
     echo "=== $name"
     if "$@" > "$out/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "--- $name: pass ($((SECONDS - start)) s)"
-        tail -n 3 "$out/$name.log"
+        echo "pass $name $((SECONDS - begin))" > "$out/$name.result"
+        echo "--- $name: pass ($((SECONDS - begin)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "--- $name: FAIL ($((SECONDS - start)) s), last lines of $out/$name.log:"
-        tail -n 40 "$out/$name.log"
+        echo "FAIL $name $((SECONDS - begin))" > "$out/$name.result"
+        echo "--- $name: FAIL ($((SECONDS - begin)) s)"
     fi
 }
 
@@ -37,32 +34,59 @@ signoff_step() {
     return "$status"
 }
 
-# Function: lock, design description, benches, coverage and mutants at both levels
+# Three lanes run side by side, each at pinned thread counts: the function
+# checks of each level, and the flow with the checks that need its results.
+# Function: lock, design description, benches, coverage and mutants
 step slice_function signoff_step "$out/slice_function.out" signoff/ssm_slice.toml \
-    --only lock,design,bench,coverage,mutants --out "$out/signoff/slice_function"
+    --only lock,design,bench,coverage,mutants -j 3 --out "$out/signoff/slice_function" &
 step top_function signoff_step "$out/top_function.out" signoff/icefall_ssm.toml \
-    --only lock,design,bench,coverage,mutants --out "$out/signoff/top_function"
+    --only lock,design,bench,coverage,mutants -j 4 --out "$out/signoff/top_function" &
+(
+    # Flow of the slice through its views, and the top placed on them
+    export PNR_THREADS=4 SYNTH_THREADS=4 EQCHECK_THREADS=4
+    step place make place-slice abstract-slice place-top
+    step flow_guard make flow-guard
+    step flow_guard_bad make flow-guard-bad
 
-# Flow of the slice through placement, and the top placed on it
-step place make place-slice abstract-slice place-top
-step flow_guard make flow-guard
-step flow_guard_bad make flow-guard-bad
+    # Equivalence of the flow's last slice netlist with the RTL
+    step equivalence make equivalence-slice-place
 
-# Equivalence of the flow's last slice netlist with the RTL
-step equivalence make equivalence-slice-place
+    # Constraints and taps of every level before routing
+    step slice_early signoff_step "$out/slice_early.out" signoff/ssm_slice.toml \
+        --early build/ssm_slice/place/ssm_slice.def -j 2 --out "$out/signoff/slice_early"
+    step top_early signoff_step "$out/top_early.out" signoff/icefall_ssm.toml \
+        --early build/icefall_ssm/place/icefall_ssm.def -j 2 --out "$out/signoff/top_early"
 
-# Constraints and taps of every level before routing
-step slice_early signoff_step "$out/slice_early.out" signoff/ssm_slice.toml \
-    --early build/ssm_slice/place/ssm_slice.def --out "$out/signoff/slice_early"
-step top_early signoff_step "$out/top_early.out" signoff/icefall_ssm.toml \
-    --early build/icefall_ssm/place/icefall_ssm.def --out "$out/signoff/top_early"
+    # Floorplan and scan targets, and the check's own bad input
+    step floorplan make check-floorplan-slice check-floorplan-top
+    step floorplan_bad make check-floorplan-bad
+) &
+wait
 
-# Floorplan and scan targets, and the check's own bad input
-step floorplan make check-floorplan-slice check-floorplan-top
-step floorplan_bad make check-floorplan-bad
+# Results in order, with the last lines of each failed log
+steps="slice_function top_function place flow_guard flow_guard_bad equivalence slice_early top_early
+    floorplan floorplan_bad"
+passed=0
+failures=()
+for name in $steps; do
+    if [[ -f $out/$name.result ]] && read -r verdict _ seconds < "$out/$name.result"; then
+        :
+    else
+        verdict=FAIL
+        seconds=0
+    fi
+    echo "$verdict $name ($seconds s)"
+    if [[ $verdict == pass ]]; then
+        passed=$((passed + 1))
+        tail -n 3 "$out/$name.log"
+    else
+        failures+=("$name")
+        tail -n 40 "$out/$name.log" 2>/dev/null
+    fi
+done
 
-echo "ci: ${passed} passed, ${failed} failed"
-if [[ $failed -ne 0 ]]; then
+echo "ci: ${passed} passed, ${#failures[@]} failed in $((SECONDS - start)) s"
+if [[ ${#failures[@]} -ne 0 ]]; then
     echo "ci: failed steps: ${failures[*]}"
     exit 1
 fi

@@ -1,0 +1,125 @@
+#!/usr/bin/env bash
+# Builds both levels to GDS, runs the sign-off command on each and the
+# project's own checks, and ends with one line a check. Exits 1 when a check
+# fails or can't run.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+# Thread counts
+export PNR_THREADS=${PNR_THREADS:-8}
+export SYNTH_THREADS=${SYNTH_THREADS:-8}
+export SIM_THREADS=${SIM_THREADS:-4}
+export EQCHECK_THREADS=${EQCHECK_THREADS:-4}
+export MEASURE_THREADS=${MEASURE_THREADS:-2}
+signoff_jobs=${SIGNOFF_JOBS:-6}
+signoff_flags=${SIGNOFF_FLAGS:-}
+
+out=build/make_signoff
+rm -rf "$out"
+mkdir -p "$out"
+summary=$out/summary.txt
+: > "$summary"
+start=$SECONDS
+
+# $1 name, $2 pattern of the log line that gives the figure, $3 pattern of
+# the log's own verdict lines that are copied below it ('' for none), then
+# the command. A step passes on exit code 0 alone.
+step() {
+    local name=$1 pattern=$2 details=$3
+    shift 3
+    local begin=$SECONDS status=0
+    echo "=== $name ($(date -u +%H:%M:%S))"
+    "$@" > "$out/$name.log" 2>&1 || status=$?
+    local figure verdict=PASS
+    figure=$(grep -E -- "$pattern" "$out/$name.log" | tail -n 1)
+    if [[ $status -ne 0 ]]; then
+        verdict=FAIL
+        tail -n 30 "$out/$name.log"
+    fi
+    {
+        printf '%-4s %-22s %5d s  %s\n' "$verdict" "$name" $((SECONDS - begin)) "${figure:-no figure line}"
+        if [[ -n $details ]]; then
+            grep -E -- "$details" "$out/$name.log" | sed -e "s|^\([A-Z]*\) |\1 $name/|" -e 's/^/  /'
+        fi
+    } >> "$summary.$name"
+    echo "--- $name: $verdict ($((SECONDS - begin)) s)"
+    return "$status"
+}
+
+# $1 level: a whole sign-off run into the folder that the top's levels check reads
+signoff_level() {
+    signoff run "signoff/$1.toml" -j "$signoff_jobs" --out "build/signoff/$1" $signoff_flags
+}
+
+# Layout of both levels, in order: the slice to GDS and views, then the top on them
+if ! step layout '^gds_merge: wrote' '' make handoff-slice handoff-top picture-top-routed; then
+    cat "$summary.layout"
+    echo "signoff: FAIL, the layout failed and nothing else was run"
+    exit 1
+fi
+
+# Sign-off command, the slice and then the top, which needs the slice's
+# report. The latency comes from the top's bench and gate runs.
+verdicts='^(PASS|FAIL|NOT MEASURED) [a-z_0-9]+:'
+(
+    step signoff_slice '^SIGNOFF ' '^(FAIL|ERROR) ' signoff_level ssm_slice
+    step signoff_top '^SIGNOFF ' '^(FAIL|ERROR) ' signoff_level icefall_ssm
+    step latency '^latency ' '^(PASS|FAIL) ' make latency-table
+) &
+levels=$!
+
+# Own checks on the final layouts
+step flat_func '^flat ' '' make flat-timing-routed-func
+step flat_shift '^flat ' '' make flat-timing-routed-shift
+# The chains are stitched at placement, whose reports give their lengths,
+# and shifted through the final netlists.
+step scan_shift '^scan: [0-9]+ chains' '' make scan-shift SCAN_SLICE_DB=build/ssm_slice/finish/ssm_slice.odb \
+    SCAN_TOP_DB=build/icefall_ssm/finish/icefall_ssm.odb SCAN_SLICE_REPORT=build/ssm_slice/place/figures.txt \
+    SCAN_TOP_REPORT=build/icefall_ssm/place/scan_chains.txt
+step fourstate_rtl '^FOURSTATE ' '' make fourstate-rtl
+step fourstate_gates '^FOURSTATE ' '' make fourstate-gates FOURSTATE_SLICE_NETLIST=build/ssm_slice/finish/ssm_slice.v \
+    FOURSTATE_TOP_NETLIST=build/icefall_ssm/finish/views/icefall_ssm.v
+step floorplan_slice 'check_floorplan: ' "$verdicts" make check-floorplan-slice-finish
+step floorplan_top 'check_floorplan: ' "$verdicts" make check-floorplan-top-finish
+step measure_slice '^measure_targets: ' "$verdicts" make measure-slice STAGE=finish
+step measure_top '^measure_targets: ' "$verdicts" make measure-top STAGE=finish
+step clock_slew_slice '^clock_slew .* (PASS|FAIL)' '^clock_slew ' make clock-slew-slice
+step clock_slew_top '^clock_slew .* (PASS|FAIL)' '^clock_slew ' make clock-slew-top
+step pin_orders '^pin_order: ' '' make pin-orders
+step bus_plan '^bus_plan_tables: ' '' make bus-plan-tables
+
+# Each own check must also reject its bad input.
+bad_targets="flow-guard-bad check-floorplan-bad measure-bad scan-bad-case fourstate-bad-case flat-timing-bad
+    clock-slew-bad pin-order-bad bus-plan-tables-bad latency-bad"
+bad_inputs() {
+    local target failed=()
+    for target in $bad_targets; do
+        make "$target" || failed+=("$target")
+    done
+    if [[ ${#failed[@]} -ne 0 ]]; then
+        echo "bad_inputs: FAIL, not rejected or not run: ${failed[*]}"
+        return 1
+    fi
+    echo "bad_inputs: PASS, $(wc -w <<< "$bad_targets") checks rejected their bad inputs"
+}
+step bad_inputs '^bad_inputs: ' '' bad_inputs
+
+wait "$levels"
+
+# Summary, one line a check
+steps="layout signoff_slice signoff_top latency flat_func flat_shift scan_shift fourstate_rtl
+    fourstate_gates floorplan_slice floorplan_top measure_slice measure_top clock_slew_slice clock_slew_top
+    pin_orders bus_plan bad_inputs"
+for name in $steps; do
+    cat "$summary.$name" 2>/dev/null || echo "FAIL $name: did not run"
+done > "$summary"
+echo
+cat "$summary"
+checks=$(grep -c -E '^ *(PASS|FAIL)' "$summary")
+failed=$(grep -c -E '^ *FAIL' "$summary")
+echo "signoff: wall time $(( (SECONDS - start) / 60 )) min, at commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD || echo ' with changes')"
+if [[ $failed -ne 0 ]]; then
+    echo "signoff: FAIL, $failed of $checks checks failed"
+    exit 1
+fi
+echo "signoff: PASS, $checks checks"
