@@ -158,7 +158,7 @@ handoff: handoff-slice handoff-top flat-timing-routed pin-orders
 	cp $(addprefix $(SLICE_BUILD)/handoff/,$(SLICE_VIEWS_OUT)) $(HANDOFF)/ssm_slice/
 	cp $(addprefix $(TOP_BUILD)/handoff/,$(TOP_VIEWS_OUT)) $(HANDOFF)/icefall_ssm/
 	cp $(addprefix $(TOP_BUILD)/flat/route/,$(FLAT_REPORTS)) $(HANDOFF)/flat/
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF)"
 
 # Sign-off

@@ -20,6 +20,18 @@ read_sdc $sdc(func)
 set_propagated_clock [all_clocks]
 read_spef $out/route/parasitics/ss.spef
 write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+
+# Abstract
+# The keep-out's blockages only keep the top's own cells and wires out of
+# it, and the chip puts the PLL there, so the abstract leaves them out and
+# draws the real shapes rather than whole occupied layers.
 if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+    set block [ord::get_db_block]
+    foreach obstruction [$block getObstructions] {
+        odb::dbObstruction_destroy $obstruction
+    }
+    foreach blockage [$block getBlockages] {
+        odb::dbBlockage_destroy $blockage
+    }
+    write_abstract_lef $view_dir/$design.lef
 }
