@@ -816,6 +816,18 @@ slice in slice order, as listed in the Icefall-SSM interface, section Top
 ports. The chains of a slice are stitched by placement and end at its outer
 edge. In ``shift`` mode the clock runs at 100 MHz.
 
+The top's chains follow its floorplan rather than a common length. Chains 0
+and 1 take the client ports' registers in the west strip, north and south of
+the middle channel, and enter from the north and south edges there. Chains 2
+and 3 take the sequencer, decoder, assembler and reset registers of the top
+region and enter from the south edge west of the keep-out. In run
+top_route_1 the chains held 340, 340, 812 and 811 flip-flops. Balancing them
+at about 576 would run chains 0 and 1 across the slice columns into the top
+region and lengthen the scan wiring, for no gain in test time. All 36
+chains shift together, so one load takes as many cycles as the longest chain
+of the block, which is a slice chain of 1,833 flip-flops (18.3 µs at
+100 MHz). The top's longest chain, 812, is less than half of that.
+
 Sizes and margins
 -----------------
 
