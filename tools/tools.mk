@@ -29,6 +29,12 @@ CHECK_SIM = $(SIM) --timescale 1ps/1ps --seed 1
 FOURSTATE_RUN = $(CHECK_SIM) --top $(1) $(2) > $(3) 2>&1
 GATE_RUN = $(CHECK_SIM) -nospecify --top $(1) $(4) $(2) > $(3) 2>&1
 
+# Bench runs outside sign-off, at the benches' time unit. An assertion that
+# fires is reported on a line that holds SIM_ASSERTION_FAILED and its file.
+# $(call BENCH_RUN,BENCH,FILES,LOG,PLUSARGS)
+BENCH_RUN = $(SIM) --timescale 1ns/1ps --top $(1) $(4) $(2) > $(3) 2>&1
+SIM_ASSERTION_FAILED = ProcAssertFail
+
 # Equivalence
 # The reference is the RTL as word-level cells, written by synthesis.
 EQCHECK_THREADS ?= 4
