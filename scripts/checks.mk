@@ -119,3 +119,25 @@ scan-bad-case:
 	    scripts/scan/scan_checker.sv $(CHECKS)/cases/scan_broken_tb.sv,$(CHECKS)/cases/scan_broken.log,\
 	    +scan_lengths=3$(comma)4) || status=$$?; \
 	$(call check_failed,$(CHECKS)/cases/scan_broken.log,SCAN)
+
+# Assertions of the slice RTL
+# Each case breaks the invariant that one assertion guards, and the slice
+# bench must then stop on an assertion.
+ASSERTION_BENCH := model/ssm_slice_model.sv tb/slice_tb.sv
+
+# $(call assertion_case,CASE,MODULE,PLUSARGS)
+define assertion_case
+status=0; $(call BENCH_RUN,slice_tb,$(CHECK_MODELS) $(filter-out rtl/slice/$(2).sv,$(CHECK_SLICE_RTL)) \
+    tests/cases/$(1)/$(2).sv $(ASSERTION_BENCH),$(CHECKS)/cases/$(1).log,+period_ns=0.941 $(3)) || status=$$?; \
+if [ $$status -eq 0 ] || ! grep -q '$(SIM_ASSERTION_FAILED)' $(CHECKS)/cases/$(1).log; then \
+    echo "assertions-bad: $(1) did not stop the bench on an assertion"; exit 1; \
+fi; \
+grep -m 1 '$(SIM_ASSERTION_FAILED)' $(CHECKS)/cases/$(1).log
+endef
+
+.PHONY: assertions-bad
+assertions-bad:
+	mkdir -p $(CHECKS)/cases
+	$(call assertion_case,ingress_ready_unguarded,ssm_ingress,+test=services +seed=10)
+	$(call assertion_case,ingress_no_drop_check,ssm_ingress,+test=overflow +seed=2)
+	$(call assertion_case,cfg_waiting_held,ssm_slice_cfg,+test=config +seed=5)

@@ -90,7 +90,7 @@ step bus_plan '^bus_plan_tables: ' '' make bus-plan-tables
 
 # Each own check must also reject its bad input.
 bad_targets="flow-guard-bad check-floorplan-bad measure-bad scan-bad-case fourstate-bad-case flat-timing-bad
-    clock-slew-bad pin-order-bad bus-plan-tables-bad latency-bad"
+    clock-slew-bad pin-order-bad bus-plan-tables-bad latency-bad assertions-bad"
 bad_inputs() {
     local target failed=()
     for target in $bad_targets; do
