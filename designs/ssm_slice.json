@@ -35,7 +35,8 @@
       "+test=reset_sweep +seed=8",
       "+test=workload +seed=9",
       "+test=services +seed=10",
-      "+test=services +seed=11"
+      "+test=services +seed=11",
+      "+test=limits +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
