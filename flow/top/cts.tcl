@@ -329,12 +329,13 @@ detailed_placement
 # Port buffers
 # Sign-off asks for a buffer at every port that switches. Inputs that reach a
 # slice pin or a gate straight from their pin, as some scan inputs and client
-# inputs do after placement, get one beside the pin.
+# inputs do after placement, get one beside the pin, and so do outputs that a
+# slice pin drives straight, as the slices' scan outputs near the edge do.
 set core_box [$block getCoreArea]
 set buffered 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] eq "clk"} {
+    if {[$bterm getIoType] ni {INPUT OUTPUT} || $net eq "NULL" || [$bterm getName] eq "clk"} {
         continue
     }
     set bare 0
