@@ -800,6 +800,23 @@ all the current from the bumps down through M9, M8 and M7 to the slice pins,
 while a slice grid of M5 and M6 straps spans one slice only and drops far
 less.
 
+Bumps of each rail stand on a square grid of 50 µm, the ground grid half a
+pitch east of the power grid, and none lies over the keep-out. The bump's
+pad is 16 µm square and sits on M9, so it touches every M9 strap of its
+rail that runs under it, along the whole 16 µm. The drop analysis therefore
+takes a bump as feed points along each of those straps, one for every strap
+width (ten points a strap, three straps under most pads), and
+``flow/top/pdn.tcl`` writes them into the sign-off configuration at the
+floorplan stage. A single point at the pad's centre would push the whole
+bump current into one strap width of M9, which is thin (0.4 ohm a square),
+and overstate the drop near each bump. On the earlier grid (M8 and M9 at
+10.8 µm) that one-point model read 3.76% on VDD and 4.09% on VSS (run
+signoff_top_1), and points along the pad read 3.02% on VDD on the same
+grid. With M8 and M9 at 5.4 µm the pad model read 2.16% and 2.30%, and with
+the M7 pairs on the slice pins 1.25% and 1.39% (run top_ir_1). The slice
+itself adds 0.396% and 0.374%, so the block stays under 1.8% on each rail
+against 3%.
+
 Threshold voltage mix
 ---------------------
 
