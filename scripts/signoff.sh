@@ -12,7 +12,9 @@ export SIM_THREADS=${SIM_THREADS:-4}
 export EQCHECK_THREADS=${EQCHECK_THREADS:-4}
 export MEASURE_THREADS=${MEASURE_THREADS:-2}
 signoff_jobs=${SIGNOFF_JOBS:-6}
-signoff_flags=${SIGNOFF_FLAGS:-}
+# Extra options of the sign-off command for each level, such as --record
+slice_flags=${SIGNOFF_SLICE_FLAGS:-}
+top_flags=${SIGNOFF_TOP_FLAGS:-}
 
 out=build/make_signoff
 rm -rf "$out"
@@ -46,9 +48,12 @@ step() {
     return "$status"
 }
 
-# $1 level: a whole sign-off run into the folder that the top's levels check reads
+# $1 level, then its extra options: a whole sign-off run into the folder
+# that the top's levels check reads
 signoff_level() {
-    signoff run "signoff/$1.toml" -j "$signoff_jobs" --out "build/signoff/$1" $signoff_flags
+    local level=$1
+    shift
+    signoff run "signoff/$level.toml" -j "$signoff_jobs" --out "build/signoff/$level" "$@"
 }
 
 # Layout of both levels, in order: the slice to GDS and views, then the top on them
@@ -62,8 +67,8 @@ fi
 # report. The latency comes from the top's bench and gate runs.
 verdicts='^(PASS|FAIL|NOT MEASURED) [a-z_0-9]+:'
 (
-    step signoff_slice '^SIGNOFF ' '^(FAIL|ERROR) ' signoff_level ssm_slice
-    step signoff_top '^SIGNOFF ' '^(FAIL|ERROR) ' signoff_level icefall_ssm
+    step signoff_slice '^SIGNOFF ' '^(FAIL|ERROR) ' signoff_level ssm_slice $slice_flags
+    step signoff_top '^SIGNOFF ' '^(FAIL|ERROR) ' signoff_level icefall_ssm $top_flags
     step latency '^latency ' '^(PASS|FAIL) ' make latency-table
 ) &
 levels=$!
