@@ -28,15 +28,17 @@
     "files": ["model/ssm_slice_model.sv", "model/ssm_top_model.sv", "tb/ssm_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 36,
+    "seconds": 75,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
       "+test=config +seed=2",
-      "+test=resets +seed=3",
+      "+test=resets +seed=3 +verilator+rand+reset+2",
       "+test=reset_cycles +seed=4",
       "+test=lanes +seed=5",
-      "+test=random +seed=6"
+      "+test=random +seed=6",
+      "+test=thresholds +seed=7",
+      "+test=counters +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

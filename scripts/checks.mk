@@ -141,3 +141,19 @@ assertions-bad:
 	$(call assertion_case,ingress_ready_unguarded,ssm_ingress,+test=services +seed=10)
 	$(call assertion_case,ingress_no_drop_check,ssm_ingress,+test=overflow +seed=2)
 	$(call assertion_case,cfg_waiting_held,ssm_slice_cfg,+test=config +seed=5)
+
+# Latency per slice
+# Read from the top's bench and gate runs in its sign-off folder.
+LATENCY_RUNS ?= $(BUILD)/signoff/icefall_ssm
+
+.PHONY: latency-table latency-bad
+latency-table:
+	$(PYTHON) scripts/latency_table.py $(LATENCY_RUNS)/bench $(LATENCY_RUNS)/gatesim
+
+# Slices that differ, and a slice without figures, must each be refused.
+latency-bad:
+	mkdir -p $(CHECKS)/cases
+	! $(PYTHON) scripts/latency_table.py tests/cases/latency_unequal.log > $(CHECKS)/cases/latency_unequal.log
+	grep -q 'the word latency differs between slices' $(CHECKS)/cases/latency_unequal.log
+	! $(PYTHON) scripts/latency_table.py tests/cases/latency_slice_missing.log > $(CHECKS)/cases/latency_slice_missing.log
+	grep -q 'no latency for slice 4' $(CHECKS)/cases/latency_slice_missing.log
