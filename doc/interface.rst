@@ -321,6 +321,58 @@ upper half of its word is at the east output register 7 + j cycles after the
 position register, and the lower half one cycle later. The worst case is 10
 cycles for the upper half and 11 for the lower, the same for every slice.
 
+Latency per slice
+-----------------
+
+A 32-bit word has reached the east output register only when its lower half
+has, so the latency of a word is counted to its lower half. The
+specification's latency limit applies to that figure, and the figure must be
+the same in every slice for every position. The latency to the upper half,
+one cycle less, is reported beside it.
+
+The testbench's workload run measures both for every data word of its
+measured multiframe. It prints one line for each slice with the least and
+the greatest latency in cycles, for example::
+
+    LATENCY slice 3 upper 7 10 word 8 11
+
+The run fails when a word takes longer than the limit or when two slices
+differ for the same position. ``scripts/latency_table.py`` reads these lines
+from the logs of the RTL run and of the netlist runs, and fails on a log
+without them, on a missing slice, on a word over the limit and on slices or
+runs that differ.
+
+.. list-table:: Latency per slice in the workload run (test=workload, seed 1), the same on the RTL and on the synthesized and final netlists from three random starts and from all ones
+   :header-rows: 1
+
+   * - Slice
+     - Upper half (cycles)
+     - Whole word (cycles)
+   * - 0
+     - 7 to 10
+     - 8 to 11
+   * - 1
+     - 7 to 10
+     - 8 to 11
+   * - 2
+     - 7 to 10
+     - 8 to 11
+   * - 3
+     - 7 to 10
+     - 8 to 11
+   * - 4
+     - 7 to 10
+     - 8 to 11
+   * - 5
+     - 7 to 10
+     - 8 to 11
+   * - 6
+     - 7 to 10
+     - 8 to 11
+   * - 7
+     - 7 to 10
+     - 8 to 11
+
 Configuration packets
 ---------------------
 
@@ -590,7 +642,11 @@ do the return lanes, so that neighbours line up across the channel.
 
 The request chain opcodes are those of the packet, plus 0 for no request.
 ``creq_in_valid`` is 1 for one cycle per request. Swaps, top status reads
-and packets in error never enter the chain. A slice ignores opcodes 0
+and packets in error never enter the chain. A slice would ignore a swap or
+a top status read too, so keeping them out is not visible at any port. It
+spares the request registers of all eight slices a load for a request that
+none of them takes, and no test can tell it apart (the top's mutant run
+lists a swap let into the chain as a survivor). A slice ignores opcodes 0
 and 6 to 15, and a status read of a register above 3 returns zero. While
 ``sub_out_valid[0]`` is 0, ``sub_out_data`` and ``sub_out_just`` of lane 0
 are 0, and while a slice sends no response its share of ``crsp_out_data``

@@ -226,8 +226,9 @@ words.
      - 10 and 11
 
 The worst case is 10 cycles for the upper half and 11 for the lower half.
-The limit is 13 cycles, counted to the upper half, and the latency must be
-the same for all slices. It is, because all slices load the same position at
+A 32-bit word is at the east output register only when its lower half is,
+so the limit of 13 cycles counts to the lower half, and the latency must be
+the same for all slices. The upper-half figure is reported beside it. It is, because all slices load the same position at
 the same edge (the position bus has no register) and each return path has the
 same registers (the return lanes have none inside the slices). The eight
 halves of a burst leave in the eight consecutive cycles from ``t + 7`` to

@@ -40,7 +40,7 @@ signoff_step() {
 step slice_function signoff_step "$out/slice_function.out" signoff/ssm_slice.toml \
     --only lock,design,bench,coverage,mutants -j 3 --out "$out/signoff/slice_function" &
 step top_function signoff_step "$out/top_function.out" signoff/icefall_ssm.toml \
-    --only lock,design,bench,coverage,mutants -j 4 --out "$out/signoff/top_function" &
+    --only lock,design,bench,coverage,mutants -j 6 --out "$out/signoff/top_function" &
 (
     # Flow of the slice through its views, and the top placed on them
     export PNR_THREADS=4 SYNTH_THREADS=4 EQCHECK_THREADS=4
