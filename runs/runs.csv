@@ -24,3 +24,6 @@ finish_top,top_ir_1,f583452,0,0,7.7,0,0,1695.4,72.99,"M7 pairs on the slice pins
 signoff_top,signoff_top_1,3c816ef,0,0,8.0,0,181,1667.5,72.97,"whole sign-off run: 24 passed; fails gatesim (slice assertions from random start), ir 3.76% VDD / 4.09% VSS, drc 181 V1.S.3, levels, stale mutant row; setup +45.9 ps"
 signoff_slice,signoff_slice_2,f583452,0,0,10.4,0,0,4173.7,51.85,"whole sign-off run with --record: every applicable check passes (ir 0.396% / 0.374%, drc clean); verdict FAIL only on a stale pending row, since removed; setup +28.9 ps"
 signoff_slice,signoff_slice_3,f583452,0,0,10.4,0,0,4173.7,51.85,"whole sign-off run on the configuration of e1a1f0e: SIGNOFF PASS, 29 checks passed"
+signoff_slice,signoff_slice_4,4e52b1c,0,0,7.9,0,0,4137.6,51.62,"slice rebuilt with the clock-path slew limit in its SDC; whole run with --record: SIGNOFF PASS, setup +52.2 ps; mutants 30 of 30 with the limits run"
+signoff_top,signoff_top_2,4619369,0,0,7.9,0,0,1714.1,73.00,"whole run: 22 passed; drc clean (no V1.S.3), electrical fails 5 unbuffered scan outputs, power and ir without the slice report, gatesim at a model edge, mutants on the old bench"
+ir_top,top_ir_2,4619369,,,,,,,,"--only power,ir on the layout of signoff_top_2: 1.250% VDD / 1.386% VSS, 394.47 mW, pass"

@@ -39,3 +39,7 @@ What followed:
   failed, and it has been removed.
 - levels and record follow from the slice's run and from the top's first
   pass; the slice has since passed its whole run.
+
+The drc diagnosis above was wrong: the top grid had M2 rails already, and
+the markers lay inside the slices, from the slice GDS of before its own M2
+rails (run signoff_top_2).
