@@ -7,15 +7,15 @@ because the top may cross a slice only on M7, which runs north-south. The
 lanes shift by one place in every slice, so one master serves all four
 columns, and no bus has a station: each word passes exactly the registers
 named below, whatever its slice. The plan's lane-indexed stations were kept
-in reserve and are not needed, since every bus keeps more than 100 ps of
-setup slack after routing (run top_route_1).
+in reserve and are not needed, since every bus keeps more than 125 ps of
+setup slack at SS and 45 ps of hold slack at FF after routing (run
+release_1).
 
-The slacks below are from the project's flat timing script
+The slacks at the end are from the project's flat timing script
 (``scripts/flat_timing.tcl``) on the routed and extracted top with the
-routed and extracted slice read into each of its eight places (run
-top_route_1, commit 3c816ef, ``func`` mode, setup at SS and hold at FF with
-5% derates and the clock uncertainty). Each figure is the worst path of that
-bus into or out of that slice.
+routed and extracted slice read into each of its eight places, in both
+modes, with 5% derates and the clock uncertainty. They come from the flat
+run of the release run of ``make signoff`` (run release_1).
 
 Buses
 -----
@@ -77,260 +77,91 @@ Buses
        the top region
      - M4 pins; M1 to M6 in the top region
 
+   * - Reset ``rst_n``
+     - 1 a row
+     - The reset synchronizer's register for each row to every register
+       of the row's slices that has a reset
+     - none
+     - From the two registers in the middle channel, near column 3, west
+       along the channel to the ``rst_n`` pin on each slice's inner edge,
+       which faces the middle channel in both rows
+     - M5 pins; M2 to M5 in the middle channel
+   * - Scan enable ``scan_en``
+     - 1
+     - The ``scan_en`` port to every scan flop and clock gate
+     - none
+     - A buffer tree from the north pin down the channel between columns 1
+       and 2 and along the middle channel to the ``scan_en`` pin on each
+       slice's inner edge
+     - M5 pins; M2 to M5 in the channels
+
 The layers are those of the routed wires of sample nets into slices 0, 3, 4
-and 7 (read from the finished DEF). No top wire lies over a slice at all,
-so the M7 crossing that the plan allows is not used, and nothing lies in the
-keep-out.
+and 7 (read from the finished DEF). No top signal wire lies over a slice,
+so the M7 crossing that the plan allows is used only by the supply grid,
+and nothing lies in the keep-out.
+
+``scan_en`` is held constant in each mode (0 in ``func``, 1 in ``shift``), so
+neither mode times it, and it has no row in the slack tables. The tester
+changes it with the clock stopped or at the 100 MHz shift rate, where it has
+a whole period of 10 ns.
+
+Placements
+~~~~~~~~~~
+
+The north row is placed as laid out (R0) and the south row mirrored about
+the x axis (MX). A mirror about the x axis keeps every pin on its east or
+west edge, so the east-west feedthroughs of position, client, ready,
+return, request and response run the same way in all eight places: lane
+``i`` leaves a slice at the height where lane ``i`` (or ``i + 1``) of its
+neighbour enters, across the 8 um channel. In the south row the order of
+the lanes along the edge is reversed, and the inner edge, with ``clk``,
+``rst_n``, ``scan_en`` and ``slice_id``, faces north, again towards the
+middle channel. The pin orders of the slice as laid out and as placed in R0
+and MX are in the hand-off folder (``make pin-orders``).
+
+.. list-table:: Route of each bus through the eight places
+   :header-rows: 1
+
+   * - Slices (column)
+     - Position and request in
+     - Client lanes in, own client on lane 0
+     - Return lanes out, own word on lane 0
+     - Response out
+   * - 0 and 4 (0)
+     - from slice 1 or 5
+     - lanes 0 to 3 from the west strip
+     - lane 0 to slice 1 or 5
+     - to slice 1 or 5
+   * - 1 and 5 (1)
+     - from slice 2 or 6
+     - lanes 0 to 2 from slice 0 or 4
+     - lanes 0 and 1 to slice 2 or 6
+     - to slice 2 or 6
+   * - 2 and 6 (2)
+     - from slice 3 or 7
+     - lanes 0 and 1 from slice 1 or 5
+     - lanes 0 to 2 to slice 3 or 7
+     - to slice 3 or 7
+   * - 3 and 7 (3)
+     - from the top region
+     - lane 0 from slice 2 or 6
+     - lanes 0 to 3 to the assembler
+     - to the decoder
+
+The south row's return and response lanes reach the top region through
+the channel west of the keep-out.
 
 Latency
 -------
 
-The top testbench measures the latency from the sequencer's position
-register to each slice's word at the east output register, by content, in
-its sustained workload (``ssm_tb`` run ``test=workload``, commit 9c87092).
-Every slice gives the same figures, so the spread is 0 and the worst case is
-within the 13 cycles allowed.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Slice
-     - Upper half (cycles)
-     - Lower half (cycles)
-   * - 0
-     - 7 to 10
-     - 8 to 11
-   * - 1
-     - 7 to 10
-     - 8 to 11
-   * - 2
-     - 7 to 10
-     - 8 to 11
-   * - 3
-     - 7 to 10
-     - 8 to 11
-   * - 4
-     - 7 to 10
-     - 8 to 11
-   * - 5
-     - 7 to 10
-     - 8 to 11
-   * - 6
-     - 7 to 10
-     - 8 to 11
-   * - 7
-     - 7 to 10
-     - 8 to 11
+The latency of every slice, from the sequencer's position register to the
+word at the east output register, is the same because every bus has the
+same registers for every slice. The testbench's measured figures for each
+slice are in the Icefall-SSM interface, section Latency per slice: 10
+cycles to the upper half and 11 to the whole word, in every slice, against
+13.
 
 Slack by bus and slice
 ----------------------
 
-Position
-~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Slice
-     - Setup at SS (ps)
-     - Hold at FF (ps)
-   * - 0
-     - 312.8
-     - 206.5
-   * - 1
-     - 392.3
-     - 165.5
-   * - 2
-     - 481.5
-     - 127.3
-   * - 3
-     - 563.3
-     - 81.4
-   * - 4
-     - 189.0
-     - 257.9
-   * - 5
-     - 270.1
-     - 216.9
-   * - 6
-     - 360.7
-     - 178.5
-   * - 7
-     - 440.5
-     - 133.5
-
-Return
-~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Slice
-     - Setup at SS (ps)
-     - Hold at FF (ps)
-   * - 0
-     - 448.5
-     - 112.3
-   * - 1
-     - 520.4
-     - 77.7
-   * - 2
-     - 560.4
-     - 62.0
-   * - 3
-     - 613.4
-     - 61.2
-   * - 4
-     - 346.9
-     - 144.3
-   * - 5
-     - 393.0
-     - 104.4
-   * - 6
-     - 528.5
-     - 64.8
-   * - 7
-     - 600.5
-     - 53.1
-
-Client
-~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Slice
-     - Setup at SS (ps)
-     - Hold at FF (ps)
-   * - 0
-     - 544.9
-     - 86.0
-   * - 1
-     - 448.5
-     - 131.3
-   * - 2
-     - 342.0
-     - 151.4
-   * - 3
-     - 257.1
-     - 179.2
-   * - 4
-     - 607.8
-     - 62.0
-   * - 5
-     - 489.9
-     - 106.1
-   * - 6
-     - 362.2
-     - 150.5
-   * - 7
-     - 238.8
-     - 188.3
-
-Client ready
-~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Slice
-     - Setup at SS (ps)
-     - Hold at FF (ps)
-   * - 0
-     - 363.1
-     - 116.9
-   * - 1
-     - 309.4
-     - 154.2
-   * - 2
-     - 246.4
-     - 178.8
-   * - 3
-     - 110.7
-     - 217.4
-   * - 4
-     - 377.6
-     - 108.0
-   * - 5
-     - 306.7
-     - 139.4
-   * - 6
-     - 223.0
-     - 169.7
-   * - 7
-     - 138.1
-     - 217.2
-
-Request
-~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Slice
-     - Setup at SS (ps)
-     - Hold at FF (ps)
-   * - 0
-     - 406.9
-     - 113.5
-   * - 1
-     - 397.2
-     - 110.8
-   * - 2
-     - 404.4
-     - 116.9
-   * - 3
-     - 540.9
-     - 78.4
-   * - 4
-     - 407.6
-     - 113.4
-   * - 5
-     - 397.2
-     - 110.7
-   * - 6
-     - 404.0
-     - 116.8
-   * - 7
-     - 416.3
-     - 130.7
-
-Response
-~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Slice
-     - Setup at SS (ps)
-     - Hold at FF (ps)
-   * - 0
-     - 553.9
-     - 69.2
-   * - 1
-     - 540.0
-     - 62.5
-   * - 2
-     - 556.8
-     - 65.8
-   * - 3
-     - 622.5
-     - 62.6
-   * - 4
-     - 548.5
-     - 70.1
-   * - 5
-     - 548.8
-     - 63.4
-   * - 6
-     - 553.7
-     - 66.7
-   * - 7
-     - 455.5
-     - 114.8
-
-The tightest setup is the client ready from the eastern slices (3 and 7)
-back to the west strip, which crosses three slices and the whole row. The
-tightest hold is on the return lanes from the eastern slices, which reach the
-assembler after a short wire. In ``shift`` the whole block meets +257.9 ps
-of setup and +8.0 ps of hold.
+.. include:: bus_plan_slack.rst
