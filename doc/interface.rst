@@ -342,7 +342,7 @@ from the logs of the RTL run and of the netlist runs, and fails on a log
 without them, on a missing slice, on a word over the limit and on slices or
 runs that differ.
 
-.. list-table:: Latency per slice in the workload run (test=workload, seed 1), the same on the RTL and on the synthesized and final netlists from three random starts and from all ones
+.. list-table:: Latency per slice in the workload run (test=workload, seed 1) of run release_1, the same on the RTL and on the synthesized and final netlists from three random starts and from all ones
    :header-rows: 1
 
    * - Slice

@@ -27,3 +27,7 @@ signoff_slice,signoff_slice_3,f583452,0,0,10.4,0,0,4173.7,51.85,"whole sign-off 
 signoff_slice,signoff_slice_4,4e52b1c,0,0,7.9,0,0,4137.6,51.62,"slice rebuilt with the clock-path slew limit in its SDC; whole run with --record: SIGNOFF PASS, setup +52.2 ps; mutants 30 of 30 with the limits run"
 signoff_top,signoff_top_2,4619369,0,0,7.9,0,0,1714.1,73.00,"whole run: 22 passed; drc clean (no V1.S.3), electrical fails 5 unbuffered scan outputs, power and ir without the slice report, gatesim at a model edge, mutants on the old bench"
 ir_top,top_ir_2,4619369,,,,,,,,"--only power,ir on the layout of signoff_top_2: 1.250% VDD / 1.386% VSS, 394.47 mW, pass"
+signoff_slice,release_1,5eff6d8,0,0,7.9,0,0,4137.6,51.62,"make signoff on a clean clone: slice SIGNOFF PASS, 29 checks, record compared; setup +52.2 ps"
+signoff_top,release_1,5eff6d8,0,0,8.6,0,0,1712.2,73.00,"make signoff on a clean clone: top SIGNOFF PASS, 29 checks, --record; setup +20.2 ps, drop 1.250% / 1.386%, mutants 30 of 30 and 19 of 20"
+flat_route,release_1,5eff6d8,0,0,8.1,,,,,"flat, both levels routed and extracted: func +11.5 / +8.1 ps, shift +186.2 / +8.1 ps; every bus >= +129.7 ps setup at SS, >= +45.8 ps hold at FF"
+signoff,release_1,5eff6d8,,,,,,,,"make signoff: PASS, 53 checks, 80 minutes; own checks all pass, latency 11 cycles to the whole word in every slice"

@@ -1,4 +1,22 @@
 name,figure,value
+icefall_ssm,bench_latency_max_cycles,11
+icefall_ssm,bench_latency_spread_cycles,0
+icefall_ssm,bench_latency_upper_max_cycles,10
+icefall_ssm,bench_latency_upper_spread_cycles,0
+icefall_ssm,bench_payload_gbps,81.92
+icefall_ssm,cell_area_um2,1712.25
+icefall_ssm,core_area_um2,177477
+icefall_ssm,die_area_um2,178477
+icefall_ssm,excepted_endpoints,4
+icefall_ssm,exceptions,6
+icefall_ssm,hold_slack_ns,0.008595
+icefall_ssm,max_delays_ns,0.941
+icefall_ssm,period_ns,0.941
+icefall_ssm,power_mw,394.422
+icefall_ssm,setup_slack_ns,0.020182
+icefall_ssm,synth_cells,5653
+icefall_ssm,timed_endpoints,11734
+icefall_ssm,wire_length_um,129728
 ssm_slice,cell_area_um2,4137.64
 ssm_slice,core_area_um2,15519.7
 ssm_slice,die_area_um2,15939.6

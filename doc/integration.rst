@@ -1,0 +1,524 @@
+Icefall-SSM integration notes
+=============================
+
+Icefall-SSM goes into the chip as one hard block, ``icefall_ssm``, of
+654.480 x 272.700 µm in ASAP7. It holds eight hardened copies of the slice
+``ssm_slice`` in two rows of four, the client port registers in a strip
+along the west edge, and the common top logic in a region at the north-east
+corner. The line-side SerDes PLL of the chip sits inside the block's outline,
+in a keep-out at the south-east corner. Clients enter on the west edge, the
+ODU4 payload leaves on the east edge north of the keep-out, and the
+configuration channel uses the north edge. The block runs on one clock,
+``clk``, at 1.0625 GHz (941 ps), and scan shift uses the same pin at
+100 MHz.
+
+Both levels are signed off. The figures below come from run release_1,
+``make signoff`` on a clean clone of the release commit, unless another run
+is named.
+
+Outline and keep-out
+--------------------
+
+The origin is the south-west corner of the die. The outline was fixed at
+RTL freeze and does not grow (Icefall-SSM specification, section Outline at
+RTL freeze).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Coordinates (µm)
+   * - Die
+     - x 0 to 654.480, y 0 to 272.700
+   * - Keep-out for the PLL
+     - x 548.608 to 654.480, y 0 to 168.480 (9.99% of the die)
+   * - Channel between the keep-out and slices 3 and 7
+     - 10.0 wide
+   * - Top region
+     - x 548.608 to 653.940, y 170.480 to 272.160
+   * - West strip (client ports)
+     - x 0 to 10.032
+   * - Slice columns
+     - x 10.032, 144.144, 278.304 and 412.464
+   * - Slice rows
+     - north row at y 140.400 (R0), south row at y 6.000 (MX)
+
+Nothing of the block goes into the keep-out on any layer. No cell, pin,
+supply strap or bump is placed there, and routing obstructions cover it on
+every routing layer, so the router can't put a wire there either. The
+project's floorplan check on the finished top finds no instance, pin or
+supply wire inside it and no routing layer left open (run release_1).
+
+The top's abstract draws the real shapes of the block and leaves the
+keep-out's blockages out, so no obstruction of the LEF lies in the keep-out
+and the PLL can be placed there. The LEF's size and the outline rectangle
+of the GDS (layer 235/0) still cover the whole die, as for any block, so
+the chip floorplan must allow the PLL to overlap the block's outline at
+that corner.
+
+Pins
+----
+
+Top pins are on M4 on the east and west edges and on M5 on the north and
+south edges. Offsets run from the west end of the north and south edges
+and from the south end of the east and west edges.
+
+.. list-table:: Top pins by edge (run release_1)
+   :header-rows: 1
+
+   * - Edge
+     - Offset (µm)
+     - Pins, in order along the edge
+   * - West
+     - 6.3 to 266.4
+     - Clients 7 to 0, each with 43 pins over about 31 µm, client 0 at the
+       north end. Within a client from the south: ``cli_data`` (bit 31
+       first), ``cli_sid`` (bit 6 first), ``cli_eof``, ``cli_sof``,
+       ``cli_ready``, ``cli_valid``
+   * - East
+     - 170.8 to 265.8
+     - ``odu_data[127]`` up to ``odu_data[0]``, then ``odu_just[7]`` to
+       ``odu_just[0]``, ``odu_ts1``, ``odu_mfs`` and ``odu_valid``. All are
+       north of the keep-out
+   * - North
+     - 20.5 to 251.3
+     - Scan chain 0, then chains 4 to 19 (slices 0 to 3), ``scan_in``
+       before ``scan_out`` of each chain
+   * - North
+     - 273.3, 274.3, 275.3
+     - ``rst_n``, ``clk``, ``scan_en``, over the channel between slice
+       columns 1 and 2
+   * - North
+     - 555.9 to 646.7
+     - ``cfg_in_valid``, ``cfg_in_ready``, ``cfg_in_last``,
+       ``cfg_in_data[0]`` to ``[15]``, then the same order for ``cfg_out``
+   * - South
+     - 2.7 to 479.1
+     - Scan chain 1, then chains 20 to 35 (slices 4 to 7), each group of
+       four below its slice
+   * - South
+     - 539.9 to 547.4
+     - Scan chains 2 and 3, west of the keep-out
+
+The slice pins matter to the chip only where it reads the slice views. In
+the slice as laid out (R0), the client lanes with their readies, the return
+lanes, the position, the request chain and the response chain sit on the
+east and west edges on M4 in that order from the south, lane ``i`` in and
+lane ``i`` out at the same height. ``rst_n``, ``scan_en``, ``clk`` and
+``slice_id`` are on the inner (south) edge and the four scan chains on the
+outer (north) edge, both on M5. The south row is mirrored (MX), so its
+inner edge faces north.
+
+The full orders are in the hand-off folder under ``pin_orders/``. Each CSV
+file has one row for each pin, with its edge, rank along the edge,
+direction, layer, offset, bus, bit and lane.
+
+Power grid and bumps
+--------------------
+
+The block takes VDD and VSS (nominal 0.7 V) on M9. The top grid runs
+straps of 1.6 µm on M8 (horizontal) and M9 (vertical) at a pitch of 5.4 µm
+for each net over the whole core outside the keep-out. It steps down
+through M7, in pairs of straps over each slice column, to the M6 supply
+pins of the slices, and through M7 to M5 to the top cells, whose rows have
+M1 and M2 rails. The LEF gives the M9 straps as the supply pins,
+121 a net. VDD straps are centred at x = 1.89 + 5.4 n µm and VSS straps
+2.7 µm east of them. They run from y 0.531 to 272.169 µm, except the 20 a
+net east of x 546.4 µm, which start at y 169.48 µm above the keep-out.
+
+The drop figures assume the bumps below, in block coordinates. Each bump
+feeds every M9 strap of its rail that runs under its 16 µm pad, at ten
+points along the pad one strap width (1.6 µm) apart. We model it this way
+because one point at the pad's centre crowds the bump's current into one
+strap width of the thin M9 and overstates the drop (run top_ir_1).
+
+.. list-table:: Bumps of the drop analysis
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres (µm)
+     - Bumps
+     - Feed points
+   * - VDD
+     - x = 12.5 + 50 i, y = 25 + 50 j (i from 0 to 12, j from 0 to 4)
+     - 57
+     - 1,660
+   * - VSS
+     - x = 37.5 + 50 i, y = 25 + 50 j (i from 0 to 12, j from 0 to 4)
+     - 57
+     - 1,710
+
+The pitch is 50 µm on each rail. A bump whose pad would reach into the
+keep-out is left out, which removes eight on each rail. The analysis is
+static, with ideal supplies at the feed points, so the bumps, the package
+and any chip grid above M9 are not in the figures. A chip that puts its
+bumps elsewhere over the block needs the drop run again with its own feed
+points. The floorplan stage writes them from ``flow/top/pdn.tcl``, and the
+top's sign-off configuration holds a copy.
+
+The limit is 3% on each rail for the two levels together, 0.5% in the slice
+and 2.5% above it.
+
+.. list-table:: Static IR drop and power (run release_1)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Slice drop, VDD and VSS (limit 0.5%)
+     - 0.396% and 0.374%, at the slice's state memory
+   * - Top drop, VDD and VSS (limit 2.5%)
+     - 1.250% (8.75 mV, u_slice2) and 1.386% (9.70 mV, u_slice1)
+   * - Both levels together (limit 3%)
+     - 1.65% and 1.76%
+   * - Power of one slice, TT, workload
+     - 48.9 mW
+   * - Power of the block, TT, workload
+     - 394.4 mW
+
+With one feed point at the centre of each pad, on the earlier grid with M8
+and M9 at 10.8 µm, the top read 3.76% and 4.09% (run signoff_top_1).
+
+Clock
+-----
+
+``clk`` enters on the north edge at x 274.284 µm on M5. The top tree runs
+down the channel between columns 1 and 2 to a trunk in the middle channel
+and taps the ``clk`` pin of each slice, and each slice has a tree of its own
+from that pin (Icefall-SSM specification, section Clocking).
+
+The port budgets count from the mean clock arrival at the top's registers,
+so the chip tree must reach ``clk`` earlier than the chip registers that
+talk to the block by the insertion delay below. The top does the same with
+its slices.
+
+.. list-table:: Clock insertion from the ``clk`` pin (run release_1)
+   :header-rows: 1
+
+   * - Corner
+     - Top registers, mean (ps)
+     - Port registers about the mean (ps)
+     - Slice registers against the top mean (ps)
+     - Slice tree from its own pin, mean (ps)
+     - Worst clock slew (ps)
+   * - SS
+     - 398.2
+     - -4.2 to +9.2
+     - +17.1 to +21.5
+     - 191.2
+     - 44.7
+   * - TT
+     - 298.5
+     - -2.4 to +6.7
+     - +12.2 to +16.0
+     - 140.2
+     - 29.9
+   * - FF
+     - 242.1
+     - -1.2 to +4.9
+     - +9.7 to +13.4
+     - 111.9
+     - 25.7
+
+For the slice offsets, a slice's registers are taken at the arrival on
+its pin plus the insertion of the slice's Liberty view (185.5 ps at SS,
+139.4 ps at TT and 113.7 ps at FF).
+
+The slew limit is 60 ps at every pin of the tree, at every corner and in
+both modes. The worst slew at SS and TT is at the input of the root buffer
+beside the pin, with the ``BUFx4_ASAP7_75t_L`` that the constraints put on
+every input. A weaker driver in the chip raises it.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous to ``clk``, so the chip can drive
+it from any source. The block synchronizes both edges in two stages and
+resets every register synchronously, so ``clk`` must run through the reset.
+``rst_n`` must be low for at least 4 edges of ``clk``, and a shorter pulse
+may or may not reset the block. Inside the block the wire from the pin to
+the first synchronizer stage is held to one period (941 ps), and hold is
+not checked there.
+
+.. list-table:: Reset sequence, in edges of ``clk``
+   :header-rows: 1
+
+   * - Edge
+     - What is seen
+   * - 0
+     - First edge at which ``rst_n`` is sampled low
+   * - 0 to 2
+     - ``cli_ready`` and ``cfg_in_ready`` may still be 1, and a word
+       accepted then is discarded
+   * - 3 on
+     - Both readies are 0 and the logic is in reset
+   * - ``r``
+     - First edge at which ``rst_n`` is sampled high again
+   * - ``r + 3``
+     - The logic runs, and each slice starts writing its calendars and
+       state memory (256 cycles)
+   * - ``r + 264``
+     - Both readies are 1 again
+   * - ``r + 272``
+     - Position 0 of the first multiframe
+
+The full behaviour at the ports is in the Icefall-SSM interface, section
+Reset and start-up.
+
+Port budgets and loads
+----------------------
+
+A budget is the share of the cycle that the chip takes outside the block,
+counted from the mean clock arrival at the top's registers. Every minimum
+delay is 0. The block keeps the rest of the 941 ps less 28 ps of setup
+uncertainty. Hold uncertainty is 10 ps, and every delay is derated by 5%
+each way. For example, a client word must reach ``cli_data`` within 425 ps,
+and the block then has 488 ps to its port register.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Direction
+     - Budget outside (ps)
+     - Load (fF)
+   * - ``cli_valid``, ``cli_data``, ``cli_sid``, ``cli_sof``, ``cli_eof``
+     - west
+     - in
+     - 425
+     - 5
+   * - ``cli_ready``
+     - west
+     - out
+     - 425
+     - 5
+   * - ``odu_*``
+     - east
+     - out
+     - 470
+     - 20
+   * - ``cfg_in_valid``, ``cfg_in_data``, ``cfg_in_last``,
+       ``cfg_out_ready``
+     - north
+     - in
+     - 510
+     - 10
+   * - ``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_data``,
+       ``cfg_out_last``
+     - north
+     - out
+     - 510
+     - 10
+   * - ``scan_en``, ``scan_in``
+     - north, south
+     - in
+     - 470 (``scan_en`` held at 0)
+     - 10
+   * - ``scan_out``
+     - north, south
+     - out
+     - 470
+     - 10
+   * - ``rst_n``
+     - north
+     - in
+     - none, asynchronous
+     - 10
+   * - ``clk``
+     - north
+     - in
+     -
+     - 10
+
+Every input is timed with a ``BUFx4_ASAP7_75t_L`` driving it. The Liberty
+views leave that driver out, so the chip's real driver counts when the chip
+reads them.
+
+In shift mode every port but ``clk`` and ``rst_n`` has 4.0 ns each way of
+the 10 ns cycle, and every port is loaded with 10 fF (``odu_*`` with
+20 fF).
+
+Scan
+----
+
+Scan is full, with 36 chains. Chains 0 to 3 are in the top and chains
+``4 + 4k`` to ``7 + 4k`` in slice ``k``. In shift mode ``scan_en`` is 1 and
+``clk`` runs at 100 MHz. All chains shift together, so one load takes as
+many cycles as the longest chain.
+
+.. list-table:: Chains (run release_1)
+   :header-rows: 1
+
+   * - Chains
+     - Flip-flops
+   * - 0 and 1, client ports in the west strip
+     - 340 and 340
+   * - 2 and 3, top region and reset registers
+     - 812 and 811
+   * - Four in each slice
+     - 1,832, 1,832, 1,832 and 1,833
+   * - One load at 100 MHz
+     - 1,833 cycles, 18.33 µs
+
+``scan_en`` is buffered as a tree to every scan flip-flop and clock gate.
+Both modes hold it constant, so a change of ``scan_en`` is timed in
+neither. The tester changes it with the clock stopped or at the shift
+rate, where it has a whole period of 10 ns.
+
+Hand-off folder
+---------------
+
+``make handoff`` builds ``build/handoff/`` from the hand-off views of both
+levels, the flat timing of both routed levels and the pin orders. The top
+GDS holds the slice GDS in each of its eight places, so it is complete
+apart from the memories (see What rests on estimates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``ssm_slice/ssm_slice.gds``
+     - Slice layout, with the memories as empty cells
+   * - ``ssm_slice/ssm_slice.lef``
+     - Slice abstract, used by the top layout
+   * - ``ssm_slice/ssm_slice_ss.lib``, ``ssm_slice_tt.lib``,
+       ``ssm_slice_ff.lib``
+     - Slice timing models at SS, TT and FF
+   * - ``ssm_slice/ssm_slice.v``
+     - Routed slice netlist without fill
+   * - ``ssm_slice/ssm_slice.spef``
+     - Routed slice parasitics
+   * - ``ssm_slice/ssm_slice_func.sdc``, ``ssm_slice_shift.sdc``
+     - Slice constraints of both modes, as in the repository
+   * - ``icefall_ssm/icefall_ssm.gds``
+     - Block layout with the eight slices and the kit cells merged in
+   * - ``icefall_ssm/icefall_ssm.lef``
+     - Block abstract for the chip floorplan
+   * - ``icefall_ssm/icefall_ssm_ss.lib``, ``icefall_ssm_tt.lib``,
+       ``icefall_ssm_ff.lib``
+     - Block timing models at SS, TT and FF, slices included
+   * - ``icefall_ssm/icefall_ssm.v``
+     - Routed top netlist without fill, with eight instances of
+       ``ssm_slice``
+   * - ``icefall_ssm/icefall_ssm.spef``
+     - Routed top parasitics, without the slices
+   * - ``icefall_ssm/icefall_ssm_func.sdc``, ``icefall_ssm_shift.sdc``
+     - Top constraints of both modes as the timer read them
+   * - ``flat/func_setup_ss.rpt``, ``flat/shift_setup_ss.rpt``
+     - Worst setup paths at SS of the whole block, flat
+   * - ``flat/func_hold_ff.rpt``, ``flat/shift_hold_ff.rpt``
+     - Worst hold paths at FF of the whole block, flat
+   * - ``flat/func_summary.txt``, ``flat/shift_summary.txt``
+     - Worst setup and hold slack, TNS, and the slack between registers
+   * - ``flat/func_bus_paths.txt``, ``flat/shift_bus_paths.txt``
+     - Worst setup and hold of each bus into or out of each slice
+   * - ``flat/func_bus_paths.rpt``, ``flat/shift_bus_paths.rpt``
+     - The full path of each figure in the bus tables
+   * - ``pin_orders/ssm_slice_R0.csv``
+     - Every slice pin as laid out
+   * - ``pin_orders/ssm_slice_MX.csv``
+     - Every slice pin as placed mirrored in the south row
+   * - ``pin_orders/icefall_ssm.csv``
+     - Every top pin
+   * - ``pin_orders/slice_placements.csv``
+     - Each slice instance with its orientation, origin and pin order file
+   * - ``pin_orders/summary.txt``
+     - The pin groups of each edge with their offsets and layers
+   * - ``SHA256SUMS``
+     - SHA-256 of every other file in the folder
+
+Each level is extracted at one corner, because the kit's extraction rules
+have one, and that SPEF serves SS, TT and FF alike. The Liberty views are
+written one corner per session, because with several corners loaded every
+view got the slow clock-to-output. They come from the functional
+constraints with the input driver left out, so shift timing is found in the
+SDC files and the flat reports only. The flat reports time both routed
+levels, each with its extracted parasitics and the slice's read into each
+of its eight places, setup at SS and hold at FF.
+
+The slice SDC files source the sign-off command's SDC procedures
+(``sdc.tcl``), which place the port budgets at the mean clock arrival. The
+top SDC files were written by the timer with that reference resolved to a
+register clock pin, so they can be read without it.
+
+What rests on estimates
+-----------------------
+
+The three memories of the kit (``fakeram_256x64``, ``fakeram7_256x32`` and
+``fakeregfile_128x64``, 56 in the block) are models, and every figure that
+depends on them is an estimate.
+
+- Timing: the kit has typical views only. The slice constraints derate the
+  memory cells by 10% each way at every corner. The views give an access
+  time of 218 ps, and the slice budgets 240 ps.
+- Layout: the kit has none, so the memories are empty cells in both GDS
+  files. Our DRC and LVS take them as black boxes and judge them by their
+  LEF pins only, and a chip DRC or LVS on these files sees them empty as
+  well.
+- Power: the memories are counted at the specification's stated figures,
+  each accessed every cycle: 3.0 mW for each 256x64 bank, 2.0 mW for each
+  calendar and 2.5 mW for the state memory, which is 18.5 mW a slice and
+  148 mW in the block. The power and drop figures above rest on these and
+  on Liberty.
+- Simulation: the kit's fakeram model ORs writes into the array and its
+  fakeregfile model has other ports, so a gate-level simulation of the
+  block needs the behavioural models in ``macros/models/``.
+
+Timing and sign-off figures
+---------------------------
+
+.. list-table:: Run release_1
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Flat setup at SS and hold at FF, functional
+     - +11.5 ps (``cfg_in_valid`` into the decoder) and +8.1 ps
+   * - Flat setup at SS and hold at FF, shift
+     - +186.2 ps and +8.1 ps
+   * - Tightest bus, setup at SS
+     - +129.7 ps (client ready of slice 7)
+   * - Tightest bus, hold at FF
+     - +45.8 ps (return of slice 3)
+   * - Top sign-off, setup and hold
+     - +20.2 ps and +8.6 ps
+   * - Slice sign-off, setup and hold
+     - +52.2 ps and +7.9 ps
+   * - Sign-off verdicts
+     - ``SIGNOFF PASS`` at ``ssm_slice`` and at ``icefall_ssm``, 29 checks
+       each
+
+The flat run counts the port budgets from the mean clock arrival of the
+registers of both levels, which lies later than the top's own mean, so its
+functional setup slack is below the top's own. The slack of every bus into
+and out of each slice is in the Icefall-SSM bus plan.
+
+Open items
+----------
+
+Nothing is on the sign-off pending list. These weaknesses are listed and
+not waived:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Memories
+     - No layout, typical timing only
+     - The kit gives the three memories as models. DRC and LVS judge them
+       by their LEF pins, and timing, power and drop rest on typical views
+       with a 10% derate and the specification's stated power.
+   * - DRC coverage
+     - 370 of the top's 1,848 windows, 36 of the slice's 169
+     - The sign-off command runs the deck on a drawn sample of windows.
+   * - Top control mutant
+     - 19 of 20 caught (limit 70%)
+     - A term that keeps swaps off the request chain is not observable at
+       any port (Icefall-SSM interface, section on the request chain).
+   * - Flat setup, functional
+     - +11.5 ps
+     - Positive, but the smallest margin of the block, on the
+       configuration input budget of 510 ps.
