@@ -96,7 +96,7 @@ about it and the test or run that shows the fix. A bench run is named as
      - The drop is shared as 0.5% in the slice and 2.5% above it, with feed
        points along the M9 straps at 50 um or less and denser straps beside
        the keep-out.
-     - the sign-off command's ir check at both levels with the feed points; open in the slice (0.594%), see ``signoff/pending``
+     - the sign-off command's ir check at both levels with the feed points: 0.396% and 0.374% in the slice, 1.250% and 1.386% above it (run release_1)
    * - R10
      - After reset every service's first visit finds an empty buffer, so a
        10-multiframe window measures 80.9 Gb/s against a limit of 81.9.

@@ -282,7 +282,8 @@ setup slack of each bus path at SS.
 
 The first placement decided for the plain one-cycle buses (run place_1):
 every bus path kept at least 107 ps of setup slack at SS, and after routing
-at least 110 ps (run top_route_1). The stations are therefore not built, the
+at least 110 ps (run top_route_1), and 129.7 ps in the release layout (run
+release_1). The stations are therefore not built, the
 slice ports stay as in the interface, and the worst latency stays at 10
 cycles for the upper half and 11 for the lower.
 
