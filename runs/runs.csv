@@ -31,3 +31,4 @@ signoff_slice,release_1,5eff6d8,0,0,7.9,0,0,4137.6,51.62,"make signoff on a clea
 signoff_top,release_1,5eff6d8,0,0,8.6,0,0,1712.2,73.00,"make signoff on a clean clone: top SIGNOFF PASS, 29 checks, --record; setup +20.2 ps, drop 1.250% / 1.386%, mutants 30 of 30 and 19 of 20"
 flat_route,release_1,5eff6d8,0,0,8.1,,,,,"flat, both levels routed and extracted: func +11.5 / +8.1 ps, shift +186.2 / +8.1 ps; every bus >= +129.7 ps setup at SS, >= +45.8 ps hold at FF"
 signoff,release_1,5eff6d8,,,,,,,,"make signoff: PASS, 53 checks, 80 minutes; own checks all pass, latency 11 cycles to the whole word in every slice"
+signoff,release_2,dd20180,0,0,8.6,0,0,1712.2,73.00,"make signoff on a clean clone of the release commit: PASS, 53 checks, 86 minutes; top SIGNOFF PASS with record compared (30 checks), slice 29; figures equal to release_1"
