@@ -37,7 +37,9 @@ SIM_ASSERTION_FAILED = ProcAssertFail
 
 # Equivalence
 # The reference is the RTL as word-level cells, written by synthesis.
-EQCHECK_THREADS ?= 4
+# EQUIVALENCE_THREADS, which the scripts outside tools/ set, comes before
+# the checker's own name.
+export EQCHECK_THREADS := $(or $(EQUIVALENCE_THREADS),$(EQCHECK_THREADS),4)
 EQCHECK = eqcheck
 EQCHECK_REFERENCE = gatesyn ref --threads $(EQCHECK_THREADS) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS))
 EQCHECK_LIBERTY = [$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS) $(MACRO_LIBS)))]
