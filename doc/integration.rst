@@ -522,3 +522,13 @@ not waived:
      - +11.5 ps
      - Positive, but the smallest margin of the block, on the
        configuration input budget of 510 ps.
+
+The sign-off command's antenna check is not applicable at either level,
+because the kit has no antenna rules. Its LEF files give no antenna ratios
+or gate areas, the layouts hold no antenna diodes, and the abstracts of
+both levels carry no antenna figures on their pins. The chip's own antenna
+check must therefore cover every net of the block, slices included, with
+the chip's rules on the merged GDS. The first place to look is the top's
+long wires on M7, 11.6 mm of signal wire in the west strip, the channel
+beside the keep-out and the top region, with up to about 100 µm of M7 on
+one net (finished top DEF, the same in runs release_1 and release_2).

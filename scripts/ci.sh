@@ -43,7 +43,7 @@ step top_function signoff_step "$out/top_function.out" signoff/icefall_ssm.toml 
     --only lock,design,bench,coverage,mutants -j 6 --out "$out/signoff/top_function" &
 (
     # Flow of the slice through its views, and the top placed on them
-    export PNR_THREADS=4 SYNTH_THREADS=4 EQCHECK_THREADS=4
+    export PNR_THREADS=4 SYNTH_THREADS=4 EQUIVALENCE_THREADS=4
     step place make place-slice abstract-slice place-top
     step flow_guard make flow-guard
     step flow_guard_bad make flow-guard-bad

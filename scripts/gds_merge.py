@@ -121,7 +121,12 @@ def main():
               if cell.cell_index() != top.cell_index() and cell.cell_index() not in used]
     layout.delete_cells(unused)
 
-    layout.write(arguments.output)
+    # Time stamps are left out, which the writer otherwise puts on the library
+    # and every cell. The same layout then gives the same file on every run.
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    layout.write(arguments.output, save)
     print(f"gds_merge: wrote {arguments.output} ({top.name}, {len(used)} cells)")
     return 0
 

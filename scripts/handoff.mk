@@ -126,3 +126,33 @@ bus-plan-tables-bad:
 	if [ $$status -eq 0 ] || ! grep -q 'position u_slice7: no row' $(BUS_PLAN_BAD)/bus_plan_tables.log; then \
 	    echo "bus-plan-tables-bad: the missing slice was not found"; exit 1; \
 	fi
+
+# Release hashes
+# SHA-256 of both levels' netlists, LEF and GDS, with paths relative to the
+# build folder. release-sums writes the list from BUILD, and
+# release-sums-check compares BUILD with it.
+RELEASE ?= 1.0
+RELEASE_SUMS ?= signoff/release_$(RELEASE).sha256
+
+.PHONY: release-sums release-sums-check release-sums-bad
+
+release-sums:
+	$(PYTHON) scripts/release_sums.py write --build $(BUILD) --release $(RELEASE) --output $(RELEASE_SUMS)
+
+release-sums-check:
+	$(PYTHON) scripts/release_sums.py check --build $(BUILD) --list $(RELEASE_SUMS)
+
+# The 1.0 list with the slice LEF's hash changed must be refused on that file
+# alone, so the case only holds against a 1.0 build.
+RELEASE_SUMS_CASE := tests/cases/release_sums_wrong_hash.sha256
+RELEASE_SUMS_BAD := $(BUILD)/release_sums_bad
+
+release-sums-bad:
+	mkdir -p $(RELEASE_SUMS_BAD)
+	status=0; $(PYTHON) scripts/release_sums.py check --build $(BUILD) --list $(RELEASE_SUMS_CASE) \
+	    > $(RELEASE_SUMS_BAD)/release_sums.log 2>&1 || status=$$?; \
+	cat $(RELEASE_SUMS_BAD)/release_sums.log; \
+	if [ $$status -eq 0 ] || ! grep -qx 'release_sums: FAIL, 1 of 8 files differ (ssm_slice/handoff/ssm_slice.lef)' \
+	        $(RELEASE_SUMS_BAD)/release_sums.log; then \
+	    echo "release-sums-bad: the wrong hash was not found"; exit 1; \
+	fi

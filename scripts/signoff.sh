@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 export PNR_THREADS=${PNR_THREADS:-8}
 export SYNTH_THREADS=${SYNTH_THREADS:-8}
 export SIM_THREADS=${SIM_THREADS:-4}
-export EQCHECK_THREADS=${EQCHECK_THREADS:-4}
+export EQUIVALENCE_THREADS=${EQUIVALENCE_THREADS:-4}
 export MEASURE_THREADS=${MEASURE_THREADS:-2}
 signoff_jobs=${SIGNOFF_JOBS:-6}
 # Extra options of the sign-off command for each level, such as --record
