@@ -28,9 +28,11 @@ SLICE_BUILD := $(BUILD)/ssm_slice
 TOP_BUILD := $(BUILD)/icefall_ssm
 
 # RTL
-COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
-SLICE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
-TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
+# RTL_DIR is the release's source: rtl for 1.0, the patched copy for 1.1.
+RTL_DIR ?= rtl
+COMMON_RTL := $(sort $(wildcard $(RTL_DIR)/common/*.sv))
+SLICE_RTL := $(COMMON_RTL) $(sort $(wildcard $(RTL_DIR)/slice/*.sv))
+TOP_RTL := $(SLICE_RTL) $(sort $(wildcard $(RTL_DIR)/top/*.sv))
 
 # Kit views
 # LVT comes first in every list, because the first library sets the units and
@@ -104,6 +106,9 @@ include flow/slice.mk
 # Layout of the top: floorplan with the hardened slices, placement, flat timing
 include flow/top.mk
 
+# Release 1.1, the ECO on the 1.0 layouts
+include flow/eco.mk
+
 # Own checks: four-state run and scan shift through every chain
 include scripts/checks.mk
 
@@ -142,8 +147,10 @@ flow-guard-bad: $(SLICE_BUILD)/place/ssm_slice.odb
 	! scripts/flow_guard.sh $(BUILD)/flow_guard_bad/read.log
 
 # Hand-off
-# Every view of both levels and the flat timing reports in one folder
-HANDOFF := $(BUILD)/handoff
+# Every view of both levels and the flat timing reports, one folder a
+# release. The 1.1 views are made in the 1.1 tree (flow/eco.mk).
+HANDOFF_RELEASE ?= 1.0
+HANDOFF ?= $(BUILD)/handoff/release_$(HANDOFF_RELEASE)
 SLICE_VIEWS_OUT := ssm_slice.gds ssm_slice.lef ssm_slice_ss.lib ssm_slice_tt.lib ssm_slice_ff.lib ssm_slice.v \
     ssm_slice.spef ssm_slice_func.sdc ssm_slice_shift.sdc
 TOP_VIEWS_OUT := icefall_ssm.gds icefall_ssm.lef icefall_ssm_ss.lib icefall_ssm_tt.lib icefall_ssm_ff.lib \
@@ -151,15 +158,19 @@ TOP_VIEWS_OUT := icefall_ssm.gds icefall_ssm.lef icefall_ssm_ss.lib icefall_ssm_
 FLAT_REPORTS := $(foreach mode,func shift,$(mode)_setup_ss.rpt $(mode)_hold_ff.rpt $(mode)_summary.txt \
     $(mode)_bus_paths.txt $(mode)_bus_paths.rpt)
 
-.PHONY: handoff
-handoff: handoff-slice handoff-top flat-timing-routed pin-orders
-	rm -rf $(HANDOFF)/ssm_slice $(HANDOFF)/icefall_ssm $(HANDOFF)/flat
+.PHONY: handoff handoff-release
+handoff: handoff-release
+	$(MAKE) eco-run-handoff-release HANDOFF_RELEASE=1.1 HANDOFF=$(abspath $(BUILD))/handoff/release_1.1
+
+handoff-release: handoff-slice handoff-top flat-timing-routed pin-orders
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/ssm_slice $(HANDOFF)/icefall_ssm $(HANDOFF)/flat
 	cp $(addprefix $(SLICE_BUILD)/handoff/,$(SLICE_VIEWS_OUT)) $(HANDOFF)/ssm_slice/
 	cp $(addprefix $(TOP_BUILD)/handoff/,$(TOP_VIEWS_OUT)) $(HANDOFF)/icefall_ssm/
 	cp $(addprefix $(TOP_BUILD)/flat/route/,$(FLAT_REPORTS)) $(HANDOFF)/flat/
+	cp -r $(PIN_ORDERS) $(HANDOFF)/pin_orders
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@echo "handoff: $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF)"
+	@echo "handoff: release $(HANDOFF_RELEASE), $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF)"
 
 # Sign-off
 # Both levels from synthesis to GDS, the sign-off command on each, and the

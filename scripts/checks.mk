@@ -5,8 +5,9 @@ CHECKS := $(BUILD)/checks
 PYTHON ?= python3
 
 CHECK_MODELS := $(sort $(wildcard macros/models/*.v))
-CHECK_SLICE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
-CHECK_TOP_RTL := $(CHECK_SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
+RTL_DIR ?= rtl
+CHECK_SLICE_RTL := $(sort $(wildcard $(RTL_DIR)/common/*.sv)) $(sort $(wildcard $(RTL_DIR)/slice/*.sv))
+CHECK_TOP_RTL := $(CHECK_SLICE_RTL) $(sort $(wildcard $(RTL_DIR)/top/*.sv))
 
 # Kit cells are modelled from the slow Liberty files at run time, and cells
 # with no logic (taps, fillers) from the cell LEFs. The project's own models

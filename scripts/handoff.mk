@@ -78,7 +78,7 @@ clock-slew-bad:
 # Pin orders
 # Every side of the slice as laid out (R0), as placed mirrored (MX), and of
 # the top, with the abstract's pins held to the layout's.
-PIN_ORDERS ?= $(BUILD)/handoff/pin_orders
+PIN_ORDERS ?= $(BUILD)/pin_orders
 
 .PHONY: pin-orders pin-order-bad
 

@@ -1,0 +1,96 @@
+# Release 1.1: a functional ECO on the frozen 1.0 layouts
+#
+# The 1.0 RTL, benches and models stay as released. The patches in eco/ are
+# applied to a copy under ECO_BUILD/source, and the 1.1 build tree is
+# ECO_BUILD, laid out by the same rules as 1.0 with BUILD and RTL_DIR pointed
+# there. Only the ECO stages differ: each reads its level's 1.0 final
+# database and writes the stage that the 1.0 finish step reads.
+
+ECO_BUILD := $(BUILD)/eco
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_BASE := $(sort $(wildcard rtl/*/*.sv tb/*.sv model/*.sv))
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/applied.txt
+
+$(ECO_SOURCE)/applied.txt: $(call sums,$(ECO_PATCHES) $(ECO_BASE))
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp --parents $(ECO_BASE) $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SOURCE) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	    echo "$$patch $$(sha256sum < $$patch | cut -c1-16)" >> $@.running; \
+	done
+	mv $@.running $@
+
+# The 1.1 tree is made by the same rules as 1.0, in a make of its own. The
+# top's settings that the 1.0 make exports are taken out of its environment.
+ECO_MAKE = env -u TOP_OUT -u SLICE_OUT -u TOP_NETLIST -u SLICE_LEF -u SLICE_LIB_SS -u SLICE_LIB_FF -u SLICE_LIB_TT \
+    $(MAKE) BUILD=$(ECO_BUILD) RTL_DIR=$(ECO_SOURCE)/rtl
+
+ECO_SLICE := $(ECO_BUILD)/ssm_slice
+ECO_TOP := $(ECO_BUILD)/icefall_ssm
+ECO_SCRIPTS := flow/eco/patch.tcl scripts/eco_cones.py
+eco_cones = $(PYTHON) scripts/eco_cones.py $(addprefix --liberty ,$(SLOW_LIBS)) \
+    $(foreach lib,$(MACRO_LIBS),--block $(basename $(notdir $(lib)))=$(lib)) --inserted scan_out
+
+.PHONY: eco-slice eco-top
+
+# Each level: synthesis of the patched RTL in the 1.1 tree, the ECO stage
+# here, and the later steps in the 1.1 tree again, with the ECO stage's
+# database taken as made.
+eco-slice: eco-source
+	$(ECO_MAKE) synth-slice
+	$(MAKE) $(ECO_SLICE)/eco/ssm_slice.odb
+	$(ECO_MAKE) -o $(ECO_SLICE)/eco/ssm_slice.odb handoff-slice
+
+eco-top: eco-slice
+	$(ECO_MAKE) synth-top
+	$(MAKE) $(ECO_TOP)/route/icefall_ssm.odb
+	$(ECO_MAKE) -o $(ECO_TOP)/route/icefall_ssm.odb -o $(ECO_SLICE)/eco/ssm_slice.odb handoff-top picture-top-routed
+
+# Patches: the changed cones, from the 1.0 final netlist and the new one
+$(ECO_SLICE)/patch/patch.tcl: $(SLICE_BUILD)/finish/ssm_slice.odb $(ECO_SLICE)/synth/ssm_slice.v \
+        $(call sums,eco/ssm_slice.changes $(ECO_SCRIPTS))
+	mkdir -p $(@D)
+	$(eco_cones) --old $(SLICE_BUILD)/finish/ssm_slice.v --new $(ECO_SLICE)/synth/ssm_slice.v --top ssm_slice \
+	    --changes eco/ssm_slice.changes --tcl $@.running --report $(@D)/cones.txt
+	mv $@.running $@
+
+$(ECO_TOP)/patch/patch.tcl: $(TOP_BUILD)/finish/icefall_ssm.odb $(ECO_TOP)/synth/icefall_ssm.v \
+        $(call sums,eco/icefall_ssm.changes $(ECO_SCRIPTS))
+	mkdir -p $(@D)
+	$(eco_cones) --old $(TOP_BUILD)/finish/views/icefall_ssm.v --new $(ECO_TOP)/synth/icefall_ssm.v \
+	    --top icefall_ssm --block ssm_slice=$(SLICE_BUILD)/handoff/ssm_slice_ss.lib \
+	    --changes eco/icefall_ssm.changes --tcl $@.running --report $(@D)/cones.txt
+	mv $@.running $@
+
+# ECO stage of the slice, on the 1.0 final database. It writes the stage
+# that the 1.0 finish step reads, and clears every later step of the 1.1 tree.
+$(ECO_SLICE)/eco/ssm_slice.odb: $(ECO_SLICE)/patch/patch.tcl $(SLICE_BUILD)/finish/ssm_slice.odb \
+        $(call sums,$(SLICE_SDCS) $(SLICE_COMMON) flow/eco/slice.tcl flow/slice/bus_paths.tcl $(ECO_SCRIPTS))
+	rm -rf $(@D) $(ECO_SLICE)/finish $(ECO_SLICE)/views $(ECO_SLICE)/handoff
+	mkdir -p $(@D)
+	SLICE_OUT=$(abspath $(ECO_SLICE)) ECO_START=$(abspath $(SLICE_BUILD)/finish/ssm_slice.odb) \
+	    ECO_PATCH=$(abspath $<) $(PNR) flow/eco/slice.tcl 2>&1 | tee $(@D)/eco.log
+
+# ECO stage of the top, on the 1.0 final database and the 1.1 slice views.
+# It writes the routed stage that the 1.0 finish step reads.
+ECO_SLICE_VIEWS := $(addprefix $(ECO_SLICE)/handoff/,ssm_slice.lef ssm_slice_ss.lib ssm_slice_ff.lib ssm_slice_tt.lib)
+
+$(ECO_TOP)/route/icefall_ssm.odb: $(ECO_TOP)/patch/patch.tcl $(TOP_BUILD)/finish/icefall_ssm.odb $(ECO_SLICE_VIEWS) \
+        $(call sums,$(TOP_SDCS) $(TOP_LAYOUT_SCRIPTS) flow/eco/top.tcl flow/top/bus_paths.tcl $(ECO_SCRIPTS))
+	rm -rf $(@D) $(ECO_TOP)/finish $(ECO_TOP)/views $(ECO_TOP)/handoff
+	mkdir -p $(@D)
+	TOP_OUT=$(abspath $(ECO_TOP)) ECO_START=$(abspath $(TOP_BUILD)/finish/icefall_ssm.odb) \
+	    ECO_PATCH=$(abspath $<) SLICE_LEF=$(abspath $(ECO_SLICE)/handoff/ssm_slice.lef) \
+	    SLICE_LIB_SS=$(abspath $(ECO_SLICE)/handoff/ssm_slice_ss.lib) \
+	    SLICE_LIB_FF=$(abspath $(ECO_SLICE)/handoff/ssm_slice_ff.lib) \
+	    SLICE_LIB_TT=$(abspath $(ECO_SLICE)/handoff/ssm_slice_tt.lib) \
+	    $(PNR) flow/eco/top.tcl 2>&1 | tee $(@D)/eco.log
+
+# Any 1.0 target made in the 1.1 tree, with the ECO stages taken as made, as
+# in make eco-run-flat-timing-routed-func
+eco-run-%:
+	$(ECO_MAKE) -o $(ECO_SLICE)/eco/ssm_slice.odb -o $(ECO_TOP)/route/icefall_ssm.odb $*
