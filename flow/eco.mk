@@ -31,8 +31,9 @@ ECO_MAKE = env -u TOP_OUT -u SLICE_OUT -u TOP_NETLIST -u SLICE_LEF -u SLICE_LIB_
 
 ECO_SLICE := $(ECO_BUILD)/ssm_slice
 ECO_TOP := $(ECO_BUILD)/icefall_ssm
-ECO_SCRIPTS := flow/eco/patch.tcl scripts/eco_cones.py
-eco_cones = $(PYTHON) scripts/eco_cones.py $(addprefix --liberty ,$(SLOW_LIBS)) \
+ECO_SCRIPTS := flow/eco/patch.tcl scripts/eco_cones.py tools/prove_cones.sh tools/eqcheck/cones.yaml
+ECO_PROOF_JOBS ?= 8
+eco_cones = $(PYTHON) scripts/eco_cones.py --prover '$(ECO_PROVER)' --jobs $(ECO_PROOF_JOBS) $(addprefix --liberty ,$(SLOW_LIBS)) \
     $(foreach lib,$(MACRO_LIBS),--block $(basename $(notdir $(lib)))=$(lib)) --inserted scan_out
 
 .PHONY: eco-slice eco-top

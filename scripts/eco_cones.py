@@ -5,7 +5,10 @@ Both netlists come from the same synthesis, so registers, memories and ports
 keep their names. The registers whose next state the change alters are named
 in a list that goes with the RTL patch. The patch holds the new netlist's
 fan-in cone of each of their inputs, to be copied into the frozen layout,
-with every start point named by the pin or port that drives it.
+with every start point named by the pin or port that drives it. Where a net
+of the new cone has the function of a net of the old layout, which the
+equivalence checker proves on the two cones, the copy stops there and takes
+the old net, so unchanged logic is not copied.
 
 Random simulation then compares every other end point (a register or
 clock-gate input, a macro input, an output port) in both netlists on the same
@@ -18,9 +21,11 @@ list complete: the equivalence check of the final netlist does that.
 import argparse
 import gzip
 import hashlib
+import os
 import random
-import subprocess
 import re
+import subprocess
+from concurrent.futures import ThreadPoolExecutor
 import sys
 
 WIDTH = 512
@@ -138,17 +143,6 @@ def python_text(node):
         return f'(MASK ^ {python_text(node[1])})'
     operator = {'and': '&', 'or': '|', 'xor': '^'}[kind]
     return f'({python_text(node[1])} {operator} {python_text(node[2])})'
-
-
-def smt_text(node, pins):
-    kind = node[0]
-    if kind == 'var':
-        return pins[node[1]]
-    if kind == 'const':
-        return 'true' if node[1] else 'false'
-    if kind == 'not':
-        return f'(not {smt_text(node[1], pins)})'
-    return f'({kind} {smt_text(node[1], pins)} {smt_text(node[2], pins)})'
 
 
 class Function:
@@ -388,9 +382,9 @@ class Design:
             stack.extend(n for p, n in connections.items() if p not in functions)
 
 
-def smt_cone(design, root, tag, names, lines, starts):
-    """Defines every net of ROOT's cone as an SMT-LIB function, starts shared by name."""
-    order, seen, stack = [], set(), [(root, False)]
+def cone_order(design, root):
+    """Gates of ROOT's cone in an order that drives before it reads, and its start points."""
+    order, starts, seen, stack = [], set(), set(), [(root, False)]
     while stack:
         net, expanded = stack.pop()
         if expanded:
@@ -400,13 +394,7 @@ def smt_cone(design, root, tag, names, lines, starts):
             continue
         seen.add(net)
         if net in design.starts:
-            point = design.starts[net]
-            if point.startswith('const:'):
-                names[(tag, net)] = 'true' if point.endswith('1') else 'false'
-            else:
-                if point not in starts:
-                    starts[point] = f's{len(starts)}'
-                names[(tag, net)] = starts[point]
+            starts.add(net)
             continue
         driver = design.drivers.get(net)
         if driver is None:
@@ -417,32 +405,60 @@ def smt_cone(design, root, tag, names, lines, starts):
             continue
         master, connections, functions = design.gates[driver[0]]
         stack.extend((n, False) for p, n in connections.items() if p not in functions)
-    for net in order:
+    return order, starts
+
+
+def verilog_cone(design, root, order, inputs):
+    """One module 'cone' with an input for each start point and the output y."""
+    names = {}
+    used = set(order)
+
+    def name(net):
+        if net in design.starts:
+            point = design.starts[net]
+            if point.startswith('const:'):
+                return "1'b" + point[-1]
+            return inputs[point]
         driver = design.drivers[net]
         if driver[0] == 'alias':
-            names[(tag, net)] = names[(tag, driver[1])]
+            return name(driver[1])
+        return names.setdefault(net, f'w{len(names)}')
+    lines, gates = [], set()
+    for net in order:
+        driver = design.drivers[net]
+        if driver[0] == 'alias' or driver[0] in gates:
             continue
-        instance, output = driver
-        master, connections, functions = design.gates[instance]
-        pins = {p: names[(tag, n)] for p, n in connections.items() if p not in functions}
-        name = f'{tag}{len(names)}'
-        lines.append(f'(define-fun {name} () Bool {smt_text(functions[output].tree, pins)})')
-        names[(tag, net)] = name
-    return names[(tag, root)]
+        gates.add(driver[0])
+        master, connections, functions = design.gates[driver[0]]
+        pins = ', '.join(f'.{p}({name(n)})' for p, n in sorted(connections.items())
+                         if p not in functions or n in used)
+        lines.append(f'  {master} g{len(gates)} ({pins});')
+    ports = sorted(inputs.values(), key=lambda text: int(text[1:]))
+    text = f'module cone({", ".join(ports + ["y"])});\n'
+    text += ''.join(f'  input {port};\n' for port in ports) + '  output y;\n'
+    wires = sorted(set(names.values()), key=lambda text: int(text[1:]))
+    if wires:
+        text += f'  wire {", ".join(wires)};\n'
+    text += '\n'.join(lines) + f'\n  assign y = {name(root)};\nendmodule\n'
+    return text
 
 
-def proved_equal(new, new_net, old, old_net, seconds=20):
-    """True when an SMT solver shows that the two nets have the same function."""
-    names, lines, starts = {}, [], {}
+def proved_equal(new, new_net, old, old_net, folder, prover):
+    """True when the equivalence checker shows that the two nets have the same function."""
     try:
-        first = smt_cone(new, new_net, 'n', names, lines, starts)
-        second = smt_cone(old, old_net, 'o', names, lines, starts)
+        new_order, new_starts = cone_order(new, new_net)
+        old_order, old_starts = cone_order(old, old_net)
     except KeyError:
         return False
-    text = ''.join(f'(declare-const {name} Bool)\n' for name in starts.values())
-    text += '\n'.join(lines) + f'\n(assert (not (= {first} {second})))\n(check-sat)\n'
-    result = subprocess.run(['z3', '-in', f'-T:{seconds}'], input=text, capture_output=True, text=True)
-    return result.stdout.strip() == 'unsat'
+    points = sorted({new.starts[n] for n in new_starts} | {old.starts[n] for n in old_starts})
+    inputs = {point: f's{index}' for index, point in enumerate(p for p in points if not p.startswith('const:'))}
+    os.makedirs(os.path.join(folder, 'in'), exist_ok=True)
+    with open(os.path.join(folder, 'in', 'old.v'), 'w') as handle:
+        handle.write(verilog_cone(old, old_net, old_order, inputs))
+    with open(os.path.join(folder, 'in', 'new.v'), 'w') as handle:
+        handle.write(verilog_cone(new, new_net, new_order, inputs))
+    result = subprocess.run(f'{prover} {folder}', shell=True)
+    return result.returncode == 0
 
 
 def seed_values(name):
@@ -475,6 +491,9 @@ def main():
                         help='file of register names, * as wildcard, whose next state the change alters')
     parser.add_argument('--inserted', action='append', default=[],
                         help='output port that layout rewires (scan), not compared')
+    parser.add_argument('--prover', required=True,
+                        help='command that proves two cones equal: PROVER FOLDER, with FOLDER/in/old.v and new.v')
+    parser.add_argument('--jobs', type=int, default=4)
     parser.add_argument('--prefix', default='eco')
     parser.add_argument('--tcl', required=True, help='patch to write, sourced by the ECO stage')
     parser.add_argument('--report', required=True)
@@ -540,9 +559,30 @@ def main():
         ones = bin(value).count('1')
         return WIDTH // 50 <= ones <= WIDTH - WIDTH // 50
 
-    gates, leaves, cuts = set(), set(), {}
-    proofs = refuted = 0
     roots = {new.ends[end] for end in changed}
+    candidates = {}
+    for root in roots:
+        order, _ = cone_order(new, root)
+        for net in order:
+            if net in roots or net in candidates:
+                continue
+            value = new.value(net, new_values, seed_values)
+            if balanced(value) and value in old_signatures:
+                candidates[net] = old_signatures[value][:2]
+    work = os.path.join(os.path.dirname(os.path.abspath(arguments.tcl)), 'proofs')
+    pairs = [(net, old_net) for net, olds in sorted(candidates.items()) for old_net in olds]
+    def prove(item):
+        index, (net, old_net) = item
+        return proved_equal(new, net, old, old_net, os.path.join(work, str(index)), arguments.prover)
+    with ThreadPoolExecutor(arguments.jobs) as pool:
+        results = list(pool.map(prove, enumerate(pairs)))
+    proven = {}
+    for (net, old_net), equal in zip(pairs, results):
+        if equal and net not in proven:
+            proven[net] = old_net
+    proofs, refuted = len(pairs), results.count(False)
+
+    gates, leaves, cuts = set(), set(), {}
     stack = list(roots)
     visited = set()
     while stack:
@@ -553,22 +593,9 @@ def main():
         if net in new.starts:
             leaves.add(net)
             continue
-        if net not in roots:
-            value = new.value(net, new_values, seed_values)
-            candidates = old_signatures.get(value, []) if balanced(value) else []
-            match = None
-            for candidate in candidates[:2]:
-                if candidate in old.starts and old.starts[candidate] == new.starts.get(net):
-                    match = candidate
-                    break
-                proofs += 1
-                if proved_equal(new, net, old, candidate):
-                    match = candidate
-                    break
-                refuted += 1
-            if match is not None:
-                cuts[net] = match
-                continue
+        if net in proven:
+            cuts[net] = proven[net]
+            continue
         driver = new.drivers.get(net)
         if driver is None:
             sys.exit(f'eco_cones: net {net} has no driver')
