@@ -137,3 +137,28 @@ output_ns = [0.0, 4.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3.0
+
+# ECO figures, estimated before the first run of the ECO's sign-off.
+# The patch copies about 220 cells and the repair of the new logic adds about
+# 30 buffers; about 160 cells of the old counter logic fall dead. The router
+# may take up some neighbouring nets with the 540 or so that it must route.
+# No cell of the start layout moves or changes size.
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_removed"
+max = 200
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 800
