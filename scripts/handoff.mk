@@ -156,3 +156,35 @@ release-sums-bad:
 	        $(RELEASE_SUMS_BAD)/release_sums.log; then \
 	    echo "release-sums-bad: the wrong hash was not found"; exit 1; \
 	fi
+
+# Liberty of release 1.1 against 1.0
+# Every pin of both levels stays; the arcs that the ECO moved are listed.
+ECO_BUILD ?= $(BUILD)/eco
+LIBERTY_COMPARE ?= $(BUILD)/liberty_compare
+
+.PHONY: liberty-compare liberty-compare-bad
+
+liberty-compare:
+	mkdir -p $(LIBERTY_COMPARE)
+	status=0; \
+	for level in ssm_slice icefall_ssm; do \
+	    for corner in ss tt ff; do \
+	        $(PYTHON) scripts/liberty_compare.py --label "$$level $$corner" \
+	            $(BUILD)/$$level/handoff/$${level}_$$corner.lib $(ECO_BUILD)/$$level/handoff/$${level}_$$corner.lib \
+	            > $(LIBERTY_COMPARE)/$${level}_$$corner.txt || status=1; \
+	        tail -n 1 $(LIBERTY_COMPARE)/$${level}_$$corner.txt; \
+	    done; \
+	done; \
+	exit $$status
+
+# A view that lost a pin must be refused.
+LIBERTY_COMPARE_CASE := tests/cases/liberty_compare
+
+liberty-compare-bad:
+	mkdir -p $(LIBERTY_COMPARE)
+	status=0; $(PYTHON) scripts/liberty_compare.py $(LIBERTY_COMPARE_CASE)/old.lib $(LIBERTY_COMPARE_CASE)/new.lib \
+	    > $(LIBERTY_COMPARE)/bad.log 2>&1 || status=$$?; \
+	cat $(LIBERTY_COMPARE)/bad.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'pin y is in only one view' $(LIBERTY_COMPARE)/bad.log; then \
+	    echo "liberty-compare-bad: the lost pin was not found"; exit 1; \
+	fi

@@ -138,6 +138,7 @@ levels=$!
         eco_levels=$!
         own_checks _eco
         step pin_orders_kept '^pin_orders_kept: ' '' pin_orders_kept
+        step liberty_moves '^liberty_compare: ' '' make liberty-compare
         wait "$eco_levels"
     fi
 ) &
@@ -149,7 +150,8 @@ step release_sums '^release_sums: ' '' make release-sums-check
 
 # Each own check must also reject its bad input.
 bad_targets="flow-guard-bad check-floorplan-bad measure-bad scan-bad-case fourstate-bad-case flat-timing-bad
-    clock-slew-bad pin-order-bad bus-plan-tables-bad latency-bad assertions-bad release-sums-bad"
+    clock-slew-bad pin-order-bad bus-plan-tables-bad latency-bad assertions-bad release-sums-bad
+    liberty-compare-bad"
 bad_inputs() {
     local target failed=()
     for target in $bad_targets; do
@@ -170,7 +172,7 @@ wait "$release_eco"
 own="flat_func flat_shift scan_shift fourstate_rtl fourstate_gates floorplan_slice floorplan_top measure_slice
     measure_top clock_slew_slice clock_slew_top pin_orders bus_plan"
 steps="layout signoff_slice signoff_top latency $own release_sums bad_inputs
-    eco_layout signoff_slice_eco signoff_top_eco latency_eco $(printf '%s_eco ' $own) pin_orders_kept"
+    eco_layout signoff_slice_eco signoff_top_eco latency_eco $(printf '%s_eco ' $own) pin_orders_kept liberty_moves"
 for name in $steps; do
     cat "$summary.$name" 2>/dev/null || echo "FAIL $name: did not run"
 done > "$summary"

@@ -1,0 +1,19 @@
+library (case) {
+  cell (block) {
+    pin ("a") {
+      direction : input;
+      capacitance : 1.0;
+      timing () {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint (scalar) {
+          values ("100.0");
+        }
+      }
+    }
+    pin ("y") {
+      direction : output;
+      capacitance : 0.0;
+    }
+  }
+}
