@@ -559,16 +559,34 @@ def main():
         ones = bin(value).count('1')
         return WIDTH // 50 <= ones <= WIDTH - WIDTH // 50
 
+    # The candidates of a net are the old nets of its value with the fewest
+    # cells behind them, since several nets can agree on random values. An
+    # input port is a candidate too, so that new logic reads the port's
+    # buffered copy and adds no load to the port itself.
+    sizes = {}
+    def cone_size(net):
+        if net not in sizes:
+            try:
+                sizes[net] = len(cone_order(old, net)[0])
+            except KeyError:
+                sizes[net] = float('inf')
+        return sizes[net]
     roots = {new.ends[end] for end in changed}
     candidates = {}
     for root in roots:
-        order, _ = cone_order(new, root)
-        for net in order:
+        order, starts = cone_order(new, root)
+        ports = [net for net in starts if new.starts[net].startswith('port:')]
+        for net in order + ports:
             if net in roots or net in candidates:
                 continue
             value = new.value(net, new_values, seed_values)
-            if balanced(value) and value in old_signatures:
-                candidates[net] = old_signatures[value][:2]
+            if not balanced(value) or value not in old_signatures:
+                continue
+            olds = [n for n in old_signatures[value]
+                    if not old.starts.get(n, '').startswith('port:') and (net not in new.starts or n not in old.starts)]
+            olds.sort(key=cone_size)
+            if olds:
+                candidates[net] = olds[:2]
     work = os.path.join(os.path.dirname(os.path.abspath(arguments.tcl)), 'proofs')
     pairs = [(net, old_net) for net, olds in sorted(candidates.items()) for old_net in olds]
     def prove(item):
@@ -590,11 +608,11 @@ def main():
         if net in visited:
             continue
         visited.add(net)
-        if net in new.starts:
-            leaves.add(net)
-            continue
         if net in proven:
             cuts[net] = proven[net]
+            continue
+        if net in new.starts:
+            leaves.add(net)
             continue
         driver = new.drivers.get(net)
         if driver is None:
