@@ -95,3 +95,21 @@ $(ECO_TOP)/route/icefall_ssm.odb: $(ECO_TOP)/patch/patch.tcl $(TOP_BUILD)/finish
 # in make eco-run-flat-timing-routed-func
 eco-run-%:
 	$(ECO_MAKE) -o $(ECO_SLICE)/eco/ssm_slice.odb -o $(ECO_TOP)/route/icefall_ssm.odb $*
+
+# The cells that each ECO stage swept, under [frozen] except of its sign-off
+# file: eco-except writes them, eco-except-check fails where they differ.
+ECO_REMOVED := $(ECO_SLICE)/eco/removed_cells.txt=signoff/ssm_slice_eco.toml \
+    $(ECO_TOP)/route/removed_cells.txt=signoff/icefall_ssm_eco.toml
+
+.PHONY: eco-except eco-except-check
+eco-except eco-except-check:
+	status=0; for pair in $(ECO_REMOVED); do \
+	    $(PYTHON) scripts/frozen_except.py $(if $(filter eco-except-check,$@),--check) \
+	        $${pair%%=*} $${pair#*=} || status=1; \
+	done; exit $$status
+
+# A list that misses one swept cell must be refused.
+.PHONY: eco-except-bad
+eco-except-bad:
+	! $(PYTHON) scripts/frozen_except.py --check tests/cases/frozen_except/removed_cells.txt \
+	    tests/cases/frozen_except/config.toml

@@ -130,6 +130,7 @@ levels=$!
 # beside its own checks
 (
     if step eco_layout '^gds_merge: wrote' '' make eco-top; then
+        step eco_except '^frozen_except: ' '' make eco-except-check
         (
             step signoff_slice_eco '^SIGNOFF ' '^(FAIL|ERROR) ' signoff_level ssm_slice_eco $slice_eco_flags
             step signoff_top_eco '^SIGNOFF ' '^(FAIL|ERROR) ' signoff_level icefall_ssm_eco $top_eco_flags
@@ -151,7 +152,7 @@ step release_sums '^release_sums: ' '' make release-sums-check
 # Each own check must also reject its bad input.
 bad_targets="flow-guard-bad check-floorplan-bad measure-bad scan-bad-case fourstate-bad-case flat-timing-bad
     clock-slew-bad pin-order-bad bus-plan-tables-bad latency-bad assertions-bad release-sums-bad
-    liberty-compare-bad"
+    liberty-compare-bad eco-except-bad"
 bad_inputs() {
     local target failed=()
     for target in $bad_targets; do
@@ -172,7 +173,7 @@ wait "$release_eco"
 own="flat_func flat_shift scan_shift fourstate_rtl fourstate_gates floorplan_slice floorplan_top measure_slice
     measure_top clock_slew_slice clock_slew_top pin_orders bus_plan"
 steps="layout signoff_slice signoff_top latency $own release_sums bad_inputs
-    eco_layout signoff_slice_eco signoff_top_eco latency_eco $(printf '%s_eco ' $own) pin_orders_kept liberty_moves"
+    eco_layout eco_except signoff_slice_eco signoff_top_eco latency_eco $(printf '%s_eco ' $own) pin_orders_kept liberty_moves"
 for name in $steps; do
     cat "$summary.$name" 2>/dev/null || echo "FAIL $name: did not run"
 done > "$summary"

@@ -36,7 +36,169 @@ gds = "build/eco/ssm_slice/handoff/ssm_slice.gds"
 [frozen]
 start = "build/ssm_slice/finish/ssm_slice.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is a functional ECO on the frozen 1.0 layout"
+reason = "release 1.1 is a functional ECO on the frozen 1.0 layout; the cells under except are dead after the change: old counter logic that nothing reads any more, swept by the ECO stage"
+# Swept cells, written by scripts/frozen_except.py from the ECO stage's removed_cells.txt
+except = [
+    "_19753_",
+    "_19754_",
+    "_19755_",
+    "_19756_",
+    "_19758_",
+    "_21256_",
+    "_21259_",
+    "_21262_",
+    "_21264_",
+    "_21265_",
+    "_21266_",
+    "_21267_",
+    "_21268_",
+    "_21269_",
+    "_21270_",
+    "_21272_",
+    "_21273_",
+    "_21274_",
+    "_21275_",
+    "_21276_",
+    "_21277_",
+    "_21278_",
+    "_21279_",
+    "_21280_",
+    "_21281_",
+    "_21282_",
+    "_21283_",
+    "_21284_",
+    "_21285_",
+    "_21286_",
+    "_21287_",
+    "_21288_",
+    "_21289_",
+    "_21290_",
+    "_21291_",
+    "_21292_",
+    "_21293_",
+    "_21301_",
+    "_21304_",
+    "_21308_",
+    "_21310_",
+    "_21312_",
+    "_21313_",
+    "_21314_",
+    "_21315_",
+    "_21316_",
+    "_21317_",
+    "_21318_",
+    "_21319_",
+    "_21320_",
+    "_21321_",
+    "_21322_",
+    "_21323_",
+    "_21324_",
+    "_21325_",
+    "_21326_",
+    "_21327_",
+    "_21328_",
+    "_21329_",
+    "_21330_",
+    "_21331_",
+    "_21332_",
+    "_21333_",
+    "_21334_",
+    "_21335_",
+    "_21336_",
+    "_21337_",
+    "_21338_",
+    "_21350_",
+    "_21353_",
+    "_21354_",
+    "_21355_",
+    "_21356_",
+    "_21357_",
+    "_21358_",
+    "_21359_",
+    "_21360_",
+    "_21361_",
+    "_21362_",
+    "_21363_",
+    "_21364_",
+    "_21365_",
+    "_21366_",
+    "_21367_",
+    "_21368_",
+    "_21369_",
+    "_21370_",
+    "_21371_",
+    "_21372_",
+    "_21373_",
+    "_21374_",
+    "_21375_",
+    "_21376_",
+    "_21377_",
+    "_21378_",
+    "_21379_",
+    "_21380_",
+    "_21381_",
+    "_21382_",
+    "_21383_",
+    "_21392_",
+    "_21394_",
+    "_21397_",
+    "_21400_",
+    "_21403_",
+    "_21405_",
+    "_21406_",
+    "_21407_",
+    "_21408_",
+    "_21409_",
+    "_21410_",
+    "_21411_",
+    "_21412_",
+    "_21413_",
+    "_21414_",
+    "_21415_",
+    "_21416_",
+    "_21417_",
+    "_21418_",
+    "_21419_",
+    "_21420_",
+    "_21421_",
+    "_21422_",
+    "_21423_",
+    "_21424_",
+    "_21425_",
+    "_21426_",
+    "_21427_",
+    "_21428_",
+    "_21429_",
+    "_21430_",
+    "_21431_",
+    "_21432_",
+    "_21435_",
+    "_21438_",
+    "_21441_",
+    "_21442_",
+    "_21443_",
+    "_21444_",
+    "_21445_",
+    "_21446_",
+    "_21447_",
+    "_21448_",
+    "_21449_",
+    "_21450_",
+    "_21451_",
+    "_21452_",
+    "_21453_",
+    "_21454_",
+    "_21455_",
+    "_21456_",
+    "_21457_",
+    "_21458_",
+    "_21459_",
+    "_21460_",
+    "_21461_",
+    "_21462_",
+    "_21463_",
+]
+# End of the swept cells
 
 # The buffer keeps words, not frames, and counts frames at their last word,
 # so the first-word marker of the slice's own lane is carried to the slice
