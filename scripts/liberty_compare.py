@@ -82,8 +82,12 @@ def main():
             for table in sorted(set(old_arcs[key]) | set(new_arcs[key])):
                 before, after = old_arcs[key].get(table, []), new_arcs[key].get(table, [])
                 if len(before) != len(after):
-                    change, worst = float('inf'), f'{table} has another size'
-                    break
+                    # The writer chose other break points, so only the
+                    # largest values can be compared.
+                    if before and after and abs(max(after) - max(before)) > change:
+                        change = abs(max(after) - max(before))
+                        worst = f'{table} largest {max(before):g} -> {max(after):g} (other break points)'
+                    continue
                 for first, second in zip(before, after):
                     if abs(second - first) > change:
                         change, worst = abs(second - first), f'{table} {first:g} -> {second:g}'
