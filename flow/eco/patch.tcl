@@ -403,6 +403,14 @@ proc eco_repair {dir start_names added setup_margin} {
     global_route -start_incremental
     set before [eco_states]
     repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_pin_swap -skip_gate_cloning
+    eco_release_start_cells $held
+
+    # The new loads on old nets slow the old paths through them, which the
+    # first round can't mend with the old cells held. A second round may only
+    # add buffers, which can take the new loads off an old driver.
+    repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -skip_vt_swap -skip_cell_moves \
+        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap
+    set held [eco_hold_start_cells $added]
     foreach mode {shift func} {
         eco_time $dir repairing $mode 0
         if {min([worst_slack -corner ss -min], [worst_slack -corner ff -min]) < 0} {

@@ -45,7 +45,10 @@ eco_route $stage_dir route [eco_touched_nets $added] [concat [dict keys $eco_old
 eco_extract $stage_dir/$design.spef
 
 # Repair of the new logic on the extracted layout
-eco_repair $stage_dir $start_names $added $setup_margin
+# The repair aims above the flow's own margin, since the clear path from
+# the slice number is the one the patch made longest.
+set eco_setup_margin 15
+eco_repair $stage_dir $start_names $added $eco_setup_margin
 stage_report_area $stage_dir
 stage_save $stage_dir $design
 
