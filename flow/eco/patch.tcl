@@ -407,9 +407,10 @@ proc eco_repair {dir start_names added setup_margin} {
 
     # The new loads on old nets slow the old paths through them, which the
     # first round can't mend with the old cells held. A second round may only
-    # add buffers, which can take the new loads off an old driver.
-    repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -skip_vt_swap -skip_cell_moves \
-        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap
+    # add buffers, which can take the new loads off an old driver. Sizing is
+    # left out by name: -match_cell_footprint still let a NAND3x1 of 1.0 grow
+    # to NAND3x2, which moved it.
+    repair_timing -setup -setup_margin $setup_margin -sequence buffer
     set held [eco_hold_start_cells $added]
     foreach mode {shift func} {
         eco_time $dir repairing $mode 0
@@ -429,5 +430,37 @@ proc eco_repair {dir start_names added setup_margin} {
     check_placement -verbose
     stage_figure $dir eco_repair_changed_cells [llength $repaired]
     stage_figure $dir eco_repair_added_cells [llength $repair_added]
-    eco_route $dir repair [eco_touched_nets $repaired] {}
+    eco_route $dir repair [eco_changed_nets $before $repaired] {}
+}
+
+# Nets that a repair touched: every net of a new, resized or moved cell, and
+# of a kept cell only the nets that its pins left or joined
+proc eco_changed_nets {before insts} {
+    set block [ord::get_db_block]
+    set touched {}
+    foreach inst $insts {
+        set name [$inst getName]
+        set whole [expr {![dict exists $before $name]}]
+        if {!$whole} {
+            set old [dict get $before $name]
+            set whole [expr {[lrange $old 0 2] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
+        }
+        set index 3
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            set now [expr {$net eq "NULL" ? "" : [$net getName]}]
+            set was [expr {$whole ? $now : [lindex $old $index]}]
+            incr index
+            if {!$whole && $was eq $now} {
+                continue
+            }
+            foreach net_name [list $was $now] {
+                set found [$block findNet $net_name]
+                if {$net_name ne "" && $found ne "NULL" && [$found getSigType] ni {POWER GROUND}} {
+                    dict set touched $net_name $found
+                }
+            }
+        }
+    }
+    return $touched
 }
