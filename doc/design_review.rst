@@ -3,8 +3,9 @@ Icefall-SSM design review
 
 The plan was reviewed before any design work by readers who had no part in
 it, working concrete cases through it. A second reading of the plan and the
-requirements added S1 to S3. Each row gives the failing case, what we did
-about it and the test or run that shows the fix. A bench run is named as
+requirements added S1 to S3. Rows whose item begins with E belong to the
+change of release 1.1. Each row gives the failing case, what we did about it
+and the test or run that shows the fix. A bench run is named as
 ``bench:run`` (``ssm_tb`` is the top bench, ``slice_tb`` the slice bench).
 
 .. list-table::
@@ -143,3 +144,58 @@ about it and the test or run that shows the fix. A bench run is named as
        cleared one edge before the logic behind them is reset, and these
        edges are part of the minimum reset length.
      - ``ssm_tb:reset_cycles`` (readies sampled 0 from edge 3), the four-state run (readies known from edge 3)
+   * - E3
+     - An event comes at the edge at which a status read clears its counter.
+       A clear that loads 0 loses the event, and a read that takes the count
+       after that edge returns it again in the next read.
+     - high
+     - The response register takes the counts from before the clearing edge,
+       and the clear loads 1 into a counter whose event comes at that edge,
+       so the event starts the next count.
+     - ``slice_tb:config,clear`` (every counter with an event at the edge before, at or after the clearing edge, and every counter but ``underruns`` with events at all three); ``ssm_tb:clear`` (a frame at each of these edges in all eight slices, timed from the packet's last word)
+   * - E4
+     - Two reads of one register come in back-to-back packets. If the clear
+       lagged the read, the second read would return part of the first one's
+       count again.
+     - medium
+     - The read and the clear take place at the same edge.
+     - ``slice_tb:config,clear`` (reads three edges apart with a drop and a frame at every edge); ``ssm_tb:clear`` (back-to-back packets in every slice)
+   * - E5
+     - A status read in a packet answered with ``error = 1`` returns zero. If
+       it cleared the counters, their counts would be lost.
+     - high
+     - Packets in error never enter the request chain, so no slice sees them.
+       Reads of register 3 and above and top status reads clear nothing.
+     - ``ssm_tb:clear`` (packets with too few words or an unknown opcode, a top status read and a register above 3 between counted frames); ``slice_tb:config,clear`` (reads of registers 0, 2, 3 and above 3 leave register 1)
+   * - E6
+     - A counter that stands at 65,535 is read. If the limit held through the
+       read, the next read would return 65,535 again for a counter that had
+       been cleared.
+     - medium
+     - A read clears a counter whatever its value, and the limit holds only
+       until the read.
+     - ``slice_tb:config,clear`` (``overflow_drops`` and ``frames`` held at 65,535, read, then read again with the exact count since); ``ssm_tb:counters`` (every saturated counter read twice)
+   * - E7
+     - Two slices are read back to back. A clear decoded from the opcode and
+       address alone would clear every slice that the request passes on the
+       chain.
+     - high
+     - The clear comes from the node's claim, which compares the request's
+       slice number with ``slice_id``.
+     - ``ssm_tb:clear`` (two slices read back to back, twice, eight times); ``slice_tb:config,clear`` (a read for another slice leaves register 1)
+   * - E8
+     - At 128 services no service number is out of range, so ``range_drops``
+       has nothing to count, and software cannot tell whether a read clears
+       it.
+     - low
+     - The counter is built only for ``SERVICES`` below 128 and clears with
+       register 0 there. The interface states that it is the constant 0 at
+       128.
+     - every ``slice_tb`` and ``ssm_tb`` run that reads register 0 checks the lower half against the model's zero
+   * - E9
+     - Software cannot tell release 1.0 from 1.1, whose status counters mean
+       different things.
+     - medium
+     - Top status register 1 returns the revision, ``0x0000_0101``, where
+       release 1.0 reads zero.
+     - ``ssm_tb:revision`` (register 1 with random upper address bits, registers 2 to 255 zero, a read with too few words, before and after a reset)

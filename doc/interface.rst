@@ -435,8 +435,8 @@ words 2 and 3 the data, upper half first.
    * - 7
      - Top status read
      - 2
-     - register 0
-     - Returns the top's status
+     - register 0 or 1
+     - Returns a status register of the top
 
 A calendar entry is ``{valid, service[6:0]}``. Threshold accesses to a
 service of ``SERVICES`` or more are ignored and read as zero. Every request
@@ -483,12 +483,16 @@ zero when ``error`` is 1. A swap is never an error.
      - ``SERVICES``
      - ``slice number``
 
-Counters are 16 bits and stop at 65,535.
+The counters are 16 bits wide. From release 1.1 on, a read of register 0,
+1 or 2 clears both of its counters, as section Status counters describes.
+
+Top status register 0 holds the active bank and a multiframe count, and
+register 1 holds the design revision.
 
 .. list-table::
    :header-rows: 1
 
-   * - Top status
+   * - Top status 0
      - Bits
    * - ``[31]``
      - Active bank
@@ -497,10 +501,111 @@ Counters are 16 bits and stop at 65,535.
    * - ``[15:0]``
      - Multiframes started since reset, wrapping
 
-Top status registers other than 0 read as zero, without error.
+.. list-table::
+   :header-rows: 1
+
+   * - Top status 1
+     - Bits
+   * - ``[31:16]``
+     - 0
+   * - ``[15:8]``
+     - Major revision, 1
+   * - ``[7:0]``
+     - Minor revision, 1
+
+Release 1.1 reads ``0x0000_0101`` in top status register 1, and release 1.0
+reads zero there. Top status registers 2 to 255 read as zero, without error.
 
 Requests are handled one at a time, in order: ``cfg_in_ready`` stays low
 from the last word of a packet until its response has been accepted in full.
+
+Status counters
+---------------
+
+Each counter of slice status registers 0 to 2 counts one kind of event, at
+the edge given below. A client word counts at the edge after the slice
+accepts it, and a position counts at the edge that loads its word into the
+slice output register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Event
+     - Counted at edge
+   * - ``overflow_drops``
+     - Word of a service below ``SERVICES`` dropped because the service's
+       buffer is full
+     - ``a + 1``
+   * - ``range_drops``
+     - Word with a service number of ``SERVICES`` or more, which is dropped
+     - ``a + 1``
+   * - ``frames``
+     - Accepted word with ``cli_eof``
+     - ``a + 1``
+   * - ``underruns``
+     - Justification word sent with ``primed = 1`` and ``fill = 0``
+     - ``t + 5``
+   * - ``data_words``
+     - Data word sent
+     - ``t + 5``
+   * - ``just_words``
+     - Justification word sent at an assigned position
+     - ``t + 5``
+
+Here ``a`` is the edge at which the slice accepts the word
+(``cli_in_valid[0]`` and ``cli_in_ready[0]`` sampled 1), which is ``e + 1``
+for a word that the top accepts at edge ``e``. ``t`` is the position's T0,
+so ``t + 5`` is the first edge at which its word is on ``sub_out`` lane 0.
+
+In release 1.1 a read of register 0, 1 or 2 returns both of its counters and
+clears them. In release 1.0 the counters were never cleared and counted from
+reset. A read is registered by the slice's configuration node at edge ``R``
+(``creq_out_*`` hold it in the cycle after ``R``). At edge ``R + 1`` the
+response register takes the status word from the counters as they stood
+before that edge, so the read returns every event counted at ``R`` or
+earlier. At the same edge each counter of the register is loaded with 1 if
+its event is counted at ``R + 1``, else with 0. An event at the clearing edge
+is thus the first of the next count. For a read registered at edge 100:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event counted at edge
+     - Returned by the read registered at 100
+     - Returned by the next read of the register
+   * - 100
+     - yes
+     - no
+   * - 101 (the clearing edge)
+     - no
+     - yes
+   * - 102
+     - no
+     - yes
+
+No event is lost or counted twice. For every counter, the values returned by
+successive reads plus the value at the end add up to the number of events
+since reset, as long as no event came while the counter stood at 65,535. A
+counter stops at 65,535 and stays there until it is read. The read returns
+65,535 and clears the counter as any other read does, and the events that
+came while it stood at the limit are lost.
+
+At the top, a read whose last packet word is accepted at edge ``w`` is
+registered by the node of slice ``k`` at ``R = w + 5 - (k mod 4)``, because
+the request reaches column 3 first and every slice adds one register to the
+chain. For example, a read of slice 6 whose last word is accepted at edge
+200 is registered at 203 and clears at 204, so a frame whose word the top
+accepts at edge 201 is returned by that read, and one accepted at 202 by the
+next.
+
+A read clears only the register that it names, in the slice that it names.
+Register 3 holds constants, and reads of it or of a register above 3 clear
+nothing. A request answered with ``error = 1`` never enters the request
+chain, so it reaches no slice and clears nothing. Neither does a top status
+read. ``range_drops`` is built only where ``SERVICES`` is below 128, and
+there it clears with register 0. At the built size of 128 services a 7-bit
+service number is never out of range, so ``range_drops`` is the constant 0.
 
 Meetings on one address or resource
 -----------------------------------
@@ -528,6 +633,10 @@ Meetings on one address or resource
    * - Calendar write or read against an engine read of the same bank
      - The engine goes first, and the access waits for a cycle without a
        position in T1.
+   * - Status read against a counter event
+     - The read returns the events counted up to the edge at which the node
+       registers it. An event at the next edge, at which the counters clear,
+       counts in the next read (section Status counters).
    * - Configuration read against an engine read of a threshold
      - Thresholds are registers, so both are served in the same cycle. A
        threshold write takes effect for positions whose T2 follows the write.

@@ -1049,3 +1049,32 @@ instead of padding the design: about 19,000 cells a slice, 5,700 in the top
 and 158,000 in the block, of which 7,300 flip-flops a slice stay under the
 8,000 that four chains of 2,000 allow. The figures come from synthesis at
 the slow corner with registers kept.
+
+Release 1.1
+-----------
+
+Release 1.1 changes two things that software sees at the configuration
+port. The slice status counters clear on read, so each read returns the
+events since the read before it, and top status register 1 returns the
+design revision, ``0x0000_0101``. Everything else behaves as in release 1.0.
+The Icefall-SSM interface gives the exact edges in section Status counters
+and the revision in section Configuration packets.
+
+In the slice, the configuration node turns a claimed read of status register
+0, 1 or 2 into a clear of that register's two counters, in the cycle in which
+it holds the request. At the next edge the response register takes the old
+counts, and each counter is loaded with its event of that edge instead of
+adding it, so an event at the clearing edge starts the new count. In the
+top, the decoder returns the revision as a constant. No port and no latency
+changes.
+
+Release 1.1 is built as an ECO on the frozen 1.0 design. The 1.0 RTL,
+benches and reference models stay as released, so make can still rebuild
+the 1.0 databases from them. The changes are patches in ``eco/``: one for
+the RTL, one for the reference models and one for the benches. Make applies
+them to a copy of the 1.0 sources in the order of their file names, and
+since they touch different files the order does not matter. Each level then
+gets one ECO stage, which starts from that level's 1.0 final database,
+places only the changed logic and hands on to the 1.0 steps that follow.
+Each level has a sign-off configuration of its own for 1.1, with the same
+limits as 1.0 and a table of what the ECO must keep from the 1.0 layout.
