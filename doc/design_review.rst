@@ -144,6 +144,26 @@ and the test or run that shows the fix. A bench run is named as
        cleared one edge before the logic behind them is reset, and these
        edges are part of the minimum reset length.
      - ``ssm_tb:reset_cycles`` (readies sampled 0 from edge 3), the four-state run (readies known from edge 3)
+   * - E1
+     - The GDS merge writes with the writer's default options, which put the
+       time of the run into the header and every cell record, so a plain hash
+       of the GDS never repeats and a rebuild of 1.0 can't be shown equal.
+     - medium
+     - Both merges write without time stamps, which changes no shape (KLayout
+       XOR of the old and new GDS empty). The release 1.0 list of hashes of
+       both levels' netlists, LEF and GDS is committed with its generator.
+     - ``make release-sums-check`` in ``make signoff`` (two release builds
+       and two rebuilds give the same eight hashes), ``release-sums-bad``
+   * - E2
+     - The sign-off placement keep counts every start cell that is gone, and
+       the ECO sweeps the dead 1.0 counter logic, so the keep fails on cells
+       that had to go.
+     - medium
+     - The swept cells stand under ``except`` in the ECO's sign-off files,
+       written from the ECO stage's own list, with the reason. Nothing else
+       is listed.
+     - signoff_slice_eco_1 (158 swept cells named, nothing else moved);
+       ``make eco-except-check`` in ``make signoff``, ``eco-except-bad``
    * - E3
      - An event comes at the edge at which a status read clears its counter.
        A clear that loads 0 loses the event, and a read that takes the count
