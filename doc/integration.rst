@@ -12,9 +12,13 @@ configuration channel uses the north edge. The block runs on one clock,
 ``clk``, at 1.0625 GHz (941 ps), and scan shift uses the same pin at
 100 MHz.
 
-Both levels are signed off. The figures below come from run release_1,
-``make signoff`` on a clean clone of the release commit, unless another run
-is named.
+Both levels are signed off in two releases. Release 1.0 is the design as
+first signed off. Release 1.1 is a functional ECO on the 1.0 layouts (slice
+status counters that clear on read, and a revision register at the top),
+with the same pins, outline and clock tree; section Release 1.1 says what
+changed for the chip. The figures below are those of release 1.0 from run
+release_1, ``make signoff`` on a clean clone of the release commit, unless
+another run or release is named.
 
 Outline and keep-out
 --------------------
@@ -368,10 +372,15 @@ rate, where it has a whole period of 10 ns.
 Hand-off folder
 ---------------
 
-``make handoff`` builds ``build/handoff/`` from the hand-off views of both
-levels, the flat timing of both routed levels and the pin orders. The top
-GDS holds the slice GDS in each of its eight places, so it is complete
-apart from the memories (see What rests on estimates).
+``make handoff`` builds one folder for each release,
+``build/handoff/release_1.0/`` and ``build/handoff/release_1.1/``, from the
+hand-off views of both levels of that release, the flat timing of both
+routed levels and the pin orders, with a ``SHA256SUMS`` file in each. The
+two folders hold the same files; every file belongs to the release of its
+folder, and a chip takes one folder whole, since the 1.1 top was laid out
+on the 1.1 slice views. The top GDS holds the slice GDS in each of its
+eight places, so it is complete apart from the memories (see What rests on
+estimates).
 
 .. list-table::
    :header-rows: 1
@@ -441,6 +450,58 @@ The slice SDC files source the sign-off command's SDC procedures
 (``sdc.tcl``), which place the port budgets at the mean clock arrival. The
 top SDC files were written by the timer with that reference resolved to a
 register clock pin, so they can be read without it.
+
+Release 1.1
+-----------
+
+Release 1.1 changes what software sees at two registers (Icefall-SSM
+interface, sections Status counters and Configuration packets). Nothing
+that the chip wires or floorplans changes.
+
+- Pins: none is added, lost, moved or turned at either level. The slice LEF
+  of 1.1 is the same file as that of 1.0, byte for byte, and the pin orders
+  of both levels are equal (``make signoff``, step pin_orders_kept).
+- Top abstract: the pins are the same. The obstruction shapes differ near
+  (548 to 563, 200 to 204) µm, where the ECO routed the new read-data decode
+  of the top on M1 to M3.
+- Outline, keep-out, supply grid, bumps and clock tree: unchanged; the
+  sign-off command's frozen check holds ports, pins, pin order, outline,
+  placement and clock tree of both levels to 1.0.
+- Timing views: the arcs that moved are inside the slice and reach the
+  chip only through the top's view, whose arcs moved by 1.8 ps at most
+  (``cfg_in_data[15]`` setup at SS). The slice view changed as follows.
+
+.. list-table:: Slice Liberty, 1.1 against 1.0 at SS
+   :header-rows: 1
+
+   * - Arc
+     - 1.0
+     - 1.1
+     - Why
+   * - ``clk`` minimum period
+     - 861.9 ps
+     - 911.5 ps
+     - The clear path into the counters is the slice's longest
+   * - ``rst_n`` setup
+     - 97.9 ps
+     - 132.2 ps
+     - The reset now also reaches the counters through the new logic
+   * - ``slice_id`` setup
+     - up to 242.8 ps
+     - up to 262.7 ps
+     - The slice number selects the read that clears; the pins are tied at
+       the top and carry no path there
+   * - ``creq_out_*`` clock to output
+     - up to 456.6 ps
+     - up to 489.8 ps
+     - The request fields also feed the clear decode
+
+Of the slice's 1,020 arcs, 319 moved by more than 0.5 ps at SS, 29 by more
+than 5 ps and 16 by more than 10 ps. All those over 10 ps are on the pins
+above; between 5 and 10 ps there are also ``cli_in_sid[4]`` (setup 7.6 ps
+more) and three bits of ``creq_out_data`` (up to 6.1 ps). ``make
+liberty-compare`` lists every arc. The top's view at SS
+moved on 5 arcs, none by more than 1.8 ps.
 
 What rests on estimates
 -----------------------

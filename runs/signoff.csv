@@ -29,3 +29,15 @@ ssm_slice,setup_slack_ns,0.052222
 ssm_slice,synth_cells,18719
 ssm_slice,timed_endpoints,31142
 ssm_slice,wire_length_um,185055
+ssm_slice_eco,cell_area_um2,4147.86
+ssm_slice_eco,core_area_um2,15519.7
+ssm_slice_eco,die_area_um2,15939.6
+ssm_slice_eco,excepted_endpoints,0
+ssm_slice_eco,exceptions,2
+ssm_slice_eco,hold_slack_ns,0.007918
+ssm_slice_eco,period_ns,0.941
+ssm_slice_eco,power_mw,48.8623
+ssm_slice_eco,setup_slack_ns,0.034285
+ssm_slice_eco,synth_cells,18598
+ssm_slice_eco,timed_endpoints,31142
+ssm_slice_eco,wire_length_um,187292
