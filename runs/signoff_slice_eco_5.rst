@@ -35,7 +35,6 @@ The frozen check held ports, pins, pin order, outline, placement and clock
 tree to the 1.0 layout, with the 158 swept cells under ``except``. equiv
 proved the final netlist equal to the 1.1 synthesis, rtl matched it to the
 patched RTL, and gatesim passed all twelve runs from three random starts
-and all ones. The count of cells added includes the repair's buffers that
-the sign-off command counts as added; the ECO stage reported 214 patch
-cells and 172 repair cells, of which some replace others of the first
-round.
+and all ones. The ECO stage's own counts were 214 patch cells and 172 cells
+that its repair changed or added; the sign-off command counts 280 cells
+added against the 1.0 layout.
