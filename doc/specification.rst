@@ -1078,3 +1078,59 @@ gets one ECO stage, which starts from that level's 1.0 final database,
 places only the changed logic and hands on to the 1.0 steps that follow.
 Each level has a sign-off configuration of its own for 1.1, with the same
 limits as 1.0 and a table of what the ECO must keep from the 1.0 layout.
+
+The ECO stage of a level works on that level's 1.0 final database, in five
+steps.
+
+#. The registers whose next state the change alters are named in
+   ``eco/ssm_slice.changes`` and ``eco/icefall_ssm.changes``: the 80
+   status-counter bits of the slice and two read-data bits of the top
+   decoder. No register is added, since the clear is decoded from the
+   request fields that the node already holds and the revision is a
+   constant.
+#. ``scripts/eco_cones.py`` copies the fan-in cone of each of those
+   registers from the netlist of the patched RTL. The copy stops wherever
+   the equivalence checker proves that a net of the old layout carries the
+   same function, so unchanged logic is read from the layout and not built
+   twice, and it never stops on an input port's own net, so the ports keep
+   their load. Random simulation of both netlists fails the step if any
+   other register, memory input or output port behaves differently, which
+   would mean the list is short. The sign-off command's equivalence check
+   then proves the final netlist equal to the patched synthesis.
+#. The new cells are placed next to what they connect to, with every 1.0
+   cell fixed, and the 1.0 logic that nothing reads any more is swept.
+   Fill comes out first and goes back in at the finish step.
+#. The nets whose pins changed are routed again, and the new logic is
+   repaired on the extracted layout in two rounds. The first sizes new
+   cells and adds buffers with every 1.0 cell held. The second may only add
+   buffers, which takes new loads off 1.0 drivers. Hold is repaired only
+   where it misses, so 1.0 paths get no new padding.
+#. The 1.0 finish, view, GDS and hand-off steps follow unchanged, in the
+   1.1 build tree.
+
+The slice's clear reaches 80 registers spread over the slice from the slice
+number, which has a 465 ps input budget, so the patch writes each counter as
+two counts made ahead and a late select by the clear. Written with the
+clear in the counter's enable, the same change missed setup by 135.5 ps
+after routing.
+
+.. list-table:: ECO figures, sign-off of release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+   * - Cells added, removed
+     - 280, 158
+     - see the README
+   * - Cells moved or resized
+     - 0
+     - 0
+   * - Nets rerouted
+     - 761
+     - see the README
+   * - Setup and hold at sign-off
+     - +34.3 ps and +7.9 ps (1.0: +52.2 ps and +7.9 ps)
+     - see the README
+
+The slice figures come from run signoff_slice_eco_5.

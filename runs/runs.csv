@@ -32,3 +32,12 @@ signoff_top,release_1,5eff6d8,0,0,8.6,0,0,1712.2,73.00,"make signoff on a clean 
 flat_route,release_1,5eff6d8,0,0,8.1,,,,,"flat, both levels routed and extracted: func +11.5 / +8.1 ps, shift +186.2 / +8.1 ps; every bus >= +129.7 ps setup at SS, >= +45.8 ps hold at FF"
 signoff,release_1,5eff6d8,,,,,,,,"make signoff: PASS, 53 checks, 80 minutes; own checks all pass, latency 11 cycles to the whole word in every slice"
 signoff,release_2,dd20180,0,0,8.6,0,0,1712.2,73.00,"make signoff on a clean clone of the release commit: PASS, 53 checks, 86 minutes; top SIGNOFF PASS with record compared (30 checks), slice 29; figures equal to release_1"
+eco_slice,eco_slice_1,9585839,-135.5,,2.2,,0,,,"release 1.1 ECO, counters with the clear in the enable: 299 cells copied, 204 swept; func SS setup -135.5 ps after routing (slice_id to the counters)"
+eco_slice,eco_slice_2,9585839,-17.1,,2.2,,0,,,"repair with a hold margin of 8 ps: 613 buffers on 1.0 paths, two feedthroughs negative (-5.5, -10.2 ps); dropped"
+eco_slice,eco_slice_3,9585839,0,0,2.3,,0,4142.1,51.65,"counters as two counts and a late select: 218 cells copied, 158 swept, 30 repair buffers; func SS +12.0 ps"
+signoff,signoff_slice_eco_1,9585839,0,0,7.9,,0,4142.1,,"ssm_slice_eco whole: FAIL on frozen placement (the 158 swept cells) and on the 1.0 bench; equiv, slack +25.4/+7.9 ps and layout checks pass"
+eco_slice,eco_slice_4,13a56de,0,0,2.2,,0,4141.7,,"new logic off the input ports (rst_n 8.65 fF again): 214 cells, 119 cuts, 49 repair buffers; func SS +6.2 ps; sign-off (signoff_slice_eco_2) +12.2/+7.9 ps"
+eco_slice,eco_slice_6,16b93de,0,0,2.2,,0,,,"second repair round with -match_cell_footprint at 15 ps: +20.0 ps, but a 1.0 NAND3x1 grew to x2 and moved (signoff_slice_eco_3 frozen FAIL)"
+eco_slice,eco_slice_7,16b93de,0,0,2.2,,0,4147.9,,"second round by buffers alone, changed nets only: 172 repair cells, 328 nets; func SS +24.6 ps"
+eco_top,eco_top_1,16b93de,0,0,8.8,,0,,,"top ECO: 13 cells copied (13 cuts), 4 swept, 51 nets rerouted, no repair needed; func SS +18.6 ps at the stage"
+signoff,signoff_slice_eco_5,39ff53a,0,0,7.9,,0,4147.9,,"ssm_slice_eco whole: SIGNOFF PASS, 29 checks; setup +34.3 ps, hold +7.9 ps; 280 added, 158 removed, 0 moved, 761 nets rerouted"
