@@ -51,16 +51,21 @@ step() {
     return "$status"
 }
 
+# $1 level, $2 the last line of its run: true only for its SIGNOFF PASS
+verdict_passes() {
+    [[ $2 =~ ^SIGNOFF\ PASS\ $1: ]]
+}
+
 # $1 level, then its extra options: a whole sign-off run into the folder
 # that the top's levels check reads. It passes only on the verdict SIGNOFF
-# PASS, since SIGNOFF OPEN and PARTIAL also exit 0.
+# PASS for that level, since SIGNOFF OPEN and PARTIAL also exit 0.
 signoff_level() {
     local level=$1 status=0 verdict
     shift
     signoff run "signoff/$level.toml" -j "$signoff_jobs" --out "build/signoff/$level" "$@" 2>&1 \
         | tee "$out/$level.run" || status=$?
     verdict=$(tail -n 1 "$out/$level.run")
-    if [[ $verdict != "SIGNOFF PASS" ]]; then
+    if ! verdict_passes "$level" "$verdict"; then
         echo "signoff_level: $level ended with '$verdict', not SIGNOFF PASS"
         return 1
     fi
@@ -158,11 +163,19 @@ bad_inputs() {
     for target in $bad_targets; do
         make "$target" || failed+=("$target")
     done
+    # The verdict check itself must refuse the other verdicts.
+    local line
+    for line in "SIGNOFF OPEN icefall_ssm: 28 passed" "SIGNOFF PARTIAL icefall_ssm: 5 passed" \
+        "SIGNOFF PASS icefall_ssm_eco: 29 passed" "SIGNOFF FAIL icefall_ssm (not signed off)"; do
+        if verdict_passes icefall_ssm "$line"; then
+            failed+=("verdict_passes on '$line'")
+        fi
+    done
     if [[ ${#failed[@]} -ne 0 ]]; then
         echo "bad_inputs: FAIL, not rejected or not run: ${failed[*]}"
         return 1
     fi
-    echo "bad_inputs: PASS, $(wc -w <<< "$bad_targets") checks rejected their bad inputs"
+    echo "bad_inputs: PASS, $(wc -w <<< "$bad_targets") checks and the verdict check rejected their bad inputs"
 }
 step bad_inputs '^bad_inputs: ' '' bad_inputs
 
