@@ -550,6 +550,12 @@ Timing and sign-off figures
      - ``SIGNOFF PASS`` at ``ssm_slice`` and at ``icefall_ssm``, 29 checks
        each
 
+In release 1.1 (run release_4) the flat figures are +11.0 ps and +8.1 ps
+(functional) and +186.2 ps and +8.1 ps (shift), the tightest buses +129.7 ps
+setup and +45.9 ps hold, the request bus +382.8 ps setup (400.6 ps in 1.0),
+the top's sign-off +19.6 ps and +8.6 ps and the slice's +34.3 ps and
++7.9 ps, with ``SIGNOFF PASS`` at ``ssm_slice_eco`` and ``icefall_ssm_eco``.
+
 The flat run counts the port budgets from the mean clock arrival of the
 registers of both levels, which lies later than the top's own mean, so its
 functional setup slack is below the top's own. The slack of every bus into

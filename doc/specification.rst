@@ -1114,7 +1114,7 @@ two counts made ahead and a late select by the clear. Written with the
 clear in the counter's enable, the same change missed setup by 135.5 ps
 after routing.
 
-.. list-table:: ECO figures, sign-off of release 1.1
+.. list-table:: ECO figures, sign-off of release 1.1 (run release_4)
    :header-rows: 1
 
    * - Figure
@@ -1122,15 +1122,16 @@ after routing.
      - Top
    * - Cells added, removed
      - 280, 158
-     - see the README
+     - 13, 4
    * - Cells moved or resized
      - 0
      - 0
    * - Nets rerouted
      - 761
-     - see the README
+     - 59
    * - Setup and hold at sign-off
      - +34.3 ps and +7.9 ps (1.0: +52.2 ps and +7.9 ps)
-     - see the README
+     - +19.6 ps and +8.6 ps (1.0: +20.2 ps and +8.6 ps)
 
-The slice figures come from run signoff_slice_eco_5.
+The top's patch needed no repair: its 13 cells decode the revision into two
+bits of the read data, and 4 cells of the old decode of those bits fall dead.

@@ -41,3 +41,6 @@ eco_slice,eco_slice_6,16b93de,0,0,2.2,,0,,,"second repair round with -match_cell
 eco_slice,eco_slice_7,16b93de,0,0,2.2,,0,4147.9,,"second round by buffers alone, changed nets only: 172 repair cells, 328 nets; func SS +24.6 ps"
 eco_top,eco_top_1,16b93de,0,0,8.8,,0,,,"top ECO: 13 cells copied (13 cuts), 4 swept, 51 nets rerouted, no repair needed; func SS +18.6 ps at the stage"
 signoff,signoff_slice_eco_5,39ff53a,0,0,7.9,,0,4147.9,,"ssm_slice_eco whole: SIGNOFF PASS, 29 checks; setup +34.3 ps, hold +7.9 ps; 280 added, 158 removed, 0 moved, 761 nets rerouted"
+signoff,release_3,fa74992,,,,,,,,"make signoff of both releases on a clean clone, stopped after 31 minutes: the verdict check wanted the bare line SIGNOFF PASS; every own check of both releases and both slices' sign-off had passed"
+signoff,release_4,80306e8,0,0,7.9,0,0,,,"make signoff of both releases on a clean clone: PASS, 109 checks, 108 minutes; SIGNOFF PASS at ssm_slice, icefall_ssm, ssm_slice_eco (+34.3/+7.9 ps) and icefall_ssm_eco (+19.6/+8.6 ps); 1.0 hashes equal"
+ci,ci_trial4,f2e030b,,,,,,,,".ci/run on a clean clone with an empty HOME, alone on the machine: 13 steps passed in 1,357 s (both releases' function checks)"

@@ -17,6 +17,24 @@ icefall_ssm,setup_slack_ns,0.020182
 icefall_ssm,synth_cells,5653
 icefall_ssm,timed_endpoints,11734
 icefall_ssm,wire_length_um,129728
+icefall_ssm_eco,bench_latency_max_cycles,11
+icefall_ssm_eco,bench_latency_spread_cycles,0
+icefall_ssm_eco,bench_latency_upper_max_cycles,10
+icefall_ssm_eco,bench_latency_upper_spread_cycles,0
+icefall_ssm_eco,bench_payload_gbps,81.92
+icefall_ssm_eco,cell_area_um2,1713.18
+icefall_ssm_eco,core_area_um2,177477
+icefall_ssm_eco,die_area_um2,178477
+icefall_ssm_eco,excepted_endpoints,4
+icefall_ssm_eco,exceptions,6
+icefall_ssm_eco,hold_slack_ns,0.008595
+icefall_ssm_eco,max_delays_ns,0.941
+icefall_ssm_eco,period_ns,0.941
+icefall_ssm_eco,power_mw,394.482
+icefall_ssm_eco,setup_slack_ns,0.019601
+icefall_ssm_eco,synth_cells,5657
+icefall_ssm_eco,timed_endpoints,11734
+icefall_ssm_eco,wire_length_um,129855
 ssm_slice,cell_area_um2,4137.64
 ssm_slice,core_area_um2,15519.7
 ssm_slice,die_area_um2,15939.6
