@@ -10,11 +10,14 @@ GENERATOR = "scripts/release_sums.py"
 LEVELS = ("ssm_slice", "icefall_ssm")
 
 
-def release_files():
+def release_files(tree=""):
+    """The release's files, relative to the build folder. A release built in a
+    tree of its own (1.1 in eco/) has that folder in front of each."""
+    prefix = f"{tree.strip('/')}/" if tree else ""
     files = []
     for level in LEVELS:
-        files += [f"{level}/synth/{level}.v", f"{level}/handoff/{level}.v",
-                  f"{level}/handoff/{level}.lef", f"{level}/handoff/{level}.gds"]
+        files += [f"{prefix}{level}/synth/{level}.v", f"{prefix}{level}/handoff/{level}.v",
+                  f"{prefix}{level}/handoff/{level}.lef", f"{prefix}{level}/handoff/{level}.gds"]
     return files
 
 
@@ -27,7 +30,7 @@ def sha256(path):
 
 
 def write_list(arguments):
-    files = release_files()
+    files = release_files(arguments.tree)
     missing = [name for name in files if not os.path.isfile(os.path.join(arguments.build, name))]
     if missing:
         print(f"release_sums: FAIL, {len(missing)} of {len(files)} files missing in {arguments.build}: "
@@ -69,7 +72,7 @@ def check_list(arguments):
     entries, faults = read_list(arguments.list)
 
     # A list that lost a release file would otherwise pass on the rest.
-    unlisted = [name for name in release_files() if name not in entries]
+    unlisted = [name for name in release_files(arguments.tree) if name not in entries]
     if unlisted:
         faults.append(f"{len(unlisted)} not listed ({', '.join(unlisted)})")
 
@@ -108,9 +111,11 @@ def main():
     write.add_argument("--build", required=True, help="build folder")
     write.add_argument("--release", required=True, help="release name for the header")
     write.add_argument("--output", required=True, help="list to write")
+    write.add_argument("--tree", default="", help="the release's folder inside the build folder (eco for 1.1)")
     check = commands.add_parser("check", help="compare a build folder with a list")
     check.add_argument("--build", required=True, help="build folder")
     check.add_argument("--list", required=True, help="list to compare with")
+    check.add_argument("--tree", default="", help="the release's folder inside the build folder (eco for 1.1)")
     arguments = parser.parse_args()
     return write_list(arguments) if arguments.command == "write" else check_list(arguments)
 
