@@ -38,7 +38,9 @@
       "+test=lanes +seed=5",
       "+test=random +seed=6",
       "+test=thresholds +seed=7",
-      "+test=counters +seed=8"
+      "+test=counters +seed=8",
+      "+test=clear +seed=9",
+      "+test=revision +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

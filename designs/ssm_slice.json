@@ -29,7 +29,7 @@
       "+test=overflow +seed=2",
       "+test=odd +seed=3",
       "+test=r1 +seed=4",
-      "+test=config +seed=5",
+      "+test=config,clear +seed=5",
       "+test=reset_traffic +seed=6",
       "+test=reset_min +seed=7",
       "+test=reset_sweep +seed=8",
