@@ -53,7 +53,7 @@ set track_step [expr {round(0.048 * $dbu)}]
 set back_gap [expr {round($macro_back_gap * $dbu)}]
 set free [expr {[$core dx] - $macro_width - $back_count * $back_gap}]
 set channel [expr {($free / $channel_count) / $site_step * $site_step}]
-set spare [expr {$free - $channel * $channel_count}]
+set leftover [expr {$free - $channel * $channel_count}]
 if {$channel < round(4.0 * $dbu)} {
     error "macros: pin channels of [expr {double($channel) / $dbu}] um are too narrow"
 }
@@ -62,7 +62,7 @@ puts [format "macros: %d pin channels of %.3f um" $channel_count [expr {double($
 # Placement
 # Each macro's top edge meets the core's top edge to within one M4 track,
 # and its y is a multiple of the M4 pitch, which puts its pins on tracks.
-set x [expr {[$core xMin] + $spare / 2}]
+set x [expr {[$core xMin] + $leftover / 2}]
 set macro_channels {}
 foreach item $macro_row {
     switch [lindex $item 0] {

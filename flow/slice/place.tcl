@@ -22,6 +22,17 @@ set chain_lengths [scan_stitch $scan(chains) $scan(max_length)]
 stage_figure $stage_dir scan_chain_lengths [join $chain_lengths ,]
 global_placement -incremental -timing_driven -density $place_density
 
+# Spare islands
+# Placed on the globally placed cells, so that detailed placement
+# legalizes both together, and fixed from then on.
+set spare_centres {}
+foreach y $spare(rows) {
+    foreach x $spare(columns) {
+        lappend spare_centres [list $x $y]
+    }
+}
+stage_figure $stage_dir spare_islands [spare_create $spare_centres $spare(vt) clk $stage_dir/spare_plan.csv]
+
 # Electrical repair
 # scan_en is held at 0 by case analysis, and the repair leaves constant nets
 # alone. It is freed for this step, so that its thousands of loads get a
@@ -32,6 +43,7 @@ repair_design
 read_sdc $sdc(func)
 
 detailed_placement
+spare_fix
 check_placement -verbose
 estimate_parasitics -placement
 stage_report_timing $stage_dir place_repaired

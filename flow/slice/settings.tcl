@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. common kit.tcl]
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 
 set design ssm_slice
 set root [file normalize [file join [file dirname [info script]] .. ..]]
@@ -80,6 +81,14 @@ set scan(enable) scan_en
 set place_density 0.62
 set routing_layers(signal) M2-M6
 set routing_layers(clock) M4-M6
+
+# Spare cells
+# A grid of 8 by 4 islands over the cell area south of the macro row. The
+# outer columns stand 9 um inside the core, clear of the port registers at
+# the side pins, and the top row 14 um below the macro halos.
+set spare(columns) {10.0 25.14 40.29 55.43 70.57 85.71 100.86 116.0}
+set spare(rows) {9.0 29.0 49.0 69.0}
+set spare(vt) L
 
 # Port buffers, added ahead of the clock tree
 set port_buffer BUFx4_ASAP7_75t_L

@@ -159,11 +159,22 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # and reset wires are buffered as they will be and their slack at placement
 # means something.
 global_placement -timing_driven -incremental -density $place_density -overflow $place_overflow
+
+# Spare islands
+# Placed on the globally placed cells and legalized with them, inside the
+# regions of the cells that they serve, and fixed from then on.
+set spare_centres $spare(points)
+foreach {patterns parts} $spare(groups) {
+    lappend spare_centres {*}[spare_group_centres $patterns $parts]
+}
+set spare_islands [spare_create $spare_centres $spare(vt) clk $stage_dir/spare_plan.csv]
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
 capture_free_cells $region_capture
 detailed_placement
+spare_fix
 check_placement
 
 # Timing
@@ -171,6 +182,7 @@ check_placement
 # their abstract.
 estimate_parasitics -placement
 stage_clear_figures $stage_dir
+stage_figure $stage_dir spare_islands $spare_islands
 stage_report_area $stage_dir
 stage_report_timing $stage_dir func ss
 stage_report_timing $stage_dir func ff

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. common kit.tcl]
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 
 # Microns from database units, once a design is loaded
 proc um {value} {
@@ -82,6 +83,22 @@ set bump_pad 16.0
 set west_strip_cells {u_client*}
 set top_region_cells {u_sequencer* u_assembler* u_cfg_decoder*}
 set top_region_halo 2.0
+
+# Spare cells
+# Six islands on a grid over the top region, where the decoder, sequencer
+# and assembler registers stand, and four in the west strip at the
+# centroids of each pair of client ports.
+set spare(points) {
+    {560.0 190.0} {590.0 190.0} {620.0 190.0}
+    {560.0 230.0} {590.0 230.0} {620.0 230.0}
+}
+set spare(groups) {
+    {u_client0* u_client1*} 1
+    {u_client2* u_client3*} 1
+    {u_client4* u_client5*} 1
+    {u_client6* u_client7*} 1
+}
+set spare(vt) L
 set region_capture 2.0
 set place_density 0.55
 # The cells are few against the slices, so the usual 10% of overflow would
