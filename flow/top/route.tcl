@@ -40,6 +40,9 @@ estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 read_sdc $sdc(func)
 set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+stage_figure $stage_dir hold_buffers_recovered [recover_hold_buffers $sdc(func) $sdc(shift) \
+    $hold_recovery(setup_goal) $hold_margin $hold_recovery(guard)]
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing
