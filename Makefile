@@ -118,6 +118,9 @@ include scripts/measure.mk
 # Clock-tree slew, pin orders and the bus plan's tables on the final layouts
 include scripts/handoff.mk
 
+# Spare cells: their check and hand-off tables
+include scripts/spares.mk
+
 # Floorplan check of the placed top
 .PHONY: check-floorplan-top
 check-floorplan-top: $(TOP_BUILD)/place/check_floorplan.log
@@ -147,9 +150,9 @@ flow-guard-bad: $(SLICE_BUILD)/place/ssm_slice.odb
 	! scripts/flow_guard.sh $(BUILD)/flow_guard_bad/read.log
 
 # Hand-off
-# Every view of both levels and the flat timing reports, one folder a
-# release. The 1.1 views are made in the 1.1 tree (flow/eco.mk).
-HANDOFF_RELEASE ?= 1.0
+# Every view of both levels, the flat timing reports, the pin orders and the
+# spare tables of the release, in one folder with its SHA-256 list
+HANDOFF_RELEASE ?= 1.2
 HANDOFF ?= $(BUILD)/handoff/release_$(HANDOFF_RELEASE)
 SLICE_VIEWS_OUT := ssm_slice.gds ssm_slice.lef ssm_slice_ss.lib ssm_slice_tt.lib ssm_slice_ff.lib ssm_slice.v \
     ssm_slice.spef ssm_slice_func.sdc ssm_slice_shift.sdc
@@ -157,18 +160,17 @@ TOP_VIEWS_OUT := icefall_ssm.gds icefall_ssm.lef icefall_ssm_ss.lib icefall_ssm_
     icefall_ssm.v icefall_ssm.spef icefall_ssm_func.sdc icefall_ssm_shift.sdc
 FLAT_REPORTS := $(foreach mode,func shift,$(mode)_setup_ss.rpt $(mode)_hold_ff.rpt $(mode)_summary.txt \
     $(mode)_bus_paths.txt $(mode)_bus_paths.rpt)
+HANDOFF_SPARES := $(BUILD)/spares/ssm_slice.csv $(BUILD)/spares/icefall_ssm.csv
 
-.PHONY: handoff handoff-release
-handoff: handoff-release
-	$(MAKE) eco-run-handoff-release HANDOFF_RELEASE=1.1 HANDOFF=$(abspath $(BUILD))/handoff/release_1.1
-
-handoff-release: handoff-slice handoff-top flat-timing-routed pin-orders
+.PHONY: handoff
+handoff: handoff-slice handoff-top flat-timing-routed pin-orders spare-tables
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/ssm_slice $(HANDOFF)/icefall_ssm $(HANDOFF)/flat
+	mkdir -p $(HANDOFF)/ssm_slice $(HANDOFF)/icefall_ssm $(HANDOFF)/flat $(HANDOFF)/spares
 	cp $(addprefix $(SLICE_BUILD)/handoff/,$(SLICE_VIEWS_OUT)) $(HANDOFF)/ssm_slice/
 	cp $(addprefix $(TOP_BUILD)/handoff/,$(TOP_VIEWS_OUT)) $(HANDOFF)/icefall_ssm/
 	cp $(addprefix $(TOP_BUILD)/flat/route/,$(FLAT_REPORTS)) $(HANDOFF)/flat/
 	cp -r $(PIN_ORDERS) $(HANDOFF)/pin_orders
+	cp $(HANDOFF_SPARES) $(HANDOFF)/spares/
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: release $(HANDOFF_RELEASE), $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF)"
 

@@ -123,6 +123,7 @@ set macros {}
 set blocks {}
 set flops {}
 set plain_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -133,7 +134,13 @@ foreach inst [$block getInsts] {
     } elseif {[string match SDFH* $name]} {
         lappend flops $inst
     } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $name]} {
-        lappend plain_flops $inst
+        # Spare flops stay off the chains with D tied low, and the spare
+        # check covers them.
+        if {[string match spare_* [$inst getName]]} {
+            lappend spare_flops $inst
+        } else {
+            lappend plain_flops $inst
+        }
     }
 }
 
@@ -290,7 +297,8 @@ proc check_chains {ports expected} {
         "longest $longest flops of at most $::target(chain_length) ([join $lengths {, }])"
     verdict chain_ends [expr {![llength $problems]}] "[llength $problems] chains miss their output [lrange $problems 0 3]"
     verdict chain_cover [expr {$missing == 0 && $doubled == 0 && ![llength $::plain_flops]}] \
-        "[llength $::flops] scan flops, $missing on no chain, $doubled on two, [llength $::plain_flops] without scan"
+        "[llength $::flops] scan flops, $missing on no chain, $doubled on two, [llength $::plain_flops] without scan,\
+         [llength $::spare_flops] spare flops left out (off the chains by design, D tied low)"
 }
 
 # scan_en must reach every scan enable through buffers and inverters

@@ -35,16 +35,16 @@ def read_modules(paths):
     return modules
 
 
-def count(modules, name, pattern, memo):
+def count(modules, name, pattern, memo, keep=lambda label: True):
     """Cells matching pattern below module name, through its submodules."""
     if name in memo:
         return memo[name]
     total = 0
     for cell, labels in modules[name]["cells"].items():
         if cell in modules:
-            total += len(labels) * count(modules, cell, pattern, memo)
+            total += len(labels) * count(modules, cell, pattern, memo, keep)
         elif pattern.match(cell):
-            total += len(labels)
+            total += sum(1 for label in labels if keep(label))
     memo[name] = total
     return total
 
@@ -58,6 +58,7 @@ def main():
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--scan-cell", default=r"SDF", help="pattern of scan flop cell names")
     parser.add_argument("--plain-cell", default=r"DFF|DHL|DLL", help="pattern of flops and latches without scan")
+    parser.add_argument("--spare", default=r"\\?spare_", help="pattern of spare flop names, which stay off the chains")
     parser.add_argument("--block", action="append", default=[],
                         help="INSTANCE:FIRST, an instance whose scan pins carry chains FIRST on")
     parser.add_argument("--limit", type=int, default=2000)
@@ -78,7 +79,11 @@ def main():
         raise SystemExit("scan_bench: scan_in and scan_out differ in width")
 
     flops = count(modules, options.top, re.compile(options.scan_cell), {})
-    plain = count(modules, options.top, re.compile(options.plain_cell), {})
+    # Spare flops have D tied low and are left to the spare check.
+    plain_cell = re.compile(options.plain_cell)
+    spare = re.compile(options.spare)
+    plain = count(modules, options.top, plain_cell, {}, lambda label: not spare.match(label))
+    spares = count(modules, options.top, plain_cell, {}, lambda label: bool(spare.match(label)))
     if plain:
         raise SystemExit(f"scan_bench: {plain} flops or latches of {options.top} have no scan input")
 
@@ -141,7 +146,8 @@ def main():
 
     with open(options.output, "w") as out:
         out.write("\n".join(lines))
-    print(f"scan_bench: {options.top}, {chains} chains, {flops} scan flops", file=sys.stderr)
+    print(f"scan_bench: {options.top}, {chains} chains, {flops} scan flops, "
+          f"{spares} spare flops left out (off the chains by design, D tied low)", file=sys.stderr)
 
 
 if __name__ == "__main__":
