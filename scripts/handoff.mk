@@ -77,14 +77,17 @@ clock-slew-bad:
 
 # Pin orders
 # Every side of the slice as laid out (R0), as placed mirrored (MX), and of
-# the top, with the abstract's pins held to the layout's.
+# the top, and every pin shape of both levels, with each abstract's pins held
+# to its layout's.
 PIN_ORDERS ?= $(BUILD)/pin_orders
+TOP_HANDOFF_VIEWS ?= $(TOP_BUILD)/handoff
+PIN_ORDER_INPUTS = --slice-def $(SLICE_FINISH_DEF) --slice-lef $(SLICE_HANDOFF_VIEWS)/ssm_slice.lef \
+    --top-def $(TOP_FINISH_DEF) --top-lef $(TOP_HANDOFF_VIEWS)/icefall_ssm.lef
 
-.PHONY: pin-orders pin-order-bad
+.PHONY: pin-orders pin-order-bad pin-orders-kept pin-orders-kept-bad
 
 pin-orders:
-	$(PYTHON) scripts/pin_order.py --slice-def $(SLICE_FINISH_DEF) --slice-lef $(SLICE_HANDOFF_VIEWS)/ssm_slice.lef \
-	    --top-def $(TOP_FINISH_DEF) --out $(PIN_ORDERS)
+	$(PYTHON) scripts/pin_order.py $(PIN_ORDER_INPUTS) --out $(PIN_ORDERS)
 
 # A slice abstract with one pin moved must be refused.
 PIN_ORDER_CASE := tests/cases/pin_order_moved
@@ -98,6 +101,37 @@ pin-order-bad:
 	cat $(PIN_ORDER_BAD)/pin_order.log; \
 	if [ $$status -eq 0 ] || ! grep -q 'disagree on 1 pins (cli_out_data\[0\])' $(PIN_ORDER_BAD)/pin_order.log; then \
 	    echo "pin-order-bad: the moved pin was not found"; exit 1; \
+	fi
+
+# Pins kept from release 1.1
+# Every table, orders and shapes, must equal the committed one of 1.1.
+PIN_ORDERS_KEPT ?= signoff/pin_orders_1.1
+
+pin-orders-kept:
+	$(PYTHON) scripts/pin_order.py $(PIN_ORDER_INPUTS) --out $(PIN_ORDERS) --kept $(PIN_ORDERS_KEPT) --release 1.1
+
+# The case's first layout stands in for release 1.1. Its second moves one
+# pin a track and widens the shape of another about its centre, which only
+# the shape table shows.
+PIN_ORDER_KEPT_CASE := tests/cases/pin_order_moved_kept
+PIN_ORDER_KEPT_BAD := $(BUILD)/pin_orders_kept_bad
+PIN_ORDER_KEPT_VERDICT := pin_orders_kept: FAIL, 4 of 7 tables differ from release 1.1: \
+    ssm_slice_MX.csv (cli_out_data[0]); ssm_slice_R0.csv (cli_out_data[0]); \
+    ssm_slice_shapes.csv (cli_out_data[0], clk); summary.txt (line 3, line 8, line 23 and 1 more)
+
+# $(call pin_order_case,LAYOUT,FOLDER,EXTRA OPTIONS)
+pin_order_case = $(PYTHON) scripts/pin_order.py --slice-def $(PIN_ORDER_KEPT_CASE)/$(1)/slice.def \
+    --slice-lef $(PIN_ORDER_KEPT_CASE)/$(1)/slice.lef --top-def $(PIN_ORDER_KEPT_CASE)/$(1)/top.def --out $(2) $(3)
+
+pin-orders-kept-bad:
+	rm -rf $(PIN_ORDER_KEPT_BAD)
+	mkdir -p $(PIN_ORDER_KEPT_BAD)
+	$(call pin_order_case,before,$(PIN_ORDER_KEPT_BAD)/release) > $(PIN_ORDER_KEPT_BAD)/release.log
+	status=0; $(call pin_order_case,after,$(PIN_ORDER_KEPT_BAD)/tables,--kept $(PIN_ORDER_KEPT_BAD)/release) \
+	    > $(PIN_ORDER_KEPT_BAD)/kept.log 2>&1 || status=$$?; \
+	grep '^pin_orders_kept: ' $(PIN_ORDER_KEPT_BAD)/kept.log; \
+	if [ $$status -eq 0 ] || [ "$$(tail -n 1 $(PIN_ORDER_KEPT_BAD)/kept.log)" != '$(PIN_ORDER_KEPT_VERDICT)' ]; then \
+	    echo "pin-orders-kept-bad: the moved pin and the changed shape were not found"; exit 1; \
 	fi
 
 # Slack tables of the bus plan
@@ -131,7 +165,7 @@ bus-plan-tables-bad:
 # SHA-256 of both levels' netlists, LEF and GDS, with paths relative to the
 # build folder. release-sums writes the list from BUILD, and
 # release-sums-check compares BUILD with it.
-RELEASE ?= 1.0
+RELEASE ?= 1.2
 RELEASE_SUMS ?= signoff/release_$(RELEASE).sha256
 
 .PHONY: release-sums release-sums-check release-sums-bad
@@ -142,14 +176,16 @@ release-sums:
 release-sums-check:
 	$(PYTHON) scripts/release_sums.py check --build $(BUILD) --list $(RELEASE_SUMS)
 
-# The 1.0 list with the slice LEF's hash changed must be refused on that file
-# alone, so the case only holds against a 1.0 build.
-RELEASE_SUMS_CASE := tests/cases/release_sums_wrong_hash.sha256
+# The list of BUILD itself, with the last digit of the slice LEF's hash
+# changed, must be refused on that file alone.
 RELEASE_SUMS_BAD := $(BUILD)/release_sums_bad
 
 release-sums-bad:
 	mkdir -p $(RELEASE_SUMS_BAD)
-	status=0; $(PYTHON) scripts/release_sums.py check --build $(BUILD) --list $(RELEASE_SUMS_CASE) \
+	$(PYTHON) scripts/release_sums.py write --build $(BUILD) --release $(RELEASE) --output $(RELEASE_SUMS_BAD)/build.sha256
+	awk -v OFS='  ' '$$2 == "ssm_slice/handoff/ssm_slice.lef" { $$1 = substr($$1, 1, 63) (substr($$1, 64) == "0" ? 1 : 0) } 1' \
+	    $(RELEASE_SUMS_BAD)/build.sha256 > $(RELEASE_SUMS_BAD)/wrong_hash.sha256
+	status=0; $(PYTHON) scripts/release_sums.py check --build $(BUILD) --list $(RELEASE_SUMS_BAD)/wrong_hash.sha256 \
 	    > $(RELEASE_SUMS_BAD)/release_sums.log 2>&1 || status=$$?; \
 	cat $(RELEASE_SUMS_BAD)/release_sums.log; \
 	if [ $$status -eq 0 ] || ! grep -qx 'release_sums: FAIL, 1 of 8 files differ (ssm_slice/handoff/ssm_slice.lef)' \
@@ -157,34 +193,58 @@ release-sums-bad:
 	    echo "release-sums-bad: the wrong hash was not found"; exit 1; \
 	fi
 
-# Liberty of release 1.1 against 1.0
-# Every pin of both levels stays; the arcs that the ECO moved are listed.
-ECO_BUILD ?= $(BUILD)/eco
+# Liberty against release 1.1
+# Every pin of both levels stays, with its direction, level by level and
+# corner by corner against the committed summaries of the 1.1 views. The
+# arcs that moved are listed, and the last line of the report gives the
+# largest moves.
+LIBERTY_KEPT ?= signoff/liberty_1.1
 LIBERTY_COMPARE ?= $(BUILD)/liberty_compare
+LIBERTY_LEVELS := ssm_slice icefall_ssm
+LIBERTY_CORNERS := ss tt ff
+liberty_views_of = $(if $(filter ssm_slice,$(1)),$(SLICE_HANDOFF_VIEWS),$(TOP_HANDOFF_VIEWS))
+LIBERTY_VIEWS = $(foreach level,$(LIBERTY_LEVELS),$(foreach corner,$(LIBERTY_CORNERS),--view '$(level) $(corner)' \
+    $(LIBERTY_KEPT)/$(level)_$(corner).txt $(call liberty_views_of,$(level))/$(level)_$(corner).lib))
 
-.PHONY: liberty-compare liberty-compare-bad
+.PHONY: liberty-compare liberty-compare-bad liberty-summaries
 
 liberty-compare:
-	mkdir -p $(LIBERTY_COMPARE)
-	status=0; \
-	for level in ssm_slice icefall_ssm; do \
-	    for corner in ss tt ff; do \
-	        $(PYTHON) scripts/liberty_compare.py --label "$$level $$corner" \
-	            $(BUILD)/$$level/handoff/$${level}_$$corner.lib $(ECO_BUILD)/$$level/handoff/$${level}_$$corner.lib \
-	            > $(LIBERTY_COMPARE)/$${level}_$$corner.txt || status=1; \
-	        tail -n 1 $(LIBERTY_COMPARE)/$${level}_$$corner.txt; \
-	    done; \
-	done; \
-	exit $$status
+	$(PYTHON) scripts/liberty_compare.py --out $(LIBERTY_COMPARE) $(LIBERTY_VIEWS)
 
-# A view that lost a pin must be refused.
-LIBERTY_COMPARE_CASE := tests/cases/liberty_compare
+# Summaries of BUILD's views, as signoff/liberty_1.1 holds those of 1.1
+LIBERTY_SUMMARIES ?= $(BUILD)/liberty_summaries
+LIBERTY_RELEASE ?= 1.2
+
+liberty-summaries:
+	mkdir -p $(LIBERTY_SUMMARIES)
+	$(foreach level,$(LIBERTY_LEVELS),$(foreach corner,$(LIBERTY_CORNERS),$(PYTHON) scripts/liberty_compare.py \
+	    --summary $(call liberty_views_of,$(level))/$(level)_$(corner).lib --release $(LIBERTY_RELEASE) \
+	    --output $(LIBERTY_SUMMARIES)/$(level)_$(corner).txt &&)) true
+
+# A view that lost a pin, gained one and turned a third around must be
+# refused, against a summary and against the Liberty file itself.
+LIBERTY_CASE := tests/cases/liberty_compare
+LIBERTY_BAD := $(BUILD)/liberty_compare_bad
+LIBERTY_BAD_LINE := liberty_compare: FAIL, 1 of 1 views differ in pins from the earlier views (case); \
+    largest moves: no clk min period arc, setup +30.0 ps (case, a), no hold arc, no clock to output arc
+LIBERTY_BAD_FILES_LINE := liberty_compare: FAIL, case 2 pins in both views, 1 arcs, 1 moved by more than 0.5
 
 liberty-compare-bad:
-	mkdir -p $(LIBERTY_COMPARE)
-	status=0; $(PYTHON) scripts/liberty_compare.py $(LIBERTY_COMPARE_CASE)/old.lib $(LIBERTY_COMPARE_CASE)/new.lib \
-	    > $(LIBERTY_COMPARE)/bad.log 2>&1 || status=$$?; \
-	cat $(LIBERTY_COMPARE)/bad.log; \
-	if [ $$status -eq 0 ] || ! grep -q 'pin y is in only one view' $(LIBERTY_COMPARE)/bad.log; then \
-	    echo "liberty-compare-bad: the lost pin was not found"; exit 1; \
+	rm -rf $(LIBERTY_BAD)
+	mkdir -p $(LIBERTY_BAD)
+	$(PYTHON) scripts/liberty_compare.py --summary $(LIBERTY_CASE)/old.lib --output $(LIBERTY_BAD)/old.txt
+	status=0; $(PYTHON) scripts/liberty_compare.py --out $(LIBERTY_BAD) \
+	    --view case $(LIBERTY_BAD)/old.txt $(LIBERTY_CASE)/new.lib > $(LIBERTY_BAD)/summary.log 2>&1 || status=$$?; \
+	cat $(LIBERTY_BAD)/case.txt; tail -n 1 $(LIBERTY_BAD)/summary.log; \
+	if [ $$status -eq 0 ] || [ "$$(tail -n 1 $(LIBERTY_BAD)/summary.log)" != '$(LIBERTY_BAD_LINE)' ] \
+	        || [ "$$(grep -cxF -e 'liberty_compare: case pin y was lost' -e 'liberty_compare: case pin z was added' \
+	            -e 'liberty_compare: case pin b changed direction (input -> output)' $(LIBERTY_BAD)/case.txt)" != 3 ]; \
+	then \
+	    echo "liberty-compare-bad: the pins were not refused against the summary"; exit 1; \
+	fi
+	status=0; $(PYTHON) scripts/liberty_compare.py --label case $(LIBERTY_CASE)/old.lib $(LIBERTY_CASE)/new.lib \
+	    > $(LIBERTY_BAD)/files.log 2>&1 || status=$$?; \
+	tail -n 1 $(LIBERTY_BAD)/files.log; \
+	if [ $$status -eq 0 ] || [ "$$(tail -n 1 $(LIBERTY_BAD)/files.log)" != '$(LIBERTY_BAD_FILES_LINE)' ]; then \
+	    echo "liberty-compare-bad: the pins were not refused between the files"; exit 1; \
 	fi

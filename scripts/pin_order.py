@@ -1,4 +1,4 @@
-"""Pin order of every side of the slice and the top, from their finished DEFs."""
+"""Pin order of every side of the slice and the top, and every pin shape of both, from their finished DEFs."""
 
 import argparse
 import csv
@@ -23,7 +23,10 @@ def parse_arguments():
     parser.add_argument("--slice-def", required=True, help="finished DEF of ssm_slice")
     parser.add_argument("--slice-lef", required=True, help="hand-off LEF of ssm_slice")
     parser.add_argument("--top-def", required=True, help="finished DEF of icefall_ssm")
+    parser.add_argument("--top-lef", help="hand-off LEF of icefall_ssm, held to its DEF as the slice's is")
     parser.add_argument("--out", required=True, help="folder for the pin order files")
+    parser.add_argument("--kept", metavar="FOLDER", help="tables of an earlier release that every table must equal")
+    parser.add_argument("--release", default="1.1", help="name of that release in the verdict")
     return parser.parse_args()
 
 
@@ -133,7 +136,47 @@ def def_pin(words, units):
     centre_x, centre_y = rotate((low_x + high_x) / 2, (low_y + high_y) / 2, orient)
     pin["x"] = (x + centre_x) / units
     pin["y"] = (y + centre_y) / units
+    pin["position"], pin["shapes"] = def_shapes(words, units)
     return pin
+
+
+def def_shapes(words, units):
+    """Position of a DEF pin and every shape of its ports, as a layer and corners, in microns"""
+    position = None
+    shapes = []
+    pending = []
+    index = 0
+    while index < len(words):
+        word = words[index]
+        if word == "LAYER":
+            layer = words[index + 1]
+            index += 2
+            while words[index] in ("MASK", "SPACING", "DESIGNRULEWIDTH"):
+                index += 2
+            corners = words[index:index + 8]
+            if len(corners) < 8 or [corners[i] for i in (0, 3, 4, 7)] != ["(", ")", "(", ")"]:
+                raise PinError(f"pin {words[1]}: a shape on {layer} that is not a rectangle")
+            pending.append((layer, [int(corners[i]) for i in (1, 2, 5, 6)]))
+            index += 8
+            continue
+        if word in ("POLYGON", "VIA"):
+            raise PinError(f"pin {words[1]}: a {word.lower()} in its ports, which the shape table does not take")
+        if word in ("PLACED", "FIXED", "COVER"):
+            x, y, orient = int(words[index + 2]), int(words[index + 3]), words[index + 5]
+            if position is None:
+                position = (x / units, y / units)
+            for layer, (low_x, low_y, high_x, high_y) in pending:
+                first = rotate(low_x, low_y, orient)
+                second = rotate(high_x, high_y, orient)
+                shapes.append((layer, (x + min(first[0], second[0])) / units, (y + min(first[1], second[1])) / units,
+                               (x + max(first[0], second[0])) / units, (y + max(first[1], second[1])) / units))
+            pending = []
+            index += 6
+            continue
+        index += 1
+    if pending or position is None:
+        raise PinError(f"pin {words[1]}: a shape with no placement in the DEF")
+    return position, shapes
 
 
 def def_block(words, units):
@@ -149,9 +192,10 @@ def rotate(x, y, orient):
 
 # LEF
 def read_lef(path, macro):
-    """Size and pin centres of one macro of a LEF, in microns."""
+    """Size, pin centres and pin shapes of one macro of a LEF, in microns."""
     size = None
     pins = {}
+    shapes = {}
     current = None
     layer = None
     inside = False
@@ -171,16 +215,90 @@ def read_lef(path, macro):
                 current = words[1]
             elif words[0] == "LAYER" and current:
                 layer = words[1]
-            elif words[0] == "RECT" and current and current not in pins:
+            elif words[0] == "RECT" and current:
                 low_x, low_y, high_x, high_y = [float(word) for word in words[-4:]]
-                pins[current] = {"layer": layer, "x": (low_x + high_x) / 2, "y": (low_y + high_y) / 2}
+                if current not in pins:
+                    pins[current] = {"layer": layer, "x": (low_x + high_x) / 2, "y": (low_y + high_y) / 2}
+                shapes.setdefault(current, []).append((layer, low_x, low_y, high_x, high_y))
+            elif words[0] in ("POLYGON", "VIA") and current:
+                raise PinError(f"{path}: pin {current} has a {words[0].lower()}, which the shape table does not take")
             elif words[0] == "END" and len(words) > 1 and words[1] == current:
                 current = None
             elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                 break
     if size is None or not pins:
         raise PinError(f"{path}: no macro {macro} with pins")
+    for name, pin in pins.items():
+        pin["shapes"] = shapes[name]
     return size, pins
+
+
+# Abstract
+def absolute_shapes(shapes, origin_x=0.0, origin_y=0.0):
+    return sorted((layer, round(low_x - origin_x, 3), round(low_y - origin_y, 3), round(high_x - origin_x, 3),
+                   round(high_y - origin_y, 3)) for layer, low_x, low_y, high_x, high_y in shapes)
+
+
+def check_abstract(path, macro, level, die, pins):
+    """The abstract must put every pin, and every shape of it, where the layout has it."""
+    width, height = die[2] - die[0], die[3] - die[1]
+    size, lef_pins = read_lef(path, macro)
+    if abs(size[0] - width) > 0.001 or abs(size[1] - height) > 0.001:
+        raise PinError(f"the LEF gives the {level} {size[0]} x {size[1]} um, the DEF {width} x {height}")
+    moved = []
+    for pin in pins:
+        lef = lef_pins.get(pin["name"])
+        if lef is None:
+            moved.append(pin["name"])
+        elif not pin["special"] and (lef["layer"] != pin["layer"] or abs(lef["x"] - pin["x"] + die[0]) > 0.001
+                                     or abs(lef["y"] - pin["y"] + die[1]) > 0.001):
+            moved.append(pin["name"])
+        elif absolute_shapes(lef["shapes"]) != absolute_shapes(pin["shapes"], die[0], die[1]):
+            moved.append(pin["name"])
+    extra = sorted(set(lef_pins) - {pin["name"] for pin in pins})
+    faults = []
+    if moved:
+        faults.append(f"disagree on {len(moved)} pins ({', '.join(moved[:5])})")
+    if extra:
+        faults.append(f"differ by {len(extra)} pins that only the LEF has ({', '.join(extra[:5])})")
+    if faults:
+        raise PinError(f"the LEF and the DEF of the {level} {' and '.join(faults)}")
+
+
+# Shapes
+def name_order(name):
+    match = re.fullmatch(r"(.*?)(?:\[(\d+)\])?", name)
+    return match.group(1), -1 if match.group(2) is None else int(match.group(2))
+
+
+def micron(value):
+    text = f"{value:.3f}"
+    return "0.000" if text == "-0.000" else text
+
+
+def shape_rows(pins, die):
+    """Every shape of every pin, supplies too, with its size and its offset from the pin's position"""
+    rows = []
+    for pin in sorted(pins, key=lambda pin: name_order(pin["name"])):
+        x, y = pin["position"]
+        for index, (layer, low_x, low_y, high_x, high_y) in enumerate(absolute_shapes(pin["shapes"]), 1):
+            rows.append({"pin": pin["name"], "direction": pin["direction"], "x_um": micron(x - die[0]),
+                         "y_um": micron(y - die[1]), "shape": index, "layer": layer,
+                         "width_um": micron(high_x - low_x), "height_um": micron(high_y - low_y),
+                         "x_offset_um": micron((low_x + high_x) / 2 - x),
+                         "y_offset_um": micron((low_y + high_y) / 2 - y)})
+    return rows
+
+
+SHAPE_FIELDS = ["pin", "direction", "x_um", "y_um", "shape", "layer", "width_um", "height_um", "x_offset_um",
+                "y_offset_um"]
+
+
+def write_shapes(path, rows):
+    with open(path, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=SHAPE_FIELDS)
+        writer.writeheader()
+        writer.writerows(rows)
 
 
 # Sides
@@ -310,6 +428,83 @@ def summary(title, rows):
     return lines
 
 
+# Tables kept from a release
+def table_rows(path):
+    """Rows of a table by pin or instance, with their order, or numbered lines where it has neither"""
+    with open(path, newline="") as handle:
+        lines = handle.read().splitlines()
+    if path.endswith(".csv"):
+        rows = list(csv.DictReader(lines))
+        key = next((field for field in ("pin", "instance") if rows and field in rows[0]), None)
+        if key:
+            grouped = {}
+            for row in rows:
+                grouped.setdefault(row[key], []).append(row)
+            return grouped
+    return {f"line {number}": [line] for number, line in enumerate(lines, 1)}
+
+
+def row_change(before, after):
+    """What differs between the rows of one pin, and whether it is its order alone"""
+    if before is None:
+        return 0, "not in the release"
+    if after is None:
+        return 0, "lost"
+    if len(before) != len(after):
+        return 0, f"{len(before)} rows, now {len(after)}"
+    if isinstance(before[0], str):
+        return 0, f"'{before[0].strip()}' -> '{after[0].strip()}'"
+    changes = {}
+    for old, new in zip(before, after):
+        for field, value in old.items():
+            if value != new.get(field):
+                changes.setdefault(field, (value, new.get(field)))
+    rank = 1 if set(changes) == {"order"} else 0
+    return rank, ", ".join(f"{field} {old} -> {new}" for field, (old, new) in list(changes.items())[:3])
+
+
+def compare_kept(reference, out, release):
+    """Every table of the release must be written again byte for byte."""
+    names = sorted(name for name in os.listdir(reference) if name != "README.rst")
+    if not names:
+        raise OSError(f"{reference} holds no tables of release {release}")
+    produced = set(os.listdir(out))
+    differing = []
+    for name in names + sorted(produced - set(names)):
+        if name not in produced:
+            differing.append(f"{name} (not written)")
+            print(f"pin_orders_kept: {name} is in release {release} and was not written")
+            continue
+        if name not in names:
+            differing.append(f"{name} (not in the release)")
+            print(f"pin_orders_kept: {name} has no table of release {release} to compare with")
+            continue
+        with open(os.path.join(reference, name), "rb") as first, open(os.path.join(out, name), "rb") as second:
+            if first.read() == second.read():
+                continue
+        before, after = table_rows(os.path.join(reference, name)), table_rows(os.path.join(out, name))
+        changes = []
+        for position, key in enumerate(list(before) + [key for key in after if key not in before]):
+            old, new = before.get(key), after.get(key)
+            if old != new:
+                rank, detail = row_change(old, new)
+                changes.append((rank, position, key, detail))
+        if not changes:
+            changes.append((0, 0, "line endings", "differ"))
+        changes.sort()
+        for _, _, key, detail in changes[:5]:
+            print(f"pin_orders_kept: {name} {key}: {detail}")
+        first = [key for _, _, key, _ in changes[:3]]
+        more = f" and {len(changes) - 3} more" if len(changes) > 3 else ""
+        differing.append(f"{name} ({', '.join(first)}{more})")
+    if differing:
+        print(f"pin_orders_kept: FAIL, {len(differing)} of {len(names)} tables differ from release {release}: "
+              + "; ".join(differing))
+        return 1
+    print(f"pin_orders_kept: PASS, {len(names)} tables equal to release {release}")
+    return 0
+
+
 def main():
     arguments = parse_arguments()
     os.makedirs(arguments.out, exist_ok=True)
@@ -322,24 +517,8 @@ def main():
         signals = [pin for pin in pins if not pin["special"]]
         supplies = sorted(pin["name"] for pin in pins if pin["special"])
 
-        # The abstract must put every pin where the layout has it.
-        size, lef_pins = read_lef(arguments.slice_lef, "ssm_slice")
-        if abs(size[0] - width) > 0.001 or abs(size[1] - height) > 0.001:
-            raise PinError(f"the LEF gives the slice {size[0]} x {size[1]} um, the DEF {width} x {height}")
-        moved = []
-        for pin in signals:
-            lef = lef_pins.get(pin["name"])
-            if lef is None or lef["layer"] != pin["layer"] or abs(lef["x"] - pin["x"] + die[0]) > 0.001 \
-                    or abs(lef["y"] - pin["y"] + die[1]) > 0.001:
-                moved.append(pin["name"])
-        extra = sorted(set(lef_pins) - {pin["name"] for pin in pins})
-        faults = []
-        if moved:
-            faults.append(f"disagree on {len(moved)} pins ({', '.join(moved[:5])})")
-        if extra:
-            faults.append(f"differ by {len(extra)} pins that only the LEF has ({', '.join(extra[:5])})")
-        if faults:
-            raise PinError(f"the LEF and the DEF of the slice {' and '.join(faults)}")
+        check_abstract(arguments.slice_lef, "ssm_slice", "slice", die, pins)
+        write_shapes(os.path.join(arguments.out, "ssm_slice_shapes.csv"), shape_rows(pins, die))
 
         for pin in signals:
             pin["x"] -= die[0]
@@ -361,6 +540,9 @@ def main():
             raise PinError(f"{arguments.top_def}: design {design}, not icefall_ssm")
         top_width, top_height = die[2] - die[0], die[3] - die[1]
         signals = [pin for pin in pins if not pin["special"]]
+        if arguments.top_lef:
+            check_abstract(arguments.top_lef, "icefall_ssm", "top", die, pins)
+        write_shapes(os.path.join(arguments.out, "icefall_ssm_shapes.csv"), shape_rows(pins, die))
         for pin in signals:
             pin["x"] -= die[0]
             pin["y"] -= die[1]
@@ -389,12 +571,20 @@ def main():
                 brief.append(report[-1])
     except (PinError, OSError, ValueError, IndexError, KeyError) as error:
         print(f"pin_order: FAIL {error}")
+        if arguments.kept:
+            print(f"pin_orders_kept: FAIL, no tables to compare with release {arguments.release}")
         return 1
 
     with open(os.path.join(arguments.out, "summary.txt"), "w") as handle:
         handle.write("\n".join(brief + [""] + report) + "\n")
     print("\n".join(brief))
     print(f"pin_order: PASS, files in {arguments.out}")
+    if arguments.kept:
+        try:
+            return compare_kept(arguments.kept, arguments.out, arguments.release)
+        except (OSError, csv.Error) as error:
+            print(f"pin_orders_kept: FAIL, {error}")
+            return 1
     return 0
 
 

@@ -1,4 +1,7 @@
+/* The block of old.lib with y lost, z added, b an output and the setup of a 30 ps longer */
 library (case) {
+  time_unit : "1ps";
+  capacitive_load_unit (1, ff);
   cell (block) {
     pin ("a") {
       direction : input;
@@ -10,6 +13,10 @@ library (case) {
           values ("130.0");
         }
       }
+    }
+    pin ("b") {
+      direction : output;
+      capacitance : 1.0;
     }
     pin ("z") {
       direction : output;
