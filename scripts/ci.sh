@@ -34,28 +34,24 @@ signoff_step() {
     return "$status"
 }
 
-# Three lanes run side by side, each at pinned thread counts: the function
-# checks of each level, and the flow with the checks that need its results.
-# Function: lock, design description, benches, coverage and mutants. The
-# slice's lane goes on with both levels of release 1.1, on the RTL, benches
-# and models with the ECO's patches applied.
-(
-    step slice_function signoff_step "$out/slice_function.out" signoff/ssm_slice.toml \
-        --only lock,design,bench,coverage,mutants -j 3 --out "$out/signoff/slice_function"
-    step eco_source make eco-source
-    step slice_eco_function signoff_step "$out/slice_eco_function.out" signoff/ssm_slice_eco.toml \
-        --only lock,design,bench,coverage,mutants -j 3 --out "$out/signoff/slice_eco_function"
-    step top_eco_function signoff_step "$out/top_eco_function.out" signoff/icefall_ssm_eco.toml \
-        --only lock,design,bench,coverage,mutants -j 5 --out "$out/signoff/top_eco_function"
-) &
+# Three lanes run side by side, at pinned job and thread counts that add up
+# to the machine's 15 cores: the function checks of each level, and the flow
+# with the checks that need its results. Function: lock, design description,
+# benches, coverage and mutants. The top's mutant runs take longest, so its
+# lane gets 9 jobs and the slice's 2.
+step slice_function signoff_step "$out/slice_function.out" signoff/ssm_slice.toml \
+    --only lock,design,bench,coverage,mutants -j 2 --out "$out/signoff/slice_function" &
 step top_function signoff_step "$out/top_function.out" signoff/icefall_ssm.toml \
-    --only lock,design,bench,coverage,mutants -j 6 --out "$out/signoff/top_function" &
+    --only lock,design,bench,coverage,mutants -j 9 --out "$out/signoff/top_function" &
 (
     # Flow of the slice through its views, and the top placed on them
     export PNR_THREADS=4 SYNTH_THREADS=4 EQUIVALENCE_THREADS=4
     step place make place-slice abstract-slice place-top
     step flow_guard make flow-guard
     step flow_guard_bad make flow-guard-bad
+
+    # Spare islands of both placed levels
+    step spare_check_place make spare-check STAGE=place
 
     # Equivalence of the flow's last slice netlist with the RTL
     step equivalence make equivalence-slice-place
@@ -73,8 +69,8 @@ step top_function signoff_step "$out/top_function.out" signoff/icefall_ssm.toml 
 wait
 
 # Results in order, with the last lines of each failed log
-steps="slice_function eco_source slice_eco_function top_eco_function top_function place flow_guard flow_guard_bad
-    equivalence slice_early top_early floorplan floorplan_bad"
+steps="slice_function top_function place flow_guard flow_guard_bad spare_check_place equivalence slice_early
+    top_early floorplan floorplan_bad"
 passed=0
 failures=()
 for name in $steps; do

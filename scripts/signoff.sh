@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
-# Builds both levels of release 1.0 to GDS and the release 1.1 ECO on them,
-# runs the sign-off command on each of the four and the project's own checks
-# on both releases, and ends with one line a check. Exits 1 when a check
-# fails or can't run.
+# Builds both levels of release 1.2 to GDS, runs the sign-off command on the
+# slice and then the top and the project's own checks on the final layouts,
+# and ends with one line a check. Exits 1 when a check fails or can't run.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -16,8 +15,6 @@ signoff_jobs=${SIGNOFF_JOBS:-6}
 # Extra options of the sign-off command for each level, such as --record
 slice_flags=${SIGNOFF_SLICE_FLAGS:-}
 top_flags=${SIGNOFF_TOP_FLAGS:-}
-slice_eco_flags=${SIGNOFF_SLICE_ECO_FLAGS:-}
-top_eco_flags=${SIGNOFF_TOP_ECO_FLAGS:-}
 
 out=build/make_signoff
 rm -rf "$out"
@@ -74,56 +71,15 @@ signoff_level() {
 
 verdicts='^(PASS|FAIL|NOT MEASURED) [a-z_0-9]+:'
 
-# Own checks of one release. $1 is "" for 1.0, or "_eco" for 1.1, whose
-# checks run in the 1.1 tree (make eco-run-TARGET).
-own_checks() {
-    local tag=$1 build=build run=
-    if [[ -n $tag ]]; then
-        build=build/eco
-        run=eco-run-
-    fi
-    step flat_func$tag '^flat ' '' make ${run}flat-timing-routed-func
-    step flat_shift$tag '^flat ' '' make ${run}flat-timing-routed-shift
-    # The chains are stitched at the 1.0 placement, whose reports give their
-    # lengths, and shifted through the final netlists.
-    step scan_shift$tag '^scan: [0-9]+ chains' '' make ${run}scan-shift \
-        SCAN_SLICE_DB=$build/ssm_slice/finish/ssm_slice.odb SCAN_TOP_DB=$build/icefall_ssm/finish/icefall_ssm.odb \
-        SCAN_SLICE_REPORT=$PWD/build/ssm_slice/place/figures.txt \
-        SCAN_TOP_REPORT=$PWD/build/icefall_ssm/place/scan_chains.txt
-    step fourstate_rtl$tag '^FOURSTATE ' '' make ${run}fourstate-rtl
-    step fourstate_gates$tag '^FOURSTATE ' '' make ${run}fourstate-gates \
-        FOURSTATE_SLICE_NETLIST=$build/ssm_slice/finish/ssm_slice.v \
-        FOURSTATE_TOP_NETLIST=$build/icefall_ssm/finish/views/icefall_ssm.v
-    step floorplan_slice$tag 'check_floorplan: ' "$verdicts" make ${run}check-floorplan-slice-finish
-    step floorplan_top$tag 'check_floorplan: ' "$verdicts" make ${run}check-floorplan-top-finish
-    step measure_slice$tag '^measure_targets: ' "$verdicts" make ${run}measure-slice STAGE=finish
-    step measure_top$tag '^measure_targets: ' "$verdicts" make ${run}measure-top STAGE=finish
-    step clock_slew_slice$tag '^clock_slew .* (PASS|FAIL)' '^clock_slew ' make ${run}clock-slew-slice
-    step clock_slew_top$tag '^clock_slew .* (PASS|FAIL)' '^clock_slew ' make ${run}clock-slew-top
-    step pin_orders$tag '^pin_order: ' '' make ${run}pin-orders
-    step bus_plan$tag '^bus_plan_tables: ' '' make ${run}bus-plan-tables
-}
-
-# The ECO keeps every pin, so the 1.1 pin orders must equal those of 1.0.
-pin_orders_kept() {
-    if diff -r build/pin_orders build/eco/pin_orders; then
-        echo "pin_orders_kept: PASS, $(find build/eco/pin_orders -type f | wc -l) files of 1.1 equal to 1.0"
-    else
-        echo "pin_orders_kept: FAIL, the pin orders of 1.1 differ from 1.0"
-        return 1
-    fi
-}
-
-# Layout of release 1.0, in order: the slice to GDS and views, then the top on them
+# Layout, in order: the slice to GDS and views, then the top on them
 if ! step layout '^gds_merge: wrote' '' make handoff-slice handoff-top picture-top-routed; then
     cat "$summary.layout"
     echo "signoff: FAIL, the layout failed and nothing else was run"
     exit 1
 fi
 
-# Release 1.0: the sign-off command on the slice and then the top, which
-# needs the slice's report. The latency comes from the top's bench and gate
-# runs.
+# The sign-off command on the slice and then the top, which needs the
+# slice's report. The latency comes from the top's bench and gate runs.
 (
     step signoff_slice '^SIGNOFF ' '^(FAIL|ERROR) ' signoff_level ssm_slice $slice_flags
     step signoff_top '^SIGNOFF ' '^(FAIL|ERROR) ' signoff_level icefall_ssm $top_flags
@@ -131,33 +87,39 @@ fi
 ) &
 levels=$!
 
-# Release 1.1: the ECO stages on the 1.0 databases, then its sign-off runs
-# beside its own checks
-(
-    if step eco_layout '^gds_merge: wrote' '' make eco-top; then
-        step eco_except '^frozen_except: ' '' make eco-except-check
-        (
-            step signoff_slice_eco '^SIGNOFF ' '^(FAIL|ERROR) ' signoff_level ssm_slice_eco $slice_eco_flags
-            step signoff_top_eco '^SIGNOFF ' '^(FAIL|ERROR) ' signoff_level icefall_ssm_eco $top_eco_flags
-            step latency_eco '^latency ' '^(PASS|FAIL) ' make latency-table LATENCY_RUNS=build/signoff/icefall_ssm_eco
-        ) &
-        eco_levels=$!
-        own_checks _eco
-        step pin_orders_kept '^pin_orders_kept: ' '' pin_orders_kept
-        step liberty_moves '^liberty_compare: ' '' make liberty-compare
-        wait "$eco_levels"
-    fi
-) &
-release_eco=$!
+# Own checks on the final layouts
+step flat_func '^flat ' '' make flat-timing-routed-func
+step flat_shift '^flat ' '' make flat-timing-routed-shift
+# The chains are stitched at placement, whose reports give their lengths,
+# and shifted through the final netlists.
+step scan_shift '^scan: [0-9]+ chains' '' make scan-shift \
+    SCAN_SLICE_DB=build/ssm_slice/finish/ssm_slice.odb SCAN_TOP_DB=build/icefall_ssm/finish/icefall_ssm.odb \
+    SCAN_SLICE_REPORT=$PWD/build/ssm_slice/place/figures.txt \
+    SCAN_TOP_REPORT=$PWD/build/icefall_ssm/place/scan_chains.txt
+step fourstate_rtl '^FOURSTATE ' '' make fourstate-rtl
+step fourstate_gates '^FOURSTATE ' '' make fourstate-gates \
+    FOURSTATE_SLICE_NETLIST=build/ssm_slice/finish/ssm_slice.v \
+    FOURSTATE_TOP_NETLIST=build/icefall_ssm/finish/views/icefall_ssm.v
+step floorplan_slice 'check_floorplan: ' "$verdicts" make check-floorplan-slice-finish
+step floorplan_top 'check_floorplan: ' "$verdicts" make check-floorplan-top-finish
+step measure_slice '^measure_targets: ' "$verdicts" make measure-slice STAGE=finish
+step measure_top '^measure_targets: ' "$verdicts" make measure-top STAGE=finish
+step clock_slew_slice '^clock_slew .* (PASS|FAIL)' '^clock_slew ' make clock-slew-slice
+step clock_slew_top '^clock_slew .* (PASS|FAIL)' '^clock_slew ' make clock-slew-top
+step pin_orders '^pin_order: ' '' make pin-orders
+step bus_plan '^bus_plan_tables: ' '' make bus-plan-tables
 
-# Release 1.0: own checks on the final layouts, and the hashes of its views
-own_checks ""
-step release_sums '^release_sums: ' '' make release-sums-check
+# Spare cells, and the pins and Liberty views against the committed 1.1
+# records
+step spare_check '^spare_check: ' '^spare_check: ' make spare-check
+step spare_tables '^spare_tables: ' '' make spare-tables
+step pin_orders_kept '^pin_orders_kept: ' '' make pin-orders-kept
+step liberty_moves '^liberty_compare: ' '' make liberty-compare
 
 # Each own check must also reject its bad input.
 bad_targets="flow-guard-bad check-floorplan-bad measure-bad scan-bad-case fourstate-bad-case flat-timing-bad
     clock-slew-bad pin-order-bad bus-plan-tables-bad latency-bad assertions-bad release-sums-bad
-    liberty-compare-bad eco-except-bad"
+    liberty-compare-bad eco-except-bad spare-check-bad spare-scan-bad pin-orders-kept-bad"
 bad_inputs() {
     local target failed=()
     for target in $bad_targets; do
@@ -166,7 +128,8 @@ bad_inputs() {
     # The verdict check itself must refuse the other verdicts.
     local line
     for line in "SIGNOFF OPEN icefall_ssm: 28 passed" "SIGNOFF PARTIAL icefall_ssm: 5 passed" \
-        "SIGNOFF PASS icefall_ssm_eco: 29 passed" "SIGNOFF FAIL icefall_ssm (not signed off)"; do
+        "SIGNOFF PASS icefall_ssm_eco: 29 passed" "SIGNOFF PASS ssm_slice: 31 passed" \
+        "SIGNOFF FAIL icefall_ssm (not signed off)"; do
         if verdict_passes icefall_ssm "$line"; then
             failed+=("verdict_passes on '$line'")
         fi
@@ -180,13 +143,11 @@ bad_inputs() {
 step bad_inputs '^bad_inputs: ' '' bad_inputs
 
 wait "$levels"
-wait "$release_eco"
 
 # Summary, one line a check
-own="flat_func flat_shift scan_shift fourstate_rtl fourstate_gates floorplan_slice floorplan_top measure_slice
-    measure_top clock_slew_slice clock_slew_top pin_orders bus_plan"
-steps="layout signoff_slice signoff_top latency $own release_sums bad_inputs
-    eco_layout eco_except signoff_slice_eco signoff_top_eco latency_eco $(printf '%s_eco ' $own) pin_orders_kept liberty_moves"
+steps="layout signoff_slice signoff_top latency flat_func flat_shift scan_shift fourstate_rtl fourstate_gates
+    floorplan_slice floorplan_top measure_slice measure_top clock_slew_slice clock_slew_top pin_orders bus_plan
+    spare_check spare_tables pin_orders_kept liberty_moves bad_inputs"
 for name in $steps; do
     cat "$summary.$name" 2>/dev/null || echo "FAIL $name: did not run"
 done > "$summary"
