@@ -35,6 +35,10 @@ stage_report_timing $stage_dir global ff
 global_route -start_incremental
 repair_timing -setup -setup_margin $route(setup_margin)
 repair_timing -hold -hold_margin $hold_margin
+estimate_parasitics -global_routing
+stage_figure $stage_dir hold_buffers_recovered [recover_hold_buffers $sdc(func) $sdc(shift) \
+    $hold_recovery(setup_goal) $hold_margin $hold_recovery(guard)]
+set_max_transition $cts(max_slew) -clock_path [all_clocks]
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
 check_placement -verbose

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. common kit.tcl]
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] .. common spares.tcl]
+source [file join [file dirname [info script]] .. common hold_recovery.tcl]
 
 set design ssm_slice
 set root [file normalize [file join [file dirname [info script]] .. ..]]
@@ -120,6 +121,10 @@ set setup_margin 10
 # global route keeps the full capacity of the tracks, because it uses 14% of
 # them and never more than 90% of a gcell.
 set route(setup_margin) 5
+# Hold buffers on paths under this setup slack are taken out again after
+# the route stage's hold repair where hold keeps the margin without them.
+set hold_recovery(setup_goal) 40.0
+set hold_recovery(guard) 3.0
 set route(end_iteration) 64
 set route(seed) 0
 
