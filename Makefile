@@ -28,7 +28,7 @@ SLICE_BUILD := $(BUILD)/ssm_slice
 TOP_BUILD := $(BUILD)/icefall_ssm
 
 # RTL
-# RTL_DIR is the release's source: rtl for 1.0, the patched copy for 1.1.
+# RTL_DIR is the source tree: rtl, or the patched copy of an ECO.
 RTL_DIR ?= rtl
 COMMON_RTL := $(sort $(wildcard $(RTL_DIR)/common/*.sv))
 SLICE_RTL := $(COMMON_RTL) $(sort $(wildcard $(RTL_DIR)/slice/*.sv))
@@ -106,7 +106,7 @@ include flow/slice.mk
 # Layout of the top: floorplan with the hardened slices, placement, flat timing
 include flow/top.mk
 
-# Release 1.1, the ECO on the 1.0 layouts
+# ECO stages for a change on the current release's final layouts
 include flow/eco.mk
 
 # Own checks: four-state run and scan shift through every chain
