@@ -4,9 +4,14 @@ Icefall-SSM design review
 The plan was reviewed before any design work by readers who had no part in
 it, working concrete cases through it. A second reading of the plan and the
 requirements added S1 to S3. Rows whose item begins with E belong to the
-change of release 1.1. Each row gives the failing case, what we did about it
-and the test or run that shows the fix. A bench run is named as
-``bench:run`` (``ssm_tb`` is the top bench, ``slice_tb`` the slice bench).
+change of release 1.1. Rows 1.2-S1 and 1.2-S2 are the serious faults that a
+reading of the release 1.2 plan found, and 1.2-N1 and 1.2-N2 its minor
+points. That reading also checked the fold of the 1.1 patches, the island
+area of 1.18 um2 and the slice utilization with 32 islands (51.62% to
+51.86%, with room for about 40), and found them sound. Each row gives the
+failing case, what we did about it and the test or run that shows the fix.
+A bench run is named as ``bench:run`` (``ssm_tb`` is the top bench,
+``slice_tb`` the slice bench).
 
 .. list-table::
    :header-rows: 1
@@ -152,8 +157,9 @@ and the test or run that shows the fix. A bench run is named as
      - Both merges write without time stamps, which changes no shape (KLayout
        XOR of the old and new GDS empty). The release 1.0 list of hashes of
        both levels' netlists, LEF and GDS is committed with its generator.
-     - ``make release-sums-check`` in ``make signoff`` (two release builds
-       and two rebuilds give the same eight hashes), ``release-sums-bad``
+     - ``make release-sums-check`` in the ``make signoff`` of release 1.1
+       (two release builds and two rebuilds give the same eight hashes), run
+       rebuild_1 since 1.2; ``release-sums-bad``
    * - E2
      - The sign-off placement keep counts every start cell that is gone, and
        the ECO sweeps the dead 1.0 counter logic, so the keep fails on cells
@@ -163,7 +169,8 @@ and the test or run that shows the fix. A bench run is named as
        written from the ECO stage's own list, with the reason. Nothing else
        is listed.
      - signoff_slice_eco_1 (158 swept cells named, nothing else moved);
-       ``make eco-except-check`` in ``make signoff``, ``eco-except-bad``
+       ``make eco-except-check`` in the ``make signoff`` of release 1.1 (run
+       release_4); ``eco-except-bad``
    * - E3
      - An event comes at the edge at which a status read clears its counter.
        A clear that loads 0 loses the event, and a read that takes the count
@@ -219,3 +226,59 @@ and the test or run that shows the fix. A bench run is named as
      - Top status register 1 returns the revision, ``0x0000_0101``, where
        release 1.0 reads zero.
      - ``ssm_tb:revision`` (register 1 with random upper address bits, registers 2 to 255 zero, a read with too few words, before and after a reset)
+   * - 1.2-S1
+     - The plan tied the spare flop's clock pin low. Such a flop is an
+       untimed register, so the placement, clock-tree and finish stages
+       stop in their design check on unconstrained endpoints (in CI too),
+       the top's tree groups take the flop in and find no arrival for it,
+       and the chain-cover, scan bench and port-skew scripts fail on it. A
+       ``dont_touch`` flop also stops the tree builder.
+     - high
+     - The spare flop's clock is on ``clk`` before the tree is built, so the
+       tree balances it and it stays timed. Its D is tied low and it is not
+       ``dont_touch``. It stays off the chains, and the chain cover and the
+       scan bench writer leave out plain flops named ``spare_`` and print how
+       many, while any other plain flop still fails them.
+     - the design check of the slice's placement (CI) and of the clock-tree
+       and finish stages of both levels; ``make spare-check`` at both
+       levels, at ``STAGE=place`` in CI and at finish in ``make signoff``,
+       which fails on a spare flop off the ``clk`` tree
+       (``spare-check-bad``); ``make scan-shift`` through all 36 chains in
+       ``make signoff``; ``make spare-scan-bad`` (a spare flop is left out,
+       a plain flop under another name is refused)
+   * - 1.2-S2
+     - Once the lock holds the folded sources, a clean clone of the 1.0 or
+       1.1 release commit fails the lock check at every level if the lock
+       lies beside it. Nothing records the 1.1 views or pin orders, so a
+       rebuilt 1.1 can't be shown equal to what was released and the 1.2
+       pins can't be held to 1.1's.
+     - medium
+     - Before the fold (commit 65e8402), the hashes of the 1.1 views of both
+       levels went into ``signoff/release_1.1.sha256`` and their pin-order
+       tables into ``signoff/pin_orders_1.1``, from the clean-clone build of
+       run release_4. Earlier releases are rebuilt from their release commit
+       on a clone with no lock folder beside it, where the lock check does
+       not apply.
+     - run rebuild_1 (commit 80306e8 rebuilt, 8 of 8 files equal to each
+       list, pin orders equal to ``signoff/pin_orders_1.1``);
+       ``make pin-orders-kept`` in ``make signoff``, ``pin-orders-kept-bad``
+   * - 1.2-N1
+     - After the fold, the steps that apply ``eco/*.patch`` (CI,
+       ``make signoff``, ``make handoff``) fail on sources that already
+       carry them, and the 1.1 bench runs sit in the ECO design files.
+     - low
+     - The 1.1 bench runs moved into the main design files with the fold
+       (commit 0f2e8e4). CI, ``make signoff`` and ``make handoff`` apply no
+       patches and cover release 1.2 alone. The 1.1 patches, change lists,
+       ECO design files and ECO sign-off configurations stay in release
+       commit 80306e8, and the ECO stage scripts stay for the next change.
+     - ``make ci`` (FIGURE(ci run)) and ``make signoff`` (FIGURE(run)) at
+       1.2
+   * - 1.2-N2
+     - The kit's decap cells have no Liberty view, so neither their benefit
+       nor their leakage can be shown, and placed after routing they can
+       break spacing to the wires.
+     - low
+     - No decap cells are placed at either level, and the specification and
+       the integration notes say why.
+     - the fill cell lists of both finish stages (fill cells only)

@@ -12,13 +12,32 @@ configuration channel uses the north edge. The block runs on one clock,
 ``clk``, at 1.0625 GHz (941 ps), and scan shift uses the same pin at
 100 MHz.
 
-Both levels are signed off in two releases. Release 1.0 is the design as
-first signed off. Release 1.1 is a functional ECO on the 1.0 layouts (slice
-status counters that clear on read, and a revision register at the top),
-with the same pins, outline and clock tree; section Release 1.1 says what
-changed for the chip. The figures below are those of release 1.0 from run
-release_1, ``make signoff`` on a clean clone of the release commit, unless
-another run or release is named.
+Both levels are signed off in three releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - What it is
+   * - 1.0
+     - dd20180
+     - The design as first signed off
+   * - 1.1
+     - 80306e8
+     - A functional ECO on the 1.0 layouts (slice status counters that
+       clear on read, and a revision register at the top), with the same
+       pins, outline and clock tree
+   * - 1.2
+     - FIGURE(commit)
+     - The function of 1.1 on a new layout of both levels, with islands of
+       spare cells for metal-only fixes, on the same pins, outline,
+       keep-out, power grid and bumps
+
+Sections Release 1.1 and Release 1.2 say what changed for the chip. The
+figures below are those of release 1.0 from run release_1, ``make signoff``
+on a clean clone of the release commit, unless another run or release is
+named.
 
 Outline and keep-out
 --------------------
@@ -113,9 +132,11 @@ lane ``i`` out at the same height. ``rst_n``, ``scan_en``, ``clk`` and
 outer (north) edge, both on M5. The south row is mirrored (MX), so its
 inner edge faces north.
 
-The full orders are in the hand-off folder under ``pin_orders/``. Each CSV
+The full orders are in the hand-off folder under ``pin_orders/``. Each order
 file has one row for each pin, with its edge, rank along the edge,
-direction, layer, offset, bus, bit and lane.
+direction, layer, offset, bus, bit and lane. From release 1.2 on, the
+folder also holds a shape table of each level, with one row for each
+rectangle of each pin, supplies included.
 
 Power grid and bumps
 --------------------
@@ -372,15 +393,18 @@ rate, where it has a whole period of 10 ns.
 Hand-off folder
 ---------------
 
-``make handoff`` builds one folder for each release,
-``build/handoff/release_1.0/`` and ``build/handoff/release_1.1/``, from the
-hand-off views of both levels of that release, the flat timing of both
-routed levels and the pin orders, with a ``SHA256SUMS`` file in each. The
-two folders hold the same files; every file belongs to the release of its
-folder, and a chip takes one folder whole, since the 1.1 top was laid out
-on the 1.1 slice views. The top GDS holds the slice GDS in each of its
-eight places, so it is complete apart from the memories (see What rests on
-estimates).
+``make handoff`` builds the folder of release 1.2,
+``build/handoff/release_1.2/``, from the hand-off views of both levels, the
+flat timing of both routed levels, the pin orders and shapes and the spare
+tables, with a ``SHA256SUMS`` file. Every file belongs to 1.2, and a chip
+takes the folder whole, since the 1.2 top was laid out on the 1.2 slice
+views. The top GDS holds the slice GDS in each of its eight places, so it is
+complete apart from the memories (see What rests on estimates).
+
+The folders of releases 1.0 and 1.1 are built by ``make handoff`` on a clone
+of commit 80306e8, which writes ``build/handoff/release_1.0/`` and
+``build/handoff/release_1.1/``. They hold the same files as the 1.2 folder
+except the shape tables and the spare tables.
 
 .. list-table::
    :header-rows: 1
@@ -434,6 +458,11 @@ estimates).
      - Each slice instance with its orientation, origin and pin order file
    * - ``pin_orders/summary.txt``
      - The pin groups of each edge with their offsets and layers
+   * - ``pin_orders/ssm_slice_shapes.csv``, ``icefall_ssm_shapes.csv``
+     - Every rectangle of every pin of each level, with its size and its
+       offset from the pin's position
+   * - ``spares/ssm_slice.csv``, ``spares/icefall_ssm.csv``
+     - Every spare cell of each level (section Release 1.2)
    * - ``SHA256SUMS``
      - SHA-256 of every other file in the folder
 
@@ -460,7 +489,7 @@ that the chip wires or floorplans changes.
 
 - Pins: none is added, lost, moved or turned at either level. The slice LEF
   of 1.1 is the same file as that of 1.0, byte for byte, and the pin orders
-  of both levels are equal (``make signoff``, step pin_orders_kept).
+  of both levels are equal (run release_4, step pin_orders_kept).
 - Top abstract: the pins are the same. The obstruction shapes differ near
   (548 to 563, 200 to 204) µm, where the ECO routed the new read-data decode
   of the top on M1 to M3.
@@ -499,9 +528,120 @@ that the chip wires or floorplans changes.
 Of the slice's 1,020 arcs, 319 moved by more than 0.5 ps at SS, 29 by more
 than 5 ps and 16 by more than 10 ps. All those over 10 ps are on the pins
 above; between 5 and 10 ps there are also ``cli_in_sid[4]`` (setup 7.6 ps
-more) and three bits of ``creq_out_data`` (up to 6.1 ps). ``make
-liberty-compare`` lists every arc. The top's view at SS
-moved on 5 arcs, none by more than 1.8 ps.
+more) and three bits of ``creq_out_data`` (up to 6.1 ps). The comparison of
+run release_4 listed every arc. The top's view at SS moved on 5 arcs, none
+by more than 1.8 ps.
+
+Release 1.2
+-----------
+
+Release 1.2 lays both levels out anew from synthesis, with the function of
+release 1.1 and islands of spare cells. Software sees no difference from
+1.1, and top status register 1 still reads ``0x0000_0101``, because the
+function is that of 1.1. For the chip the changes are these.
+
+- Pins: none is added, lost, moved, turned or reshaped at either level.
+  ``make pin-orders-kept`` holds every order and shape table of both levels
+  to the tables committed from the 1.1 build (FIGURE(pin orders kept)).
+- Outline, keep-out, supply grid, supply pins and bumps: as in 1.1.
+- Layout: new at both levels, so both GDS files and the obstructions of the
+  top abstract differ from 1.1. The slice abstract obstructs its whole
+  outline, so its obstructions do not depend on the layout
+  (FIGURE(slice LEF against 1.1)).
+- Clock tree and scan chains: built anew. The chains keep their ports and
+  their limit, but they are stitched again by placement, so the flops on
+  each chain and their order differ from 1.1, and test patterns must be
+  generated again from the 1.2 netlists.
+- Timing views: every pin keeps its direction at SS, TT and FF, which
+  ``make liberty-compare`` checks against summaries of the 1.1 views. The
+  arcs that moved are FIGURE(liberty moves).
+
+.. list-table:: Figures of 1.1 (run release_4) and 1.2 (run FIGURE(run))
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - Power of one slice and of the block, TT, workload
+     - 48.86 mW and 394.48 mW
+     - FIGURE(power)
+   * - Static IR drop in the slice and above it, worse rail
+     - 0.396% and 1.386%
+     - FIGURE(slice IR drop) and FIGURE(top IR drop)
+   * - Flat setup at SS and hold at FF, functional
+     - +11.0 ps and +8.1 ps
+     - FIGURE(flat func)
+   * - Top sign-off, setup and hold
+     - +19.6 ps and +8.6 ps
+     - FIGURE(top setup and hold)
+   * - Clock insertion at SS, top registers and slice tree, mean
+     - as 1.0 (table in section Clock)
+     - FIGURE(clock insertion)
+   * - Scan chains, flops in the top and in each slice
+     - as 1.0 (table in section Scan)
+     - FIGURE(scan chains)
+
+No decap cells are placed at either level. The kit's decap cells are LEF
+spacers with M1 obstructions and no Liberty view, so neither their benefit
+nor their leakage can be shown, and placed after routing they can break the
+spacing to the wires.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level carries islands of spare cells, so that a fix made after
+tape-out can change metal alone. The slice has 32 islands, which every one
+of the eight copies carries, and the top has 10, six in the top region and
+four in the west strip. An island holds two NAND2, two NOR2, two inverters,
+a buffer, an AOI22, an OAI22, a ``DFFHQN`` flop and a tie-low and a
+tie-high cell, all LVT (Icefall-SSM specification, section Release 1.2).
+Every gate input and the flop's D are on the island's tie-low net and every
+output is open. The flop's clock is on a leaf of the clock tree.
+
+The hand-off folder holds one table of each level, ``spares/ssm_slice.csv``
+and ``spares/icefall_ssm.csv``, written from the final layout after the
+spare check has passed. Each row is one spare cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - ``name``
+     - ``spare_iNN_KIND_N``, such as ``spare_i07_nand2_1``. The tie net of
+       island 7 is ``spare_i07_lo``
+   * - ``master``
+     - The kit cell as placed. The flow may size a spare flop within the
+       ``DFFHQN`` family, and every other spare keeps its master
+   * - ``x_um``, ``y_um``
+     - The cell's placement point in the DEF, from the lower-left corner of
+       the level's die. Slice figures are those of the master as laid out
+       (R0), and ``pin_orders/slice_placements.csv`` gives the orientation
+       and origin of each copy
+   * - ``orientation``
+     - The cell's orientation in the DEF, which follows its row
+   * - ``island``
+     - The island number, as in the name
+
+A metal-only change uses the spares as follows.
+
+#. Pick an island near the logic to be changed. A fix in the slice is made
+   in the master, so it uses the same spares in all eight copies.
+#. For each spare gate used, take the inputs that the fix needs off the
+   island's tie-low net and wire them to their signals, then connect the
+   output to its loads. Inputs that the fix does not need stay tied low,
+   and a constant 1 comes from the island's tie-high cell.
+#. A fix that uses the spare flop wires only its D and QN. Its clock is
+   already on a leaf of the tree, so the new register needs no clock wiring
+   and is timed like any other. Every register of the block is reset
+   synchronously, so a spare flop that needs a reset takes it through a
+   spare gate on its D. The spare flop is on no scan chain, and scan test
+   does not cover it.
+#. Run the ECO stage with each used spare standing in for a new cell, so
+   that no cell is added or moved and only the wiring changes.
+#. The change's sign-off configuration names the used spares in its
+   ``[frozen]`` table, because their connections change while every
+   placement holds.
 
 What rests on estimates
 -----------------------
@@ -555,6 +695,7 @@ In release 1.1 (run release_4) the flat figures are +11.0 ps and +8.1 ps
 setup and +45.9 ps hold, the request bus +382.8 ps setup (400.6 ps in 1.0),
 the top's sign-off +19.6 ps and +8.6 ps and the slice's +34.3 ps and
 +7.9 ps, with ``SIGNOFF PASS`` at ``ssm_slice_eco`` and ``icefall_ssm_eco``.
+The figures of release 1.2 are in section Release 1.2.
 
 The flat run counts the port budgets from the mean clock arrival of the
 registers of both levels, which lies later than the top's own mean, so its
@@ -564,8 +705,9 @@ and out of each slice is in the Icefall-SSM bus plan.
 Open items
 ----------
 
-Nothing is on the sign-off pending list. These weaknesses are listed and
-not waived:
+Nothing was on the sign-off pending list at releases 1.0 and 1.1, and at
+release 1.2 it holds FIGURE(pending). These weaknesses are listed and not
+waived:
 
 .. list-table::
    :header-rows: 1
@@ -586,9 +728,14 @@ not waived:
      - A term that keeps swaps off the request chain is not observable at
        any port (Icefall-SSM interface, section on the request chain).
    * - Flat setup, functional
-     - +11.5 ps
+     - +11.5 ps in 1.0, +11.0 ps in 1.1, FIGURE(flat func setup) in 1.2
      - Positive, but the smallest margin of the block, on the
-       configuration input budget of 510 ps.
+       configuration input budget of 510 ps. In 1.2 the route stages take
+       out surplus hold buffers on this path.
+   * - Spare cells
+     - No change has used them yet
+     - The metal-only method of section Release 1.2 is untried, and the
+       spare flops are on no scan chain.
 
 The sign-off command's antenna check is not applicable at either level,
 because the kit has no antenna rules. Its LEF files give no antenna ratios

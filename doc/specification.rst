@@ -1068,21 +1068,27 @@ adding it, so an event at the clearing edge starts the new count. In the
 top, the decoder returns the revision as a constant. No port and no latency
 changes.
 
-Release 1.1 is built as an ECO on the frozen 1.0 design. The 1.0 RTL,
-benches and reference models stay as released, so make can still rebuild
-the 1.0 databases from them. The changes are patches in ``eco/``: one for
-the RTL, one for the reference models and one for the benches. Make applies
-them to a copy of the 1.0 sources in the order of their file names, and
-since they touch different files the order does not matter. Each level then
-gets one ECO stage, which starts from that level's 1.0 final database,
-places only the changed logic and hands on to the 1.0 steps that follow.
-Each level has a sign-off configuration of its own for 1.1, with the same
-limits as 1.0 and a table of what the ECO must keep from the 1.0 layout.
+Release 1.1 was built as an ECO on the frozen 1.0 design, and this section
+describes it as it stands at its release commit, 80306e8. Since release 1.2
+the main sources carry the change (section Release 1.2), and the patches,
+change lists and ECO sign-off configurations named here are found in that
+commit only. The ECO stage itself stays in the flow for the next change.
+
+At 1.1 the 1.0 RTL, benches and reference models stayed as released, so make
+could still rebuild the 1.0 databases from them. The changes were patches in
+``eco/``: one for the RTL, one for the reference models and one for the
+benches. Make applied them to a copy of the 1.0 sources in the order of
+their file names, and since they touch different files the order does not
+matter. Each level then got one ECO stage, which starts from that level's
+1.0 final database, places only the changed logic and hands on to the 1.0
+steps that follow. Each level had a sign-off configuration of its own for
+1.1, with the same limits as 1.0 and a table of what the ECO must keep from
+the 1.0 layout.
 
 The ECO stage of a level works on that level's 1.0 final database, in five
 steps.
 
-#. The registers whose next state the change alters are named in
+#. The registers whose next state the change alters were named in
    ``eco/ssm_slice.changes`` and ``eco/icefall_ssm.changes``: the 80
    status-counter bits of the slice and two read-data bits of the top
    decoder. No register is added, since the clear is decoded from the
@@ -1135,3 +1141,251 @@ after routing.
 
 The top's patch needed no repair: its 13 cells decode the revision into two
 bits of the read data, and 4 cells of the old decode of those bits fall dead.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new base layout of both levels with the function of
+release 1.1. The 1.0 and 1.1 layouts hold no spare cells, so any later fix
+would again need new base layers, as the 1.1 ECO did. Release 1.2 lays both
+levels out again from synthesis with islands of spare cells, so that a fix
+found after tape-out can be made in metal alone. The pins, outline,
+keep-out, floorplan, power grid and bumps are those of 1.1, and the levels
+keep their names and limits.
+
+Sources
+~~~~~~~
+
+The three 1.1 patches are folded into the main sources (commit 0f2e8e4).
+``rtl/``, ``tb/`` and ``model/`` are the 1.0 files with ``eco/model.patch``,
+``eco/rtl.patch`` and ``eco/tb.patch`` applied by ``patch -p1`` in that
+order, and they equal the 1.1 sources byte for byte. The sign-off lock holds
+these files, so the RTL, benches and models of 1.2 are those of 1.1. The 1.1
+bench runs moved from the ECO design files into the main ones. The slice's
+configuration run is now ``+test=config,clear``, and the top gained the
+clear and revision runs. The revision register still reads ``0x0000_0101``,
+because the function is that of 1.1.
+
+``make signoff`` builds and signs off 1.2 alone. It does not rebuild 1.0 and
+does not run the ECO stage, which stays in the flow for the next change and
+finds ``eco/`` empty until then.
+
+Spare islands
+~~~~~~~~~~~~~
+
+An island contains the twelve cells below, all LVT, which take 1.18 µm².
+Every master is one that the flow may use anyway, so nothing on the
+don't-use list is placed.
+
+.. list-table:: Contents of one island
+   :header-rows: 1
+
+   * - Kind
+     - Master (``_ASAP7_75t_L``)
+     - Cells
+     - Row
+   * - ``nand2``
+     - ``NAND2x1``
+     - 2
+     - upper
+   * - ``nor2``
+     - ``NOR2x1``
+     - 2
+     - upper
+   * - ``inv``
+     - ``INVx1``
+     - 2
+     - upper
+   * - ``buf``
+     - ``BUFx2``
+     - 1
+     - upper
+   * - ``tiehi``
+     - ``TIEHIx1``
+     - 1
+     - upper
+   * - ``aoi22``
+     - ``AOI22x1``
+     - 1
+     - lower
+   * - ``oai22``
+     - ``OAI22x1``
+     - 1
+     - lower
+   * - ``dff``
+     - ``DFFHQNx1``
+     - 1
+     - lower
+   * - ``tielo``
+     - ``TIELOx1``
+     - 1
+     - lower
+
+Every gate input and the flop's D are on the island's tie-low net, which
+the ``TIELOx1`` drives, and every output is left open. The tie-high cell is
+there for a fix that needs a constant 1. The gates and the tie net are
+``dont_touch``, so that repair neither sizes nor buffers them.
+
+The flop is connected differently. Its clock pin goes on ``clk`` before the
+clock tree is built, so the tree builder balances it like any other
+register, it stays timed, and a fix that uses it needs no clock wiring. It
+is not ``dont_touch``, because the tree builder refuses such a flop, and the
+flow may therefore size it within the ``DFFHQN`` family. The plan first tied
+its clock low, but an unclocked register stops the design check of every
+stage and fails the scan and skew scripts (Icefall-SSM design review, row
+1.2-S1). The flop is not a scan flop and is on no chain. The floorplan
+check's chain cover and the scan bench writer leave out plain flops whose
+names start with ``spare_`` and print how many they left out. Any other
+plain flop still fails them.
+
+Spares are named ``spare_iNN_KIND_N``, with the island number from 01, the
+kind from the table and the copy within the island (``spare_i07_nand2_1``).
+The tie net of island 7 is ``spare_i07_lo``. The next change, its sign-off
+``[frozen]`` list and the hand-off table find the spares by these names.
+
+The islands are created on the globally placed cells, after the slice's
+scan chains are stitched, and detailed placement legalizes them together
+with the logic. From then on they are fixed. Each island takes two rows at
+its centre, 2.322 µm of the lower row and 2.052 µm of the upper one. A
+centre that falls on a macro, within 2 µm of one or on a hard placement
+blockage stops the stage, because the planned count must hold. The
+placement stage writes ``spare_plan.csv`` with each island's centre and box,
+which is the span of its two rows widened by 3 µm on every side. The spare
+check holds every spare to its island's box.
+
+.. list-table:: Islands of each level
+   :header-rows: 1
+
+   * - Level
+     - Islands
+     - Cells
+     - Centres (µm)
+   * - ``ssm_slice``
+     - 32
+     - 384 (3,072 in the eight copies)
+     - A grid of 8 columns by 4 rows, x at 10.0, 25.14, 40.29, 55.43,
+       70.57, 85.71, 100.86 and 116.0, y at 9, 29, 49 and 69, in the master
+       as laid out (R0)
+   * - ``icefall_ssm``
+     - 10
+     - 120
+     - Six on a grid over the top region, x at 560, 590 and 620, y at 190
+       and 230. Four in the west strip, one at the centroid of the cells of
+       each pair of client ports (0 and 1, 2 and 3, 4 and 5, 6 and 7)
+
+In the slice the islands stand in the cell area south of the macro row,
+about 15 µm apart east to west and 20 µm north to south. The outer columns
+stand 9 µm inside the core, clear of the port registers at the side pins,
+and the top row stands 14 µm below the macro halos. At the top, the six
+islands of the grid stand among the registers of the decoder, sequencer and
+assembler, and the four in the west strip among the client ports. These are
+the registers that a fix is likeliest to touch.
+
+Utilization counts the spares like any other placed cell. The 32 islands
+add 37.8 µm² to the slice, 0.24% of its core of 15,520 µm². In the trials
+the slice measured 50.91% at placement and 51.95% at finish, before the
+hold-buffer recovery below was added. The release run measured
+FIGURE(slice utilization) against the target of 52%.
+
+No decap cells
+~~~~~~~~~~~~~~
+
+Neither level places decap cells. The kit's decap cells are LEF spacers with
+M1 obstructions and no Liberty view, so neither their benefit nor their
+leakage can be shown. Placed after routing, as fill is, they can also break
+the spacing to the wires. Fill uses the kit's fill cells alone.
+
+Hold-buffer recovery
+~~~~~~~~~~~~~~~~~~~~
+
+Both route stages take out hold buffers that later setup repair has made
+surplus. Hold repair pads short paths on estimated wires, and the route
+stage's setup repair may then buffer the same paths. A hold buffer can thus
+end up with far more hold slack than it provides, while its delay still
+counts against setup.
+
+After the last hold repair of the route stage, on global-route estimates,
+every hold buffer on a path with less than 40 ps of setup slack is a
+candidate, worst setup first. A candidate is removed when its hold slack,
+less its own delay and a guard of 3 ps, still meets the stage's hold margin
+in both the functional and the shift mode. The margin is 8 ps in the slice
+and 5 ps at the top. The timing is updated after each removal, before the
+next candidate is judged.
+
+We added the step for two paths of the trial layouts. At the top, the flat
+functional setup path from ``cfg_in_valid`` into the decoder's header
+registers had fallen to +3.7 ps. Of its 290 ps inside the top, 77 ps were
+three hold buffers with 34 to 37 ps of hold slack at FF in both modes. In
+the slice, the path from ``slice_id`` into the chip enables of the
+calendars carried two hold buffers with 32.5 ps of hold slack at FF in both
+modes.
+
+.. list-table:: Recovery at the top alone, trial on the 1.2 layouts
+   :header-rows: 1
+
+   * - Figure
+     - Without
+     - With
+   * - Hold buffers removed
+     - 
+     - 4 of 30 candidates
+   * - Top functional setup at SS
+     - +16.2 ps
+     - +46.8 ps
+   * - Flat functional setup at SS (1.1: +11.0 ps)
+     - +3.7 ps
+     - +33.6 ps
+   * - Top and flat hold at FF
+     - 
+     - +8.4 ps
+
+In the release run the route stages removed
+FIGURE(slice hold buffers recovered) hold buffers in the slice and
+FIGURE(top hold buffers recovered) at the top (figure
+``hold_buffers_recovered`` of each route stage).
+
+Spare check
+~~~~~~~~~~~
+
+``scripts/spare_check.py`` reads a level's DEF and its placement's
+``spare_plan.csv``, and fails on any of these faults:
+
+* a spare that is missing, unplaced or of another master (the flop may
+  differ in drive within ``DFFHQN``), or whose centre lies off its island's
+  box
+* an island with other than twelve cells, or a plan with another number of
+  islands than the level's 32 or 10
+* a spare input that is floating or on any net but its island's tie-low,
+  and a tie-low that drives anything but its island's spare inputs
+* a spare output with a load
+* a spare flop whose clock is not on the ``clk`` tree
+
+``make spare-check`` runs both levels, on the placed layouts in CI
+(``STAGE=place``, where the flops are still on the net of the ``clk`` port)
+and on the final ones in ``make signoff``. ``make spare-tables`` writes the
+hand-off tables from the final layouts, and only after the check passes.
+``make spare-check-bad`` gives the check six bad inputs made from the
+slice's layout and plan (a spare missing, a spare moved, an input off the
+tie-low, an output with a load, a flop clocked from another net and a plan
+one island short), and wants the exact line of each.
+
+Records of earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The current sources no longer build release 1.0 or 1.1, because they carry
+the 1.1 change and the flow makes no ECO. Before the fold (commit 65e8402), the
+hashes of the 1.1 views of both levels (synthesized and final netlists, LEF
+and GDS) went into ``signoff/release_1.1.sha256``, beside the list of 1.0,
+and the pin-order tables of both levels into ``signoff/pin_orders_1.1``, all
+from the clean-clone build of run release_4. The shape of every pin and
+summaries of the 1.1 Liberty views (``signoff/liberty_1.1``) were written
+later from the same build. ``make pin-orders-kept`` holds the 1.2 pins to
+those tables, and ``make liberty-compare`` holds the 1.2 views to those
+summaries pin by pin and lists the arcs that moved.
+
+An earlier release is rebuilt from its release commit on a clone with no
+lock folder beside it. The lock now holds the 1.2 sources, so its check
+would fail every level of an earlier release, and it does not apply there.
+Run rebuild_1 rebuilt 1.0 and 1.1 in this way from commit 80306e8 and found
+the eight views of each release equal to their lists. The Icefall-SSM
+README gives the commands in section Rebuilding releases 1.0 and 1.1.
