@@ -31,6 +31,8 @@ error. Its views were then compared with the lists committed on main::
      - signoff/release_1.0.sha256
      - release_sums: PASS, 8 files equal
 
-The 1.1 pin-order tables of the rebuild (build/eco/pin_orders) equal
-signoff/pin_orders_1.1 file for file. The sign-off command was not run on the
+The 1.1 pin-order tables of the rebuild (build/eco/pin_orders, the four
+order tables and the summary) equal those in signoff/pin_orders_1.1. The
+shape tables there were added later from the release_4 build, since the
+1.1 scripts write none. The sign-off command was not run on the
 rebuild; release_4 signed off these same files.
