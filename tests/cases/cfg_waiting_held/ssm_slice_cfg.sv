@@ -51,7 +51,8 @@ module ssm_slice_cfg #(
   input  logic [15:0] frames,
   input  logic [15:0] underruns,
   input  logic [15:0] data_words,
-  input  logic [15:0] just_words
+  input  logic [15:0] just_words,
+  output logic [2:0]  status_clear
 );
 
   localparam logic [3:0] OP_CALENDAR_WRITE  = 4'd1;
@@ -171,6 +172,13 @@ module ssm_slice_cfg #(
       default: status_word = 32'd0;
     endcase
   end
+
+  // Clear on read
+  // The read takes the counters at the edge that registers the response, and
+  // the same edge clears them, so an event at that edge starts the new count.
+  assign status_clear[0] = claim_status & (creq_out_addr == 8'd0);
+  assign status_clear[1] = claim_status & (creq_out_addr == 8'd1);
+  assign status_clear[2] = claim_status & (creq_out_addr == 8'd2);
 
   // own response
   logic        response_valid;

@@ -33,6 +33,8 @@ module ssm_ingress #(
   input  logic [6:0]  free_service,
   input  logic [3:0]  free_limit,
 
+  input  logic        clear_drops,
+  input  logic        clear_frames,
   output logic [15:0] overflow_drops,
   output logic [15:0] range_drops,
   output logic [15:0] frames
@@ -242,28 +244,45 @@ module ssm_ingress #(
   end
 
   // drop and frame counters
+  // A read clears a counter at the edge that takes its value, and an event
+  // at that edge starts the new count. The clear comes from the request
+  // chain late in the cycle, so it selects between two counts made ahead.
+  logic        overflow_event;
+  logic        frame_event;
+  logic [15:0] overflow_count;
+  logic [15:0] frame_count;
+
+  assign overflow_event = in_valid & in_range & overflow;
+  assign frame_event    = in_valid & in_eof;
+  assign overflow_count = overflow_drops + {15'd0, overflow_event && overflow_drops != 16'hffff};
+  assign frame_count    = frames + {15'd0, frame_event && frames != 16'hffff};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       overflow_drops <= 16'd0;
       frames         <= 16'd0;
     end else begin
-      if (in_valid && in_range && overflow && overflow_drops != 16'hffff) begin
-        overflow_drops <= overflow_drops + 16'd1;
-      end
-      if (in_valid && in_eof && frames != 16'hffff) begin
-        frames <= frames + 16'd1;
-      end
+      overflow_drops <= clear_drops ? {15'd0, overflow_event} : overflow_count;
+      frames         <= clear_frames ? {15'd0, frame_event} : frame_count;
     end
   end
 
   // Seven-bit service numbers are never out of range with 128 services, so the
   // counter is only built for a smaller slice.
   if (SERVICES < 128) begin : g_range_counter
+    logic range_event;
+
+    assign range_event = in_valid & !in_range;
+
+    logic [15:0] range_count;
+
+    assign range_count = range_drops + {15'd0, range_event && range_drops != 16'hffff};
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         range_drops <= 16'd0;
-      end else if (in_valid && !in_range && range_drops != 16'hffff) begin
-        range_drops <= range_drops + 16'd1;
+      end else begin
+        range_drops <= clear_drops ? {15'd0, range_event} : range_count;
       end
     end
   end else begin : g_no_range_counter
