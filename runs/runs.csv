@@ -44,3 +44,7 @@ signoff,signoff_slice_eco_5,39ff53a,0,0,7.9,,0,4147.9,,"ssm_slice_eco whole: SIG
 signoff,release_3,fa74992,,,,,,,,"make signoff of both releases on a clean clone, stopped after 31 minutes: the verdict check wanted the bare line SIGNOFF PASS; every own check of both releases and both slices' sign-off had passed"
 signoff,release_4,80306e8,0,0,7.9,0,0,,,"make signoff of both releases on a clean clone: PASS, 109 checks, 108 minutes; SIGNOFF PASS at ssm_slice, icefall_ssm, ssm_slice_eco (+34.3/+7.9 ps) and icefall_ssm_eco (+19.6/+8.6 ps); 1.0 hashes equal"
 ci,ci_trial4,f2e030b,,,,,,,,".ci/run on a clean clone with an empty HOME, alone on the machine: 13 steps passed in 1,357 s (both releases' function checks)"
+layout,margins_1,68d9fc1,,,,,,,51.94,"trials of the 1.2 layout: spare islands in boxes at both levels; hold-buffer recovery in both route stages (slice 5 of 12, top 15 of 73 taken out), flat func setup +3.7 -> +28.6 ps, flat hold +7.4 ps"
+rebuild,rebuild_1,80306e8,,,,,,,,"releases 1.0 and 1.1 rebuilt from the 1.1 release commit on a clone with no lock beside it, 12 min at 4 threads: 8 of 8 hashes equal for each release"
+ci,ci_trial5,4272c8b,,,,,,,,".ci/run on a clean clone with an empty HOME, alone on the machine: 11 steps passed in 800 s (release 1.2 alone)"
+signoff,release_5,d068e22,0,0,7.5,0,0,,51.94,"make signoff of 1.2 on a clean clone with --record at both levels: SIGNOFF PASS at ssm_slice (+46.6/+10.7 ps) and icefall_ssm (+46.6/+7.5 ps), every own check passed, bad_inputs failed on stale assertion cases (fixed in 512dcf4), 98 minutes"
