@@ -29,7 +29,7 @@ Both levels are signed off in three releases.
        clear on read, and a revision register at the top), with the same
        pins, outline and clock tree
    * - 1.2
-     - FIGURE(commit)
+     - 56b8e29
      - The function of 1.1 on a new layout of both levels, with islands of
        spare cells for metal-only fixes, on the same pins, outline,
        keep-out, power grid and bumps
@@ -542,21 +542,32 @@ function is that of 1.1. For the chip the changes are these.
 
 - Pins: none is added, lost, moved, turned or reshaped at either level.
   ``make pin-orders-kept`` holds every order and shape table of both levels
-  to the tables committed from the 1.1 build (FIGURE(pin orders kept)).
+  to the tables committed from the 1.1 build (7 tables of orders and shapes equal to 1.1).
 - Outline, keep-out, supply grid, supply pins and bumps: as in 1.1.
 - Layout: new at both levels, so both GDS files and the obstructions of the
   top abstract differ from 1.1. The slice abstract obstructs its whole
   outline, so its obstructions do not depend on the layout
-  (FIGURE(slice LEF against 1.1)).
+  (the slice LEF equals that of 1.1 byte for byte).
 - Clock tree and scan chains: built anew. The chains keep their ports and
   their limit, but they are stitched again by placement, so the flops on
   each chain and their order differ from 1.1, and test patterns must be
   generated again from the 1.2 netlists.
 - Timing views: every pin keeps its direction at SS, TT and FF, which
   ``make liberty-compare`` checks against summaries of the 1.1 views. The
-  arcs that moved are FIGURE(liberty moves).
+  arcs that moved most are at SS. In the slice the minimum clock period
+  went from 911.5 to 867.7 ps and the clock to output of ``creq_out`` came
+  up to 97.2 ps earlier. At the top the setup of ``cfg_out_ready`` fell by
+  66.1 ps, the hold of ``cfg_in_data`` rose by up to 77.4 ps and the clock
+  to output of ``cfg_out_data`` by up to 73.9 ps. The hold arcs rose
+  because the route stage took out hold buffers on those inputs that the
+  top's own timing no longer needs, and the clock to output because the
+  top's registers clock 25 ps later on average (423.5 against 398.2 ps at
+  SS) and the new placement. The block is signed off against the same port
+  budgets as 1.1 (hold from the mean clock arrival with nothing outside,
+  setup with the budgets of section Port budgets and loads), so the chip
+  meets these arcs wherever it meets the budgets.
 
-.. list-table:: Figures of 1.1 (run release_4) and 1.2 (run FIGURE(run))
+.. list-table:: Figures of 1.1 (run release_4) and 1.2 (run release_6)
    :header-rows: 1
 
    * - Figure
@@ -564,22 +575,22 @@ function is that of 1.1. For the chip the changes are these.
      - 1.2
    * - Power of one slice and of the block, TT, workload
      - 48.86 mW and 394.48 mW
-     - FIGURE(power)
+     - 48.93 mW and 395.14 mW
    * - Static IR drop in the slice and above it, worse rail
      - 0.396% and 1.386%
-     - FIGURE(slice IR drop) and FIGURE(top IR drop)
+     - 0.396% and 1.388%
    * - Flat setup at SS and hold at FF, functional
      - +11.0 ps and +8.1 ps
-     - FIGURE(flat func)
+     - +28.6 ps and +7.4 ps
    * - Top sign-off, setup and hold
      - +19.6 ps and +8.6 ps
-     - FIGURE(top setup and hold)
+     - +46.6 ps setup, +7.5 ps hold
    * - Clock insertion at SS, top registers and slice tree, mean
      - as 1.0 (table in section Clock)
-     - FIGURE(clock insertion)
+     - top registers 423.6 ps, slice tree 195.3 ps
    * - Scan chains, flops in the top and in each slice
      - as 1.0 (table in section Scan)
-     - FIGURE(scan chains)
+     - slice 1,808 to 1,856, top 340 to 812; all 36 shift through
 
 No decap cells are placed at either level. The kit's decap cells are LEF
 spacers with M1 obstructions and no Liberty view, so neither their benefit
@@ -642,6 +653,11 @@ A metal-only change uses the spares as follows.
 #. The change's sign-off configuration names the used spares in its
    ``[frozen]`` table, because their connections change while every
    placement holds.
+
+The spare check of release 1.2 holds every spare to its tie-low net and
+its outputs open, so it has no list of used spares yet. The first change
+that uses them must give the check that list, and the check must then
+leave the used spares' connections to the change's own sign-off.
 
 What rests on estimates
 -----------------------
@@ -706,7 +722,7 @@ Open items
 ----------
 
 Nothing was on the sign-off pending list at releases 1.0 and 1.1, and at
-release 1.2 it holds FIGURE(pending). These weaknesses are listed and not
+release 1.2 it holds nothing on the pending list. These weaknesses are listed and not
 waived:
 
 .. list-table::
@@ -728,7 +744,7 @@ waived:
      - A term that keeps swaps off the request chain is not observable at
        any port (Icefall-SSM interface, section on the request chain).
    * - Flat setup, functional
-     - +11.5 ps in 1.0, +11.0 ps in 1.1, FIGURE(flat func setup) in 1.2
+     - +11.5 ps in 1.0, +11.0 ps in 1.1, +28.6 ps in 1.2
      - Positive, but the smallest margin of the block, on the
        configuration input budget of 510 ps. In 1.2 the route stages take
        out surplus hold buffers on this path.

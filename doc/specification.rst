@@ -1285,7 +1285,7 @@ Utilization counts the spares like any other placed cell. The 32 islands
 add 37.8 µm² to the slice, 0.24% of its core of 15,520 µm². In the trials
 the slice measured 50.91% at placement and 51.95% at finish, before the
 hold-buffer recovery below was added. The release run measured
-FIGURE(slice utilization) against the target of 52%.
+51.94% against the target of 52%.
 
 No decap cells
 ~~~~~~~~~~~~~~
@@ -1340,8 +1340,8 @@ modes.
      - +8.4 ps
 
 In the release run the route stages removed
-FIGURE(slice hold buffers recovered) hold buffers in the slice and
-FIGURE(top hold buffers recovered) at the top (figure
+5 hold buffers in the slice and
+15 at the top (figure
 ``hold_buffers_recovered`` of each route stage).
 
 Spare check

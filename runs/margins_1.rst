@@ -120,3 +120,35 @@ stay as they were.
 With both levels recovered, the flat path is again ``cfg_in_valid`` into a
 header register, now with one hold buffer left and +28.6 ps. The sign-off
 figures of the release run are in its own record.
+
+Release run and one more trial
+------------------------------
+
+The release layout (run release_5, the layout of this record's last
+column) signed off the slice at +46.6 ps setup, on ``slice_id[0]`` into the
+chip enable of calendar bank 0. The two hold buffers of bank 1's path were
+gone, and bank 0's path kept two (``hold3763`` and ``hold3679``). On the
+final wires they had 26.8 and 35.4 ps of hold at FF, so either alone was
+surplus but not both, and at the route stage their setup was just over the
+40 ps goal. A trial with the goal at 60 ps at both levels (commit 512dcf4
+with that one change) took out 7 buffers in the slice and 18 at the top:
+the slice's sign-off setup stayed at +46.5 ps (``--only slack``), the flat
+functional setup rose to +59.7 ps, but the flat hold fell to +2.3 ps, on
+``cfg_in_data[7]`` into the decoder, since the flat run reads hold at the
+top's inputs about 6 ps worse than the top alone. The goal stays at 40 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2, goal 40 ps (release)
+     - goal 60 ps (trial)
+   * - Slice sign-off setup
+     - +34.3 ps
+     - +46.6 ps
+     - +46.5 ps
+   * - Flat functional setup, hold
+     - +11.0, +8.1 ps
+     - +28.6, +7.4 ps
+     - +59.7, +2.3 ps
