@@ -272,7 +272,7 @@ A bench run is named as ``bench:run`` (``ssm_tb`` is the top bench,
        patches and cover release 1.2 alone. The 1.1 patches, change lists,
        ECO design files and ECO sign-off configurations stay in release
        commit 80306e8, and the ECO stage scripts stay for the next change.
-     - ``make ci`` (FIGURE(ci run)) and ``make signoff`` (release_6) at
+     - ``make ci`` (ci_trial6) and ``make signoff`` (release_6) at
        1.2
    * - 1.2-N2
      - The kit's decap cells have no Liberty view, so neither their benefit

@@ -48,3 +48,5 @@ layout,margins_1,68d9fc1,,,,,,,51.94,"trials of the 1.2 layout: spare islands in
 rebuild,rebuild_1,80306e8,,,,,,,,"releases 1.0 and 1.1 rebuilt from the 1.1 release commit on a clone with no lock beside it, 12 min at 4 threads: 8 of 8 hashes equal for each release"
 ci,ci_trial5,4272c8b,,,,,,,,".ci/run on a clean clone with an empty HOME, alone on the machine: 11 steps passed in 800 s (release 1.2 alone)"
 signoff,release_5,d068e22,0,0,7.5,0,0,,51.94,"make signoff of 1.2 on a clean clone with --record at both levels: SIGNOFF PASS at ssm_slice (+46.6/+10.7 ps) and icefall_ssm (+46.6/+7.5 ps), every own check passed, bad_inputs failed on stale assertion cases (fixed in 512dcf4), 98 minutes"
+signoff,release_6,56b8e29,0,0,7.5,0,0,,51.94,"make signoff of 1.2 on a clean clone beside the lock: PASS, 57 checks, 95 minutes; SIGNOFF PASS at ssm_slice (+46.6/+10.7 ps) and icefall_ssm (+46.6/+7.5 ps), records compared; make handoff 38 files"
+ci,ci_trial6,48b112a,,,,,,,,".ci/run on a clean clone with an empty HOME, alone on the machine: 11 steps passed in 783 s"
