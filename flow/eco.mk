@@ -1,12 +1,12 @@
-# Functional ECO on the final layouts of the current release
+# Metal-only ECO on the final layouts of the current release
 #
 # The released RTL, benches and models stay as they are. A change is a set
 # of patches in eco/, applied to a copy under ECO_BUILD/source, and a list
-# of the registers whose next state it changes at each level
-# (eco/LEVEL.changes). The ECO tree ECO_BUILD is laid out by the same rules
-# as the release, with BUILD and RTL_DIR pointed there. Only the ECO stages
-# differ: each reads its level's final database of the current release and
-# writes the stage that the finish step reads.
+# of spare-cell connections at each level (flow/eco/LEVEL.tcl). The ECO tree
+# ECO_BUILD is laid out by the same rules as the release, with BUILD and
+# RTL_DIR pointed there. Only the ECO stages differ: each reads its level's
+# final database of the current release and writes the stage that the
+# finish step reads.
 
 ECO_BUILD := $(BUILD)/eco
 ECO_SOURCE := $(ECO_BUILD)/source
@@ -30,13 +30,6 @@ $(ECO_SOURCE)/applied.txt: $(call sums,$(ECO_PATCHES) $(ECO_BASE))
 	mv $@.running $@
 	@echo "eco-source: $(words $(ECO_PATCHES)) patches applied to a copy in $(ECO_SOURCE)"
 
-# Change lists
-# Every step from the patch on needs the level's list, so a missing one
-# stops the ECO before anything is built.
-eco/%.changes:
-	@echo "eco: no change list eco/$*.changes, which an ECO of $* needs (the registers whose next state the change alters)" >&2
-	@exit 1
-
 # The ECO tree is made by the same rules as the release, in a make of its
 # own. The top's settings that this make exports are taken out of its
 # environment.
@@ -45,67 +38,57 @@ ECO_MAKE = env -u TOP_OUT -u SLICE_OUT -u TOP_NETLIST -u SLICE_LEF -u SLICE_LIB_
 
 ECO_SLICE := $(ECO_BUILD)/ssm_slice
 ECO_TOP := $(ECO_BUILD)/icefall_ssm
-ECO_SCRIPTS := flow/eco/patch.tcl scripts/eco_cones.py tools/prove_cones.sh tools/eqcheck/cones.yaml
-ECO_PROOF_JOBS ?= 8
-eco_cones = $(PYTHON) scripts/eco_cones.py --prover '$(ECO_PROVER)' --jobs $(ECO_PROOF_JOBS) $(addprefix --liberty ,$(SLOW_LIBS)) \
-    $(foreach lib,$(MACRO_LIBS),--block $(basename $(notdir $(lib)))=$(lib)) --inserted scan_out
+ECO_METAL := flow/eco/metal.tcl scripts/def_splice.py
 
 .PHONY: eco-layout-slice eco-layout-top
 
-# Each level: synthesis of the patched RTL in the ECO tree, the ECO stage
-# here, and the later steps in the ECO tree again, with the ECO stage's
-# database taken as made. The names differ from eco-slice, which is the
-# slice flow's own timing ECO stage.
-eco-layout-slice: eco/ssm_slice.changes eco-source
+# Each level: synthesis of the patched RTL in the ECO tree (the reference of
+# the equivalence check), the metal-only stage here on the release's final
+# database, and the release's finish and hand-off steps in the ECO tree,
+# with the metal-only stage's database taken as made. The names differ from
+# eco-slice, which is the slice flow's own timing ECO stage.
+eco-layout-slice: eco-source
 	$(ECO_MAKE) synth-slice
 	$(MAKE) $(ECO_SLICE)/eco/ssm_slice.odb
 	$(ECO_MAKE) -o $(ECO_SLICE)/eco/ssm_slice.odb handoff-slice
 
-eco-layout-top: eco/icefall_ssm.changes eco-layout-slice
+eco-layout-top: eco-layout-slice
 	$(ECO_MAKE) synth-top
 	$(MAKE) $(ECO_TOP)/route/icefall_ssm.odb
 	$(ECO_MAKE) -o $(ECO_TOP)/route/icefall_ssm.odb -o $(ECO_SLICE)/eco/ssm_slice.odb handoff-top picture-top-routed
 
-# Patches: the changed cones, from the release's final netlist and the new one
-$(ECO_SLICE)/patch/patch.tcl: eco/ssm_slice.changes $(SLICE_BUILD)/finish/ssm_slice.odb $(ECO_SLICE)/synth/ssm_slice.v \
-        $(call sums,$(wildcard eco/ssm_slice.changes) $(ECO_SCRIPTS))
-	mkdir -p $(@D)
-	$(eco_cones) --old $(SLICE_BUILD)/finish/ssm_slice.v --new $(ECO_SLICE)/synth/ssm_slice.v --top ssm_slice \
-	    --changes eco/ssm_slice.changes --tcl $@.running --report $(@D)/cones.txt
-	mv $@.running $@
+# Metal-only stage: the patch session reconnects the spares on the finished
+# database, the route session routes the changed nets on the lower layers
+# with every other wire held, the splice puts that routing into the patched
+# layout, and the load session saves the stage that the finish step reads.
+# $(1) level script, $(2) stage folder, $(3) start database, $(4) design,
+# $(5) settings that the sessions take
+define eco_metal_stage
+	rm -rf $(2)
+	mkdir -p $(2)
+	$(5) ECO_START=$(abspath $(3)) ECO_STEP=patch $(PNR) $(1) > $(2)/patch.log 2>&1 || { tail -n 20 $(2)/patch.log; exit 1; }
+	$(5) ECO_STEP=route $(PNR) $(1) > $(2)/route.log 2>&1 || { tail -n 20 $(2)/route.log; exit 1; }
+	$(PYTHON) scripts/def_splice.py --patched $(2)/patched.def --routed $(2)/routed.def --plan $(2)/plan.tcl \
+	    --branches $(2)/branches.txt --output $(2)/$(4).def
+	$(5) ECO_STEP=load $(PNR) $(1) > $(2)/load.log 2>&1 || { tail -n 20 $(2)/load.log; exit 1; }
+endef
 
-$(ECO_TOP)/patch/patch.tcl: eco/icefall_ssm.changes $(TOP_BUILD)/finish/icefall_ssm.odb $(ECO_TOP)/synth/icefall_ssm.v \
-        $(call sums,$(wildcard eco/icefall_ssm.changes) $(ECO_SCRIPTS))
-	mkdir -p $(@D)
-	$(eco_cones) --old $(TOP_BUILD)/finish/views/icefall_ssm.v --new $(ECO_TOP)/synth/icefall_ssm.v \
-	    --top icefall_ssm --block ssm_slice=$(SLICE_BUILD)/handoff/ssm_slice_ss.lib \
-	    --changes eco/icefall_ssm.changes --tcl $@.running --report $(@D)/cones.txt
-	mv $@.running $@
+# Slice, on the release's final database. It clears every later step of the
+# ECO tree.
+$(ECO_SLICE)/eco/ssm_slice.odb: $(SLICE_BUILD)/finish/ssm_slice.odb \
+        $(call sums,$(SLICE_COMMON) flow/eco/slice.tcl $(ECO_METAL))
+	rm -rf $(ECO_SLICE)/finish $(ECO_SLICE)/views $(ECO_SLICE)/handoff
+	$(call eco_metal_stage,flow/eco/slice.tcl,$(@D),$(SLICE_BUILD)/finish/ssm_slice.odb,ssm_slice,SLICE_OUT=$(abspath $(ECO_SLICE)))
 
-# ECO stage of the slice, on the release's final database. It writes the
-# stage that the finish step reads, and clears every later step of the ECO
-# tree.
-$(ECO_SLICE)/eco/ssm_slice.odb: $(ECO_SLICE)/patch/patch.tcl $(SLICE_BUILD)/finish/ssm_slice.odb \
-        $(call sums,$(SLICE_SDCS) $(SLICE_COMMON) flow/eco/slice.tcl flow/slice/bus_paths.tcl $(ECO_SCRIPTS))
-	rm -rf $(@D) $(ECO_SLICE)/finish $(ECO_SLICE)/views $(ECO_SLICE)/handoff
-	mkdir -p $(@D)
-	SLICE_OUT=$(abspath $(ECO_SLICE)) ECO_START=$(abspath $(SLICE_BUILD)/finish/ssm_slice.odb) \
-	    ECO_PATCH=$(abspath $<) $(PNR) flow/eco/slice.tcl 2>&1 | tee $(@D)/eco.log
-
-# ECO stage of the top, on the release's final database and the ECO slice
-# views. It writes the routed stage that the finish step reads.
+# Top, on the release's final database and the ECO slice views. It writes
+# the routed stage that the finish step reads.
 ECO_SLICE_VIEWS := $(addprefix $(ECO_SLICE)/handoff/,ssm_slice.lef ssm_slice_ss.lib ssm_slice_ff.lib ssm_slice_tt.lib)
 
-$(ECO_TOP)/route/icefall_ssm.odb: $(ECO_TOP)/patch/patch.tcl $(TOP_BUILD)/finish/icefall_ssm.odb $(ECO_SLICE_VIEWS) \
-        $(call sums,$(TOP_SDCS) $(TOP_LAYOUT_SCRIPTS) flow/eco/top.tcl flow/top/bus_paths.tcl $(ECO_SCRIPTS))
-	rm -rf $(@D) $(ECO_TOP)/finish $(ECO_TOP)/views $(ECO_TOP)/handoff
-	mkdir -p $(@D)
-	TOP_OUT=$(abspath $(ECO_TOP)) ECO_START=$(abspath $(TOP_BUILD)/finish/icefall_ssm.odb) \
-	    ECO_PATCH=$(abspath $<) SLICE_LEF=$(abspath $(ECO_SLICE)/handoff/ssm_slice.lef) \
-	    SLICE_LIB_SS=$(abspath $(ECO_SLICE)/handoff/ssm_slice_ss.lib) \
-	    SLICE_LIB_FF=$(abspath $(ECO_SLICE)/handoff/ssm_slice_ff.lib) \
-	    SLICE_LIB_TT=$(abspath $(ECO_SLICE)/handoff/ssm_slice_tt.lib) \
-	    $(PNR) flow/eco/top.tcl 2>&1 | tee $(@D)/eco.log
+$(ECO_TOP)/route/icefall_ssm.odb: $(TOP_BUILD)/finish/icefall_ssm.odb $(ECO_SLICE_VIEWS) \
+        $(call sums,$(TOP_LAYOUT_SCRIPTS) flow/eco/top.tcl $(ECO_METAL))
+	rm -rf $(ECO_TOP)/finish $(ECO_TOP)/views $(ECO_TOP)/handoff
+	$(call eco_metal_stage,flow/eco/top.tcl,$(@D),$(TOP_BUILD)/finish/icefall_ssm.odb,icefall_ssm,\
+	    TOP_OUT=$(abspath $(ECO_TOP)) SLICE_LEF=$(abspath $(ECO_SLICE)/handoff/ssm_slice.lef))
 
 # Any release target made in the ECO tree, with the ECO stages taken as
 # made, as in make eco-run-flat-timing-routed-func

@@ -1,63 +1,97 @@
-# Release 1.1 ECO of the slice, on its signed-off 1.0 layout
+# Metal-only change of the slice on its finished layout: the underrun alarm
+# (slice status register 4, bit 0) from spare cells of islands 31 and 32
+#
+# ECO_STEP selects the session: patch (reconnect the spares on the finished
+# database and write the patched DEF), route (route the changed nets on
+# Metal1 to Metal4 with every other wire held) or load (read the spliced DEF
+# and save the stage that the finish step reads).
 
 source [file join [file dirname [info script]] .. slice settings.tcl]
-source [file join [file dirname [info script]] .. slice bus_paths.tcl]
-source [file join [file dirname [info script]] patch.tcl]
+source [file join [file dirname [info script]] metal.tcl]
 set stage_dir $out/eco
-stage_clear_figures $stage_dir
-set start [kit_setting ECO_START $root/build/$design/finish/$design.odb]
-set patch [kit_setting ECO_PATCH $out/patch/patch.tcl]
-set eco_route_options [list -droute_end_iter $route(end_iteration) -or_seed $route(seed)]
-set eco_clock_slew $cts(max_slew)
+set step [kit_setting ECO_STEP patch]
 
-read_db $start
-kit_read_corners {ss ff}
-set ::clock_tree_built 1
-kit_wire_rc $cts(wire_layer)
-set_routing_layers -signal $routing_layers(signal) -clock $routing_layers(clock)
-kit_dont_use
-set block [ord::get_db_block]
-set start_names {}
-foreach inst [$block getInsts] {
-    dict set start_names [$inst getName] 1
-}
+# Change
+# Island 32 lies between the engine's underrun register and the response
+# register, island 31 west of it. The alarm flop holds the alarm at Q, so QN
+# gives its complement. The island's AOI22 is its scan multiplexer, which
+# inverts, so the functional input takes the complement of the next state.
+# The flop goes on the chain between underruns[5] and overflow_drops[8],
+# which lie beside the island.
+# The read of register 4 is the slice number's claim, taken from its first
+# buffer (net881), so the alarm's clear stays off the slice number's long
+# path. The response bit is ORed in after the status word (B3 of the
+# response gate, whose other terms hold the claim and the reset), so the
+# claim does not pass the new gates on its way to the response register.
+set island_alarm spare_i32
+set island_decode spare_i31
+set change [list \
+    [list ${island_decode}_nand2_1 {A _08464_ B _00008_ Y eco_addr_high_n}] \
+    [list ${island_decode}_nor2_1 {A eco_addr_high_n B _09776_ Y eco_addr4}] \
+    [list ${island_decode}_inv_1 {A eco_addr4 Y eco_addr4_n}] \
+    [list ${island_alarm}_nand2_1 {A eco_addr4 B net881 Y eco_read4_n}] \
+    [list ${island_alarm}_inv_2 {A eco_read4_n Y eco_read4}] \
+    [list ${island_alarm}_nor2_1 {A eco_alarm_n B eco_read4 Y eco_alarm_kept}] \
+    [list ${island_decode}_oai22_1 {A1 _10429_ A2 eco_alarm_kept B1 net1817 B2 net1817 Y eco_alarm_next_n}] \
+    [list ${island_alarm}_inv_1 {A net119 Y eco_scan_en_n}] \
+    [list ${island_alarm}_aoi22_1 {A1 net119 A2 _00094_ B1 eco_scan_en_n B2 eco_alarm_next_n Y eco_alarm_d}] \
+    [list ${island_alarm}_dff_1 {D eco_alarm_d QN eco_alarm_n}] \
+    [list {u_ingress.overflow_drops\[8\]$_SDFF_PP0_} {SI eco_alarm_n}] \
+    [list ${island_alarm}_nor2_2 {A _09870_ B _09870_ Y eco_status0_n}] \
+    [list ${island_alarm}_oai22_1 {A1 eco_addr4_n A2 eco_alarm_n B1 eco_status0_n B2 eco_status0_n Y eco_status0}] \
+    [list _20751_ {B3 eco_status0}] \
+]
 
-# Patch
-# Fill comes out so that the new cells find room, and goes back in at the
-# finish stage.
-remove_fillers
-global_route -start_incremental
-lassign [eco_apply $patch] added old_drivers
-set removed [eco_sweep $old_drivers]
-global_connect
-eco_place $added
-check_placement -verbose
-stage_figure $stage_dir eco_cells_added [llength $added]
-stage_figure $stage_dir eco_cells_removed [dict size $removed]
-set file [open $stage_dir/removed_cells.txt w]
-dict for {name master} $removed {
-    puts $file "$name $master"
-}
-close $file
+# Layers
+# Metal5 and above, with Via4, keep the 1.2 masks.
+set eco_top_layer M4
+set eco_held_level 5
 
-# Routing of the nets whose pins changed
-eco_route $stage_dir route [eco_touched_nets $added] [concat [dict keys $eco_old_end_nets] [dict keys $eco_swept_inputs]]
-eco_extract $stage_dir/$design.spef
-
-# Repair of the new logic on the extracted layout
-# The repair aims above the flow's own margin, since the clear path from
-# the slice number is the one the patch made longest.
-set eco_setup_margin 15
-eco_repair $stage_dir $start_names $added $eco_setup_margin
-stage_report_area $stage_dir
-stage_save $stage_dir $design
-
-# Timing on the extracted layout, both modes
-eco_extract $stage_dir/$design.spef
-foreach mode {shift func} {
-    eco_time $stage_dir eco $mode
-    foreach corner {ss ff} {
-        stage_report_timing $stage_dir eco_$mode $corner
+switch $step {
+    patch {
+        stage_clear_figures $stage_dir
+        read_db [kit_setting ECO_START $root/build/$design/finish/$design.odb]
+        lassign [eco_apply_change $change] gained lost
+        eco_write_plan $stage_dir/plan.tcl $gained $lost $eco_held_level
+        write_def $stage_dir/patched.def
+    }
+    route {
+        kit_read_lefs
+        read_def $stage_dir/patched.def
+        source $stage_dir/plan.tcl
+        set branches [eco_make_branches $eco_branches]
+        set skip [dict create]
+        foreach name $eco_whole {
+            dict set skip $name 1
+            set wire [[[ord::get_db_block] findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        foreach entry $branches {
+            dict set skip [lindex $entry 0] 1
+        }
+        set held [eco_hold_nets $skip]
+        puts "eco: $held nets held as special wiring"
+        set stream [open $stage_dir/branches.txt w]
+        foreach entry $branches {
+            puts $stream [join $entry " "]
+        }
+        close $stream
+        set_routing_layers -signal M2-$eco_top_layer -clock M2-$eco_top_layer
+        global_route -verbose
+        detailed_route -bottom_routing_layer M2 -top_routing_layer $eco_top_layer \
+            -droute_end_iter $route(end_iteration) -or_seed $route(seed) -verbose 1 \
+            -output_drc $stage_dir/route_drc.rpt
+        write_def $stage_dir/routed.def
+    }
+    load {
+        kit_read_lefs
+        read_def $stage_dir/$design.def
+        write_db $stage_dir/$design.odb
+        write_verilog $stage_dir/$design.v
+    }
+    default {
+        error "eco: unknown step $step"
     }
 }
-report_bus_paths $stage_dir eco_func ss

@@ -1,73 +1,107 @@
-# Release 1.1 ECO of the top, on its signed-off 1.0 layout and the slice
-# views of release 1.1. It writes the routed stage that the finish step reads.
+# Metal-only change of the top on its finished layout: top status register
+# 1 reads revision 0x0000_0102, from spare cells of island 4
+#
+# ECO_STEP selects the session, as for the slice: patch, route or load.
 
 source [file join [file dirname [info script]] .. top settings.tcl]
-source [file join [file dirname [info script]] .. top bus_paths.tcl]
-source [file join [file dirname [info script]] patch.tcl]
+source [file join [file dirname [info script]] metal.tcl]
 set stage_dir $out/route
-stage_clear_figures $stage_dir
-set start [kit_setting ECO_START $root/build/$design/finish/$design.odb]
-set patch [kit_setting ECO_PATCH $out/patch/patch.tcl]
-set eco_route_options {}
-# The repair of the new logic aims at the setup margin of the slice's
-# repair after its tree.
-set eco_setup_margin 10
+set step [kit_setting ECO_STEP patch]
 
-# Libraries and design
-kit_read_corners {ss ff}
-foreach corner {ss ff} {
-    read_liberty -corner $corner $slice_lib($corner)
-}
-read_db $start
-set block [ord::get_db_block]
-set ::clock_tree_built 1
-kit_wire_rc $clock_wire_layer
-kit_dont_use
-set_routing_layers -signal $routing_layers(signal) -clock $routing_layers(clock)
-set_global_routing_layer_adjustment $routing_layers(signal) $route_adjustment
-set start_names {}
-foreach inst [$block getInsts] {
-    dict set start_names [$inst getName] 1
-}
+# Change
+# Synthesis folded the revision into the read-data register's next state:
+# the top-status read of address 0 or 1 (_06689_ low) gives bit 0 the
+# multiframe count's bit or, at address 1, a one. The select of address 1
+# is decoded again from that term and address[0] (_01367_ is its
+# complement), taken out of bit 0 and ORed into bit 1. Island 4, above the
+# decoder, holds all of it; island 1 stays free.
+set island spare_i04
+set change [list \
+    [list ${island}_nor2_1 {A _06689_ B _01367_ Y eco_revision_sel1}] \
+    [list ${island}_inv_1 {A eco_revision_sel1 Y eco_revision_sel1_n}] \
+    [list ${island}_nand2_1 {A _08092_ B eco_revision_sel1_n Y eco_read_bit0_n}] \
+    [list ${island}_inv_2 {A eco_read_bit0_n Y eco_read_bit0}] \
+    [list {u_cfg_decoder.read_data\[0\]$_DFFE_PP_} {D eco_read_bit0}] \
+    [list ${island}_nor2_2 {A _08094_ B _08094_ Y eco_read_bit1_old_n}] \
+    [list ${island}_nand2_2 {A eco_read_bit1_old_n B eco_revision_sel1_n Y eco_read_bit1}] \
+    [list {u_cfg_decoder.read_data\[1\]$_DFFE_PP_} {D eco_read_bit1}] \
+]
 
-# Patch
-# Fill comes out so that the new cells find room, and goes back in once
-# they are routed.
-remove_fillers
-global_route -start_incremental
-lassign [eco_apply $patch] added old_drivers
-set removed [eco_sweep $old_drivers]
-global_connect
-eco_place $added
-check_placement -verbose
-stage_figure $stage_dir eco_cells_added [llength $added]
-stage_figure $stage_dir eco_cells_removed [dict size $removed]
-set file [open $stage_dir/removed_cells.txt w]
-dict for {name master} $removed {
-    puts $file "$name $master"
-}
-close $file
+# Layers
+# Metal5 and above, with Via4, keep the 1.2 masks.
+set eco_top_layer M4
+set eco_held_level 5
 
-# Routing of the nets whose pins changed, and repair of the new logic
-file mkdir $stage_dir/parasitics
-eco_route $stage_dir route [eco_touched_nets $added] [concat [dict keys $eco_old_end_nets] [dict keys $eco_swept_inputs]]
-eco_extract $stage_dir/parasitics/ss.spef
-eco_repair $stage_dir $start_names $added $eco_setup_margin
+switch $step {
+    patch {
+        stage_clear_figures $stage_dir
+        read_db [kit_setting ECO_START $root/build/$design/finish/$design.odb]
+        lassign [eco_apply_change $change] gained lost
+        eco_write_plan $stage_dir/plan.tcl $gained $lost $eco_held_level
+        write_def $stage_dir/patched.def
+    }
+    route {
+        kit_read_lefs
+        read_lef $slice_lef
+        read_def $stage_dir/patched.def
+        source $stage_dir/plan.tcl
+        set branches [eco_make_branches $eco_branches]
+        set skip [dict create]
+        foreach name $eco_whole {
+            dict set skip $name 1
+            set wire [[[ord::get_db_block] findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        foreach entry $branches {
+            dict set skip [lindex $entry 0] 1
+        }
+        set held [eco_hold_nets $skip]
+        puts "eco: $held nets held as special wiring"
+        set stream [open $stage_dir/branches.txt w]
+        foreach entry $branches {
+            puts $stream [join $entry " "]
+        }
+        close $stream
+        set_routing_layers -signal M2-$eco_top_layer -clock M2-$eco_top_layer
+        global_route -verbose
+        detailed_route -bottom_routing_layer M2 -top_routing_layer $eco_top_layer -verbose 1 \
+            -output_drc $stage_dir/route_drc.rpt
+        write_def $stage_dir/routed.def
+    }
+    load {
+        kit_read_lefs
+        read_lef $slice_lef
+        read_def $stage_dir/$design.def
 
-# Fill
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-stage_report_area $stage_dir
-stage_save $stage_dir $design
+        # The router's own check on the whole layout, as the route stage
+        # makes it, since the held wiring was only seen as special there
+        drt::check_drc -output_file $stage_dir/eco_drc.rpt
+        set markers 0
+        set file [open $stage_dir/eco_drc.rpt]
+        foreach line [split [read $file] \n] {
+            if {[string match "violation type:*" [string trim $line]]} {
+                incr markers
+            }
+        }
+        close $file
+        stage_figure $stage_dir router_violations $markers
+        if {$markers > 0} {
+            error "eco: $markers router violations in the spliced layout"
+        }
+        write_db $stage_dir/$design.odb
+        write_def $stage_dir/$design.final.def
+        write_verilog $stage_dir/$design.v
 
-# Extracted timing
-# The rules have one corner, which both timing corners read.
-eco_extract $stage_dir/parasitics/ss.spef
-file copy -force $stage_dir/parasitics/ss.spef $stage_dir/parasitics/ff.spef
-foreach mode {shift func} {
-    eco_time $stage_dir eco $mode
-    foreach corner {ss ff} {
-        stage_report_timing $stage_dir eco_$mode $corner
+        # Extracted parasitics for the finish step, as the route stage
+        # writes them
+        file mkdir $stage_dir/parasitics
+        extract_parasitics -ext_model_file $extraction_rules
+        write_spef $stage_dir/parasitics/ss.spef
+        file copy -force $stage_dir/parasitics/ss.spef $stage_dir/parasitics/ff.spef
+    }
+    default {
+        error "eco: unknown step $step"
     }
 }
