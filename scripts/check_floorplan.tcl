@@ -118,12 +118,34 @@ lassign [def_layers $def] signal_layers supply_layers
 set signal_top [tcl::mathfunc::max 0 {*}[lmap layer $signal_layers { layer_number $layer }]]
 set supply_top [tcl::mathfunc::max 0 {*}[lmap layer $supply_layers { layer_number $layer }]]
 
+# A spare flop is free while its D is on its island's tie-low and its QN
+# is open. The layout alone decides, not the used-spare list, so a spare
+# flop that a change connected must be on a chain whatever the list says.
+proc spare_free {inst} {
+    if {![regexp {^(spare_i\d+)_} [$inst getName] -> tag]} {
+        return 0
+    }
+    set tie [$::block findInst ${tag}_tielo_1]
+    set data [$inst findITerm D]
+    set output [$inst findITerm QN]
+    if {$tie eq "NULL" || $data eq "NULL" || $output eq "NULL"} {
+        return 0
+    }
+    set tie_net [[$tie findITerm L] getNet]
+    if {$tie_net eq "NULL" || [$data getNet] ne $tie_net} {
+        return 0
+    }
+    set net [$output getNet]
+    return [expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])}]
+}
+
 # Instances by kind
 set macros {}
 set blocks {}
 set flops {}
 set plain_flops {}
 set spare_flops {}
+set used_spares {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -134,12 +156,12 @@ foreach inst [$block getInsts] {
     } elseif {[string match SDFH* $name]} {
         lappend flops $inst
     } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $name]} {
-        # Spare flops stay off the chains with D tied low, and the spare
-        # check covers them.
-        if {[string match spare_* [$inst getName]]} {
+        if {![string match spare_* [$inst getName]]} {
+            lappend plain_flops $inst
+        } elseif {[spare_free $inst]} {
             lappend spare_flops $inst
         } else {
-            lappend plain_flops $inst
+            lappend used_spares $inst
         }
     }
 }
@@ -193,21 +215,75 @@ proc check_sides {rules} {
 }
 
 # Scan chains
+# scan_en on a net, back through buffers and inverters to its port: 0 true,
+# 1 inverted, -1 where the net does not carry it
+proc enable_polarity {net} {
+    set inversions 0
+    for {set step 0} {$step < 256} {incr step} {
+        if {$net eq "NULL"} {
+            return -1
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "scan_en"} {
+                return [expr {$inversions % 2}]
+            }
+        }
+        set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+        if {[llength $drivers] != 1} {
+            return -1
+        }
+        set inst [[lindex $drivers 0] getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match INV* $master]} {
+            incr inversions
+        } elseif {![regexp {^(BUF|HB)} $master]} {
+            return -1
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return -1
+        }
+        set net [$input getNet]
+    }
+    return -1
+}
+
+# The spare flop's AOI22 multiplexer passes a pin in shift mode when the
+# pin's partner carries scan_en and the other pair is held off by the
+# inverted scan_en.
+proc scan_mux_data {inst pin} {
+    set partner [dict get {A1 A2 A2 A1 B1 B2 B2 B1} $pin]
+    if {[enable_polarity [[$inst findITerm $partner] getNet]] != 0} {
+        return 0
+    }
+    set others [expr {[string index $pin 0] eq "A" ? {B1 B2} : {A1 A2}}]
+    foreach other $others {
+        if {[enable_polarity [[$inst findITerm $other] getNet]] == 1} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # From a net, the scan inputs, block inputs and output ports that it reaches
-# through buffers and inverters alone.
+# through buffers and inverters alone, and the spare flops that it reaches
+# at D through their scan multiplexer
 proc scan_reach {net} {
     set found {}
-    set queue [list $net]
+    set queue [list [list $net 0]]
     set seen {}
     while {[llength $queue]} {
-        set queue [lassign $queue net]
-        if {[dict exists $seen [$net getName]]} {
+        set queue [lassign $queue item]
+        lassign $item net muxed
+        if {[dict exists $seen "[$net getName] $muxed"]} {
             continue
         }
-        dict set seen [$net getName] 1
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} {
-                lappend found [list port $bterm]
+        dict set seen "[$net getName] $muxed" 1
+        if {!$muxed} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "OUTPUT"} {
+                    lappend found [list port $bterm]
+                }
             }
         }
         foreach iterm [$net getITerms] {
@@ -218,15 +294,26 @@ proc scan_reach {net} {
             set master [$inst getMaster]
             set pin [[$iterm getMTerm] getName]
             if {[$master isBlock]} {
-                if {[string match scan_in* $pin]} {
+                if {!$muxed && [string match scan_in* $pin]} {
                     lappend found [list block $iterm]
                 }
             } elseif {[string match SDFH* [$master getName]] && $pin eq "SI"} {
-                lappend found [list flop $inst]
+                if {!$muxed} {
+                    lappend found [list flop $inst]
+                }
+            } elseif {[string match DFF* [$master getName]] && $pin eq "D"} {
+                if {$muxed} {
+                    lappend found [list flop $inst]
+                }
             } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
                 set output [$inst getFirstOutput]
                 if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                    lappend queue [$output getNet]
+                    lappend queue [list [$output getNet] $muxed]
+                }
+            } elseif {!$muxed && [string match AOI22x* [$master getName]] && [scan_mux_data $inst $pin]} {
+                set output [$inst getFirstOutput]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend queue [list [$output getNet] 1]
                 }
             }
         }
@@ -291,13 +378,21 @@ proc check_chains {ports expected} {
     }
     set longest [tcl::mathfunc::max 0 {*}$lengths]
     set doubled [llength [lsearch -all -inline -not [dict values $covered] 1]]
-    set missing [expr {[llength $::flops] - [dict size $covered]}]
+    set unchained {}
+    foreach inst [concat $::flops $::used_spares] {
+        if {![dict exists $covered [$inst getName]]} {
+            lappend unchained [$inst getName]
+        }
+    }
+    set missing [llength $unchained]
+    set named [expr {$missing ? " ([join [lrange $unchained 0 3] {, }])" : ""}]
     verdict chain_count [expr {[llength $ports] == $expected}] "[llength $ports] chains, $expected wanted"
     verdict chain_length [expr {$longest <= $::target(chain_length)}] \
         "longest $longest flops of at most $::target(chain_length) ([join $lengths {, }])"
     verdict chain_ends [expr {![llength $problems]}] "[llength $problems] chains miss their output [lrange $problems 0 3]"
     verdict chain_cover [expr {$missing == 0 && $doubled == 0 && ![llength $::plain_flops]}] \
-        "[llength $::flops] scan flops, $missing on no chain, $doubled on two, [llength $::plain_flops] without scan,\
+        "[llength $::flops] scan flops, [llength $::used_spares] used spare flops, $missing on no chain$named,\
+         $doubled on two, [llength $::plain_flops] without scan,\
          [llength $::spare_flops] spare flops left out (off the chains by design, D tied low)"
 }
 

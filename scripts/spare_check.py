@@ -73,6 +73,7 @@ def read_def(path):
     design = None
     dbu = None
     components = {}
+    pins = {}
     nets = {}
     section = None
     declared = {}
@@ -86,7 +87,7 @@ def read_def(path):
                     design = text.split()[1]
                 elif text.startswith("UNITS DISTANCE MICRONS "):
                     dbu = int(text.split()[3])
-                elif text.startswith("COMPONENTS ") or text.startswith("NETS "):
+                elif text.startswith(("COMPONENTS ", "PINS ", "NETS ")):
                     section = text.split()[0]
                     declared[section] = int(text.split()[1])
                 continue
@@ -100,16 +101,21 @@ def read_def(path):
                 if statement and statement[-1] == ";":
                     read_component(statement, components, path, number)
                     statement = []
+            elif section == "PINS":
+                statement += text.split()
+                if statement and statement[-1] == ";":
+                    read_pin(statement, pins, path, number)
+                    statement = []
             else:
                 net = read_net_line(text, net, nets, path, number)
-    for section, count in (("COMPONENTS", len(components)), ("NETS", len(nets))):
+    for section, count in (("COMPONENTS", len(components)), ("PINS", len(pins)), ("NETS", len(nets))):
         if section not in declared:
             raise ReadError(f"{path}: no {section} section")
         if declared[section] != count:
             raise ReadError(f"{path}: {section} declares {declared[section]} and holds {count}")
     if design is None or dbu is None:
         raise ReadError(f"{path}: no DESIGN or UNITS line")
-    return design, dbu, components, nets
+    return design, dbu, components, pins, nets
 
 
 def read_component(words, components, path, number):
@@ -129,6 +135,21 @@ def read_component(words, components, path, number):
     if name in components:
         raise ReadError(f"{path}:{number}: component {name} twice")
     components[name] = {"master": master, "status": status, "place": place}
+
+
+# Port directions, for telling which nets a port drives
+def read_pin(words, pins, path, number):
+    if len(words) < 2 or words[0] != "-":
+        raise ReadError(f"{path}:{number}: unreadable pin {' '.join(words[:3])}")
+    direction = None
+    for index in range(len(words) - 2):
+        if words[index] == "+" and words[index + 1] == "DIRECTION":
+            direction = words[index + 2]
+    if direction is None:
+        raise ReadError(f"{path}:{number}: pin {words[1]} has no DIRECTION")
+    if words[1] in pins:
+        raise ReadError(f"{path}:{number}: pin {words[1]} twice")
+    pins[words[1]] = direction
 
 
 # A net's statement runs over many lines. Its connections come first, then
@@ -207,10 +228,27 @@ def read_plan(path):
     return islands
 
 
+# Used-spare list: one instance name a line, then an optional purpose after
+# '#'. A line that starts with '#' is a comment.
+def read_used(path):
+    names = []
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            words = text.split("#", 1)[0].split()
+            if len(words) != 1:
+                raise ReadError(f"{path}:{number}: not one instance name before the purpose")
+            names.append(words[0])
+    return names
+
+
 class Layout:
-    def __init__(self, dbu, components, nets, macros):
+    def __init__(self, dbu, components, pins, nets, macros):
         self.dbu = dbu
         self.components = components
+        self.ports = pins
         self.nets = nets
         self.macros = macros
         self.net_of = {}
@@ -226,6 +264,24 @@ class Layout:
         if component is None or component["master"] not in self.macros:
             return None
         return self.macros[component["master"]]["pins"].get(term[1], (None, None))[0]
+
+    # Drivers of a net: cell outputs and input ports. Terms whose direction
+    # no LEF or PINS statement gives are returned apart.
+    def drivers(self, net_name):
+        known = []
+        unknown = []
+        for term in self.nets[net_name]["terms"]:
+            if term[0] == "PIN":
+                way = self.ports.get(term[1])
+                driving = way in ("INPUT", "INOUT")
+            else:
+                way = self.direction(term)
+                driving = way in ("OUTPUT", "INOUT")
+            if way is None:
+                unknown.append(term)
+            elif driving:
+                known.append(term)
+        return known, unknown
 
     def centre(self, component):
         x, y, orientation = component["place"]
@@ -263,10 +319,47 @@ class Layout:
             net_name = source
 
 
-def check(layout, plan, islands_wanted, clock_port):
+def loads_text(loads):
+    listed = ", ".join(" ".join(term) for term in loads[:3])
+    more = ", ..." if len(loads) > 3 else ""
+    plural = "" if len(loads) == 1 else "s"
+    return f"{len(loads)} load{plural}", f"({listed}{more})"
+
+
+# A used gate or flop takes its inputs from driven nets, its island's
+# tie-low among them, and drives a load from every output.
+def check_used(layout, name, inputs, outputs, tie_net, faults):
+    nets = [layout.net_of.get((name, pin)) for pin in inputs]
+    loaded = []
+    for pin in outputs:
+        net = layout.net_of.get((name, pin))
+        loaded.append(net is not None and any(term != (name, pin) for term in layout.nets[net]["terms"]))
+    if inputs and tie_net is not None and all(net == tie_net for net in nets) and not any(loaded):
+        faults.append(f"{name}: listed as used, but still tied low and open")
+        return
+
+    for pin, net in zip(inputs, nets):
+        if net is None:
+            faults.append(f"{name} {pin}: floating")
+            continue
+        known, unknown = layout.drivers(net)
+        if len(known) > 1:
+            faults.append(f"{name} {pin}: on net {net}, which has {len(known)} drivers")
+        elif not known and unknown:
+            masters = sorted({layout.components.get(term[0], {}).get("master", term[0]) for term in unknown})
+            faults.append(f"{name} {pin}: on net {net}, whose driver is unknown (no LEF or pin for {', '.join(masters)})")
+        elif not known:
+            faults.append(f"{name} {pin}: on net {net}, which has no driver")
+    for pin, ok in zip(outputs, loaded):
+        if not ok:
+            faults.append(f"{name} {pin}: listed as used, but drives no load")
+
+
+def check(layout, plan, islands_wanted, clock_port, used=()):
     faults = []
     counts = {"inputs": 0, "outputs": 0, "flops": 0}
     rows = []
+    used = set(used)
 
     if len(plan) != islands_wanted:
         faults.append(f"plan: {len(plan)} islands, {islands_wanted} expected")
@@ -287,6 +380,7 @@ def check(layout, plan, islands_wanted, clock_port):
             continue
         members.setdefault(island, []).append(name)
 
+    cells = set()
     for island in sorted(plan):
         tag = f"spare_i{island:02d}"
         found = members.get(island, [])
@@ -296,6 +390,7 @@ def check(layout, plan, islands_wanted, clock_port):
         for kind, (base, count) in CONTENTS.items():
             for index in range(1, count + 1):
                 expected[f"{tag}_{kind}_{index}"] = (kind, base + SUFFIX)
+        cells.update(name for name in expected if name in layout.components)
         for name in found:
             if name not in expected:
                 faults.append(f"{name}: not a cell of an island")
@@ -306,6 +401,7 @@ def check(layout, plan, islands_wanted, clock_port):
         tie = f"{tag}_tielo_1"
         tie_net = layout.net_of.get((tie, "L"))
         allowed = {(tie, "L")}
+        free_inputs = set()
         box = plan[island][2:]
         for name, (kind, master) in expected.items():
             component = layout.components.get(name)
@@ -317,6 +413,8 @@ def check(layout, plan, islands_wanted, clock_port):
                 continue
             inputs = layout.pins(actual, "INPUT", ("SIGNAL",))
             allowed.update((name, pin) for pin in inputs)
+            if name not in used:
+                free_inputs.update((name, pin) for pin in inputs)
             if actual != master and not (kind == "dff" and FLOP_MASTER.fullmatch(actual)):
                 faults.append(f"{name}: master {actual}, not {master}")
                 continue
@@ -332,29 +430,32 @@ def check(layout, plan, islands_wanted, clock_port):
                 rows.append([name, actual, f"{origin[0] / layout.dbu:.3f}", f"{origin[1] / layout.dbu:.3f}",
                              origin[2], island])
 
-            # Inputs on the island's tie-low
-            for pin in inputs:
-                net = layout.net_of.get((name, pin))
-                counts["inputs"] += 1
-                if net is None:
-                    faults.append(f"{name} {pin}: floating")
-                elif net != tie_net:
-                    faults.append(f"{name} {pin}: on net {net}, not on the tie-low {tie} L")
+            outputs = layout.pins(actual, "OUTPUT", ("SIGNAL",))
+            if name in used:
+                if kind != "tielo":
+                    check_used(layout, name, inputs, outputs, tie_net, faults)
+            else:
+                # Inputs on the island's tie-low
+                for pin in inputs:
+                    net = layout.net_of.get((name, pin))
+                    counts["inputs"] += 1
+                    if net is None:
+                        faults.append(f"{name} {pin}: floating")
+                    elif net != tie_net:
+                        faults.append(f"{name} {pin}: on net {net}, not on the tie-low {tie} L")
 
-            # Open outputs, but for the tie-low's own
-            for pin in layout.pins(actual, "OUTPUT", ("SIGNAL",)):
-                if kind == "tielo":
-                    continue
-                counts["outputs"] += 1
-                net = layout.net_of.get((name, pin))
-                if net is None:
-                    continue
-                loads = [term for term in layout.nets[net]["terms"] if term != (name, pin)]
-                if loads:
-                    listed = ", ".join(" ".join(term) for term in loads[:3])
-                    more = ", ..." if len(loads) > 3 else ""
-                    plural = "" if len(loads) == 1 else "s"
-                    faults.append(f"{name} {pin}: drives {len(loads)} load{plural} on net {net} ({listed}{more})")
+                # Open outputs, but for the tie-low's own
+                for pin in outputs:
+                    if kind == "tielo":
+                        continue
+                    counts["outputs"] += 1
+                    net = layout.net_of.get((name, pin))
+                    if net is None:
+                        continue
+                    loads = [term for term in layout.nets[net]["terms"] if term != (name, pin)]
+                    if loads:
+                        number, listed = loads_text(loads)
+                        faults.append(f"{name} {pin}: drives {number} on net {net} {listed}")
 
             # Flop clock on the level's tree
             clocks = layout.pins(actual, "INPUT", ("CLOCK",))
@@ -371,10 +472,20 @@ def check(layout, plan, islands_wanted, clock_port):
                 else:
                     counts["flops"] += 1
 
-        if tie_net is not None:
-            for term in layout.nets[tie_net]["terms"]:
-                if term not in allowed:
-                    faults.append(f"{tie} L: drives {' '.join(term)}, not a spare input of island {island}")
+        # A free tie-low reaches only its island's spare inputs. A used one
+        # may drive any load, and must drive one besides the free spares.
+        terms = layout.nets[tie_net]["terms"] if tie_net is not None else []
+        if tie in used:
+            if all(term == (tie, "L") or term in free_inputs for term in terms):
+                faults.append(f"{tie} L: listed as used, but drives no load besides the free spares of island {island}")
+            continue
+        for term in terms:
+            if term not in allowed:
+                faults.append(f"{tie} L: drives {' '.join(term)}, not a spare input of island {island}")
+
+    for name in sorted(used):
+        if name not in cells:
+            faults.append(f"used list: {name} is not a spare cell of the layout")
 
     table_rows = sorted(rows, key=lambda row: (row[5], row[0]))
     return faults, counts, spares, table_rows
@@ -392,8 +503,9 @@ def main():
     parser.add_argument("--plan", required=True, help="spare_plan.csv of the level's placement")
     parser.add_argument("--islands", type=int, required=True, help="number of islands the level must have")
     parser.add_argument("--lef", action="append", default=[],
-                        help="cell LEF, repeated (default: CELL_LEFS and MACRO_LEFS)")
+                        help="cell or macro LEF, repeated (default: CELL_LEFS and MACRO_LEFS)")
     parser.add_argument("--clock-port", default="clk")
+    parser.add_argument("--used", help="used-spare list of the change (default: every spare is free)")
     parser.add_argument("--table", help="write the hand-off spare table here when the check passes")
     options = parser.parse_args()
 
@@ -405,15 +517,18 @@ def main():
             raise ReadError("no cell LEF given and CELL_LEFS is empty")
         for path in paths:
             read_lef(path, macros)
-        design, dbu, components, nets = read_def(options.def_path)
+        design, dbu, components, pins, nets = read_def(options.def_path)
         label = design
         plan = read_plan(options.plan)
+        used = read_used(options.used) if options.used else []
     except (OSError, ReadError, ValueError) as error:
         print(f"spare_check: FAIL, {label}: cannot read, {error}")
         return 1
 
-    layout = Layout(dbu, components, nets, macros)
-    faults, counts, spares, rows = check(layout, plan, options.islands, options.clock_port)
+    layout = Layout(dbu, components, pins, nets, macros)
+    faults, counts, spares, rows = check(layout, plan, options.islands, options.clock_port, used)
+    twice = sorted({name for name in used if used.count(name) > 1})
+    faults += [f"used list: {name} more than once" for name in twice]
 
     if options.table and os.path.exists(options.table):
         os.remove(options.table)
@@ -433,9 +548,10 @@ def main():
         except OSError as error:
             print(f"spare_check: FAIL, {design}: cannot write the table, {error}")
             return 1
+    listed = f", {len(used)} used as listed in {options.used}" if options.used else ""
     print(f"spare_check: PASS, {design}: {len(plan)} islands, {len(spares)} cells, "
           f"{counts['inputs']} inputs tied low, {counts['outputs']} outputs open, "
-          f"{counts['flops']} flops clocked from {options.clock_port}")
+          f"{counts['flops']} flops clocked from {options.clock_port}{listed}")
     return 0
 
 

@@ -6,7 +6,8 @@ module scan_shift_checker #(
   parameter int LIMIT = 2000,
   parameter int WINDOW = 256,
   parameter int FLOPS = 0,
-  parameter int PERIOD_PS = 10000
+  parameter int PERIOD_PS = 10000,
+  parameter logic [CHAINS-1:0] INVERTING = '0
 ) (
   output logic              clk,
   output logic              scan_en,
@@ -20,7 +21,9 @@ module scan_shift_checker #(
   // scan_in changes at the falling edge and scan_out is sampled 1 ps before
   // the rising edge. Every flop starts unknown, so a chain of n flops shows
   // its first known bit at the sample before edge n, and from then on the
-  // bit shifted in n edges earlier, inverted when n is odd (SDFH has only QN).
+  // bit shifted in n edges earlier. INVERTING gives each chain's polarity as
+  // traced in the netlist: SDFH inverts (it has only QN), and a spare flop
+  // behind its AOI22 multiplexer does not.
   int   edge_index = -1;
   event sample;
 
@@ -127,7 +130,7 @@ module scan_shift_checker #(
         fail($sformatf("chain %0d: scan_out stays unknown for %0d shifts", chain, CYCLES));
         continue;
       end
-      inverted = length % 2;
+      inverted = INVERTING[chain];
       mismatches = 0;
       for (int cycle = length; cycle < CYCLES; cycle++) begin
         if (shifted_out[cycle][chain] !== (shifted_in[cycle - length][chain] ^ inverted)) begin
