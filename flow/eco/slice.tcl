@@ -23,6 +23,8 @@ set step [kit_setting ECO_STEP patch]
 # path. The response bit is ORed in after the status word (B3 of the
 # response gate, whose other terms hold the claim and the reset), so the
 # claim does not pass the new gates on its way to the response register.
+# The reset is taken from an INVx4 branch of its tree (net1046), since the
+# weaker INVx1 branch next to the island leads the reset's longest path.
 set island_alarm spare_i32
 set island_decode spare_i31
 set change [list \
@@ -32,7 +34,7 @@ set change [list \
     [list ${island_alarm}_nand2_1 {A eco_addr4 B net881 Y eco_read4_n}] \
     [list ${island_alarm}_inv_2 {A eco_read4_n Y eco_read4}] \
     [list ${island_alarm}_nor2_1 {A eco_alarm_n B eco_read4 Y eco_alarm_kept}] \
-    [list ${island_decode}_oai22_1 {A1 _10429_ A2 eco_alarm_kept B1 net1817 B2 net1817 Y eco_alarm_next_n}] \
+    [list ${island_decode}_oai22_1 {A1 _10429_ A2 eco_alarm_kept B1 net1046 B2 net1046 Y eco_alarm_next_n}] \
     [list ${island_alarm}_inv_1 {A net119 Y eco_scan_en_n}] \
     [list ${island_alarm}_aoi22_1 {A1 net119 A2 _00094_ B1 eco_scan_en_n B2 eco_alarm_next_n Y eco_alarm_d}] \
     [list ${island_alarm}_dff_1 {D eco_alarm_d QN eco_alarm_n}] \
@@ -42,6 +44,9 @@ set change [list \
     [list _20751_ {B3 eco_status0}] \
 ]
 
+# Scan chain 3 holds that link, so it grows by one flop.
+set eco_scan_chain 3
+
 # Layers
 # Metal5 and above, with Via4, keep the 1.2 masks.
 set eco_top_layer M4
@@ -50,10 +55,27 @@ set eco_held_level 5
 switch $step {
     patch {
         stage_clear_figures $stage_dir
-        read_db [kit_setting ECO_START $root/build/$design/finish/$design.odb]
+        set start [kit_setting ECO_START $root/build/$design/finish/$design.odb]
+        read_db $start
         lassign [eco_apply_change $change] gained lost
         eco_write_plan $stage_dir/plan.tcl $gained $lost $eco_held_level
         write_def $stage_dir/patched.def
+
+        # Chain lengths for the scan shift, from the start's placement
+        set start_figures [file join [file dirname $start] .. place figures.txt]
+        set lengths {}
+        set file [open $start_figures]
+        foreach line [split [read $file] \n] {
+            if {[lindex $line 0] eq "scan_chain_lengths"} {
+                set lengths [split [lindex $line 1] ,]
+            }
+        }
+        close $file
+        if {[llength $lengths] <= $eco_scan_chain} {
+            error "eco: no length of chain $eco_scan_chain in $start_figures"
+        }
+        lset lengths $eco_scan_chain [expr {[lindex $lengths $eco_scan_chain] + 1}]
+        stage_figure $stage_dir scan_chain_lengths [join $lengths ,]
     }
     route {
         kit_read_lefs
