@@ -38,7 +38,7 @@ ECO_MAKE = env -u TOP_OUT -u SLICE_OUT -u TOP_NETLIST -u SLICE_LEF -u SLICE_LIB_
 
 ECO_SLICE := $(ECO_BUILD)/ssm_slice
 ECO_TOP := $(ECO_BUILD)/icefall_ssm
-ECO_METAL := flow/eco/metal.tcl scripts/def_splice.py
+ECO_METAL := flow/eco/metal.tcl
 
 .PHONY: eco-layout-slice eco-layout-top
 
@@ -59,8 +59,9 @@ eco-layout-top: eco-layout-slice
 
 # Metal-only stage: the patch session reconnects the spares on the finished
 # database, the route session routes the changed nets on the lower layers
-# with every other wire held, the splice puts that routing into the patched
-# layout, and the load session saves the stage that the finish step reads.
+# with every other wire held, and the load session reconnects the spares on
+# the finished database again, puts the routed wires into it and saves the
+# stage that the finish step reads.
 # $(1) level script, $(2) stage folder, $(3) start database, $(4) design,
 # $(5) settings that the sessions take
 define eco_metal_stage
@@ -68,9 +69,7 @@ define eco_metal_stage
 	mkdir -p $(2)
 	$(5) ECO_START=$(abspath $(3)) ECO_STEP=patch $(PNR) $(1) > $(2)/patch.log 2>&1 || { tail -n 20 $(2)/patch.log; exit 1; }
 	$(5) ECO_STEP=route $(PNR) $(1) > $(2)/route.log 2>&1 || { tail -n 20 $(2)/route.log; exit 1; }
-	$(PYTHON) scripts/def_splice.py --patched $(2)/patched.def --routed $(2)/routed.def --plan $(2)/plan.tcl \
-	    --branches $(2)/branches.txt --output $(2)/$(4).def
-	$(5) ECO_STEP=load $(PNR) $(1) > $(2)/load.log 2>&1 || { tail -n 20 $(2)/load.log; exit 1; }
+	$(5) ECO_START=$(abspath $(3)) ECO_STEP=load $(PNR) $(1) > $(2)/load.log 2>&1 || { tail -n 20 $(2)/load.log; exit 1; }
 endef
 
 # Slice, on the release's final database. It clears every later step of the

@@ -229,3 +229,167 @@ proc eco_hold_nets {skip} {
     }
     return $held
 }
+
+# Wire transfer
+# The route session writes the wiring of each routed net as a list of the
+# wire decoder's steps, and the load session encodes it again into the
+# finished database, whose other wires are never rewritten. A branch's
+# steps are appended to its net's wire.
+proc eco_write_wires {file names} {
+    set block [ord::get_db_block]
+    set stream [open $file w]
+    foreach name $names {
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            error "eco: $name has no wire after routing"
+        }
+        set steps {}
+        set at [dict create]
+        set x 0
+        set y 0
+        set decoder [odb::new_dbWireDecoder]
+        $decoder begin $wire
+        while {1} {
+            set op [$decoder next]
+            if {$op == $::odb::dbWireDecoder_END_DECODE} {
+                break
+            }
+            if {$op == $::odb::dbWireDecoder_PATH} {
+                lappend steps [list path [[$decoder getLayer] getName] [$decoder getWireType]]
+            } elseif {$op == $::odb::dbWireDecoder_JUNCTION} {
+                # A path from a junction starts again at the junction's point.
+                lassign [dict get $at [$decoder getJunctionValue]] x y
+                lappend steps [list path [[$decoder getLayer] getName] [$decoder getWireType]]
+                lappend steps [list point $x $y]
+            } elseif {$op == $::odb::dbWireDecoder_POINT} {
+                lassign [$decoder getPoint] x y
+                dict set at [$decoder getJunctionId] [list $x $y]
+                lappend steps [list point $x $y]
+            } elseif {$op == $::odb::dbWireDecoder_POINT_EXT} {
+                lassign [$decoder getPoint_ext] x y ext
+                dict set at [$decoder getJunctionId] [list $x $y]
+                lappend steps [list point $x $y $ext]
+            } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
+                dict set at [$decoder getJunctionId] [list $x $y]
+                lappend steps [list tech_via [[$decoder getTechVia] getName]]
+            } elseif {$op == $::odb::dbWireDecoder_VIA} {
+                dict set at [$decoder getJunctionId] [list $x $y]
+                lappend steps [list via [[$decoder getVia] getName]]
+            } elseif {$op == $::odb::dbWireDecoder_RECT} {
+                lappend steps [list rect {*}[$decoder getRect]]
+            } elseif {$op == $::odb::dbWireDecoder_ITERM} {
+                set iterm [$decoder getITerm]
+                lappend steps [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+            } elseif {$op == $::odb::dbWireDecoder_BTERM} {
+                lappend steps [list bterm [[$decoder getBTerm] getName]]
+            } else {
+                error "eco: $name has a wire step ($op) that the transfer does not take"
+            }
+        }
+        odb::delete_dbWireDecoder $decoder
+        puts $stream [list $name $steps]
+    }
+    close $stream
+}
+
+# Encodes the written wires: each named net's wire is replaced, or, for a
+# branch (branch -> net), appended to its net's wire.
+proc eco_read_wires {file branches} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set stream [open $file]
+    set count 0
+    while {[gets $stream line] >= 0} {
+        lassign $line name steps
+        set append 0
+        if {[dict exists $branches $name]} {
+            set name [dict get $branches $name]
+            set append 1
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: no net $name for its wire"
+        }
+        set wire [$net getWire]
+        set encoder [odb::new_dbWireEncoder]
+        if {$append} {
+            if {$wire eq "NULL"} {
+                error "eco: $name has no wire to branch from"
+            }
+            $encoder append $wire
+        } else {
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            $encoder begin [odb::dbWire_create $net]
+        }
+        foreach step $steps {
+            set args [lrange $step 1 end]
+            switch [lindex $step 0] {
+                path {
+                    lassign $args layer type
+                    $encoder newPath [$tech findLayer $layer] $type
+                }
+                point {
+                    $encoder addPoint {*}$args
+                }
+                tech_via {
+                    $encoder addTechVia [$tech findVia [lindex $args 0]]
+                }
+                via {
+                    set block_via [$block findVia [lindex $args 0]]
+                    if {$block_via eq "NULL"} {
+                        error "eco: via [lindex $args 0] of $name is not in the layout"
+                    }
+                    $encoder addVia $block_via
+                }
+                rect {
+                    $encoder addRect {*}$args
+                }
+                iterm {
+                    lassign $args inst pin
+                    $encoder addITerm [[$block findInst $inst] findITerm $pin]
+                }
+                bterm {
+                    $encoder addBTerm [$block findBTerm [lindex $args 0]]
+                }
+            }
+        }
+        $encoder end
+        odb::delete_dbWireEncoder $encoder
+        incr count
+    }
+    close $stream
+    return $count
+}
+
+# The router's own check on the whole layout, since the route session saw
+# the held wiring only as special wiring
+proc eco_check_drc {stage_dir} {
+    drt::check_drc -output_file $stage_dir/eco_drc.rpt
+    set markers 0
+    set file [open $stage_dir/eco_drc.rpt]
+    foreach line [split [read $file] \n] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $file
+    stage_figure $stage_dir router_violations $markers
+    if {$markers > 0} {
+        error "eco: $markers router violations in the changed layout"
+    }
+}
+
+proc eco_branch_map {file} {
+    set map [dict create]
+    set stream [open $file]
+    while {[gets $stream line] >= 0} {
+        if {[llength $line] >= 2} {
+            dict set map [lindex $line 0] [lindex $line 1]
+        }
+    }
+    close $stream
+    return $map
+}

@@ -3,8 +3,8 @@
 #
 # ECO_STEP selects the session: patch (reconnect the spares on the finished
 # database and write the patched DEF), route (route the changed nets on
-# Metal1 to Metal4 with every other wire held) or load (read the spliced DEF
-# and save the stage that the finish step reads).
+# Metal1 to Metal4 with every other wire held) or load (put the routed wires
+# into the finished database and save the stage that the finish step reads).
 
 source [file join [file dirname [info script]] .. slice settings.tcl]
 source [file join [file dirname [info script]] metal.tcl]
@@ -106,12 +106,15 @@ switch $step {
             -droute_end_iter $route(end_iteration) -or_seed $route(seed) -verbose 1 \
             -output_drc $stage_dir/route_drc.rpt
         write_def $stage_dir/routed.def
+        eco_write_wires $stage_dir/wires.tcl [concat $eco_whole [lmap entry $branches { lindex $entry 0 }]]
     }
     load {
-        kit_read_lefs
-        read_def $stage_dir/$design.def
-        write_db $stage_dir/$design.odb
-        write_verilog $stage_dir/$design.v
+        read_db [kit_setting ECO_START $root/build/$design/finish/$design.odb]
+        eco_apply_change $change
+        set wires [eco_read_wires $stage_dir/wires.tcl [eco_branch_map $stage_dir/branches.txt]]
+        puts "eco: $wires routed wires put into the layout"
+        eco_check_drc $stage_dir
+        stage_save $stage_dir $design
     }
     default {
         error "eco: unknown step $step"

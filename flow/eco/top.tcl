@@ -69,30 +69,15 @@ switch $step {
         detailed_route -bottom_routing_layer M2 -top_routing_layer $eco_top_layer -verbose 1 \
             -output_drc $stage_dir/route_drc.rpt
         write_def $stage_dir/routed.def
+        eco_write_wires $stage_dir/wires.tcl [concat $eco_whole [lmap entry $branches { lindex $entry 0 }]]
     }
     load {
-        kit_read_lefs
-        read_lef $slice_lef
-        read_def $stage_dir/$design.def
-
-        # The router's own check on the whole layout, as the route stage
-        # makes it, since the held wiring was only seen as special there
-        drt::check_drc -output_file $stage_dir/eco_drc.rpt
-        set markers 0
-        set file [open $stage_dir/eco_drc.rpt]
-        foreach line [split [read $file] \n] {
-            if {[string match "violation type:*" [string trim $line]]} {
-                incr markers
-            }
-        }
-        close $file
-        stage_figure $stage_dir router_violations $markers
-        if {$markers > 0} {
-            error "eco: $markers router violations in the spliced layout"
-        }
-        write_db $stage_dir/$design.odb
-        write_def $stage_dir/$design.final.def
-        write_verilog $stage_dir/$design.v
+        read_db [kit_setting ECO_START $root/build/$design/finish/$design.odb]
+        eco_apply_change $change
+        set wires [eco_read_wires $stage_dir/wires.tcl [eco_branch_map $stage_dir/branches.txt]]
+        puts "eco: $wires routed wires put into the layout"
+        eco_check_drc $stage_dir
+        stage_save $stage_dir $design
 
         # Extracted parasitics for the finish step, as the route stage
         # writes them
