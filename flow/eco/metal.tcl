@@ -110,7 +110,7 @@ proc eco_write_plan {file gained lost held_level} {
 
 # Route session
 # A branch net takes the new pins and the old load nearest them (the
-# anchor) from its net, which is held with its wire. The anchor's own via
+# anchor, unless eco_anchors names one) from its net, which is held with its wire. The anchor's own via
 # and pin landing stay out of the held wiring, since they become the
 # branch's start.
 proc eco_make_branches {branches} {
@@ -137,7 +137,15 @@ proc eco_make_branches {branches} {
         set y [expr {$y / [llength $pins]}]
         set anchor ""
         set best 0
-        foreach iterm [$net getITerms] {
+        if {[info exists ::eco_anchors] && [dict exists $::eco_anchors $name]} {
+            set pin [dict get $::eco_anchors $name]
+            set slash [string last / $pin]
+            set anchor [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+            if {[$anchor getNet] ne $net} {
+                error "eco: anchor $pin is not on $name"
+            }
+        }
+        foreach iterm [expr {$anchor eq "" ? [$net getITerms] : {}}] {
             if {$iterm in $new_iterms || ![$iterm isInputSignal]} {
                 continue
             }

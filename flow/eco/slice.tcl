@@ -18,6 +18,9 @@ set step [kit_setting ECO_STEP patch]
 # inverts, so the functional input takes the complement of the next state.
 # The flop goes on the chain between underruns[5] and overflow_drops[8],
 # which lie beside the island.
+# Every input comes from a buffered branch: address bit 7 from the request
+# register's inverter (net464), not its output, which also drives
+# creq_out_addr[7], and bits 6 to 4 from their decode's inverter (net439).
 # The read of register 4 is the slice number's claim, taken from its first
 # buffer (net881), so the alarm's clear stays off the slice number's long
 # path. The response bit is ORed in after the status word (B3 of the
@@ -28,8 +31,9 @@ set step [kit_setting ECO_STEP patch]
 set island_alarm spare_i32
 set island_decode spare_i31
 set change [list \
-    [list ${island_decode}_nand2_1 {A _08464_ B _00008_ Y eco_addr_high_n}] \
-    [list ${island_decode}_nor2_1 {A eco_addr_high_n B _09776_ Y eco_addr4}] \
+    [list ${island_decode}_nor2_1 {A net439 B net464 Y eco_addr_high}] \
+    [list ${island_decode}_inv_2 {A eco_addr_high Y eco_addr_high_n}] \
+    [list ${island_decode}_nor2_2 {A eco_addr_high_n B _09776_ Y eco_addr4}] \
     [list ${island_decode}_inv_1 {A eco_addr4 Y eco_addr4_n}] \
     [list ${island_alarm}_nand2_1 {A eco_addr4 B net881 Y eco_read4_n}] \
     [list ${island_alarm}_inv_2 {A eco_read4_n Y eco_read4}] \
@@ -43,6 +47,11 @@ set change [list \
     [list ${island_alarm}_oai22_1 {A1 eco_addr4_n A2 eco_alarm_n B1 eco_status0_n B2 eco_status0_n Y eco_status0}] \
     [list _20751_ {B3 eco_status0}] \
 ]
+
+# The claim's loads crowd one corner of the decode. Its branch starts at an
+# AND2 there, since from the nearest gate and from the inverter beside it
+# the router could not close next to the held wiring.
+set eco_anchors {net881 _20918_/A}
 
 # Scan chain 3 holds that link, so it grows by one flop.
 set eco_scan_chain 3
