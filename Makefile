@@ -174,9 +174,29 @@ handoff: handoff-slice handoff-top flat-timing-routed pin-orders spare-tables
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: release $(HANDOFF_RELEASE), $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF)"
 
+# Release 1.3 is the ECO tree on the 1.2 layouts, so it has a target of its
+# own, and make handoff still writes 1.2. It adds the spare tables with
+# each spare marked used or free, and each level's list of the GDS layers
+# that differ from 1.2, which must hold no layer below Metal1.
+HANDOFF_ECO ?= $(BUILD)/handoff/release_1.3
+
+.PHONY: handoff-1.3
+handoff-1.3: eco-layout-top eco-run-flat-timing-routed eco-run-pin-orders spare-tables-eco mask-layers
+	rm -rf $(HANDOFF_ECO)
+	mkdir -p $(addprefix $(HANDOFF_ECO)/,ssm_slice icefall_ssm flat spares mask_layers)
+	cp $(addprefix $(ECO_SLICE)/handoff/,$(SLICE_VIEWS_OUT)) $(HANDOFF_ECO)/ssm_slice/
+	cp $(addprefix $(ECO_TOP)/handoff/,$(TOP_VIEWS_OUT)) $(HANDOFF_ECO)/icefall_ssm/
+	cp $(addprefix $(ECO_TOP)/flat/route/,$(FLAT_REPORTS)) $(HANDOFF_ECO)/flat/
+	cp -r $(ECO_BUILD)/pin_orders $(HANDOFF_ECO)/pin_orders
+	cp $(ECO_SPARES)/ssm_slice.csv $(ECO_SPARES)/icefall_ssm.csv $(HANDOFF_ECO)/spares/
+	cp $(MASK_LAYERS_OUT)/ssm_slice.csv $(MASK_LAYERS_OUT)/icefall_ssm.csv $(HANDOFF_ECO)/mask_layers/
+	cd $(HANDOFF_ECO) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: release 1.3, $$(find $(HANDOFF_ECO) -type f | wc -l) files in $(HANDOFF_ECO)"
+
 # Sign-off
-# Both levels from synthesis to GDS, the sign-off command on each, and the
-# project's own checks on the final layouts. It stays out of CI.
+# Both levels of release 1.2 from synthesis to GDS and the 1.3 ECO on them,
+# the sign-off command on all four levels, and the project's own checks on
+# both releases. It stays out of CI.
 .PHONY: signoff
 signoff:
 	scripts/signoff.sh
