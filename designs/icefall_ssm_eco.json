@@ -42,7 +42,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 75,
+    "seconds": 80,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
@@ -54,7 +54,8 @@
       "+test=thresholds +seed=7",
       "+test=counters +seed=8",
       "+test=clear +seed=9",
-      "+test=revision +seed=10"
+      "+test=revision +seed=10",
+      "+test=alarm +seed=11"
     ]
   },
   "spec": "doc/specification.rst",
