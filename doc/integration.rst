@@ -657,7 +657,97 @@ A metal-only change uses the spares as follows.
 The spare check of release 1.2 holds every spare to its tie-low net and
 its outputs open, so it has no list of used spares yet. The first change
 that uses them must give the check that list, and the check must then
-leave the used spares' connections to the change's own sign-off.
+leave the used spares' connections to the change's own sign-off. Release
+1.3 does so (section Release 1.3).
+
+Release 1.3
+-----------
+
+Release 1.3 changes what software sees at two registers and changes metal
+alone in the 1.2 layouts of both levels (Icefall-SSM specification, section
+Release 1.3). Each slice gets an underrun alarm in bit 0 of slice status
+register 4, and top status register 1 returns ``0x0000_0102``.
+
+Software can tell the releases apart by top status register 1. A block that
+returns ``0x0000_0102`` has the alarm. One that returns ``0x0000_0101`` is
+release 1.1 or 1.2, whose register 4 always reads zero, and one that
+returns zero is release 1.0. Software written for 1.3 should check the
+revision first, because on an earlier block a poll of register 4 finds no
+underrun ever.
+
+To poll for underruns, read slice status register 4 (opcode 5, address 4)
+of each slice. Bit 0 is 1 when the slice has sent at least one underrun
+since the last read of its register 4, or since reset, and bits ``[31:1]``
+are 0. The read clears the alarm. An underrun at the edge at which the read
+clears it shows in the next read, so none is missed. The alarm says that an
+underrun came, not how many. The count is in ``underruns``, bits
+``[31:16]`` of register 1, which a read of register 1 clears. Reads of the
+two registers do not disturb each other, so a monitor can poll register 4
+as often as it likes while another reader collects counts from register 1.
+
+.. list-table:: What a read clears from release 1.3 on
+   :header-rows: 1
+
+   * - Read
+     - Clears
+   * - Slice status 0
+     - ``overflow_drops`` and ``range_drops``
+   * - Slice status 1
+     - ``underruns`` and ``frames``, not the alarm
+   * - Slice status 2
+     - ``data_words`` and ``just_words``
+   * - Slice status 3
+     - Nothing (``SERVICES`` and the slice number)
+   * - Slice status 4
+     - ``underrun_alarm``, no counter
+   * - Slice status 5 to 255
+     - Nothing, reads zero
+   * - Top status read, or any packet answered with ``error = 1``
+     - Nothing
+
+A read clears only the slice that it names. A reset clears the alarm with
+every counter, so the first read of register 4 after ready time returns 0.
+The edges at which an underrun counts and a read clears are in the
+Icefall-SSM interface, section Status counters.
+
+For the chip, release 1.3 is a metal-only revision of 1.2. No cell is
+added, removed, moved or resized at either level, the fill stays, and the
+pins, pin orders and pin shapes are those of 1.2 (and of 1.1). Only the
+Metal2, Metal3 and Metal4 masks and the Via1, Via2 and Via3 masks differ
+from 1.2 at either level, as the hand-off's mask-layer lists show
+(``mask_layers/ssm_slice.csv`` and ``icefall_ssm.csv``, read from the two
+GDS files layer by layer). The clock tree keeps its cells and its wiring,
+and the slice's clock arrival at every sink is within 0.5 ps of 1.2's at SS
+and FF.
+
+.. list-table:: Spares that release 1.3 uses
+   :header-rows: 1
+
+   * - Level
+     - Used
+     - Free
+   * - Slice
+     - 12 in islands 31 and 32: the alarm flop and its AOI22 scan
+       multiplexer, an OAI22 in each island, three NOR2, a NAND2 and four
+       inverters
+     - 372; every other island is untouched
+   * - Top
+     - 6 in island 4: two NOR2, two NAND2, two inverters
+     - 114; island 1, the other island next to the decoder, is free
+
+The spare tables of the hand-off (``spares/ssm_slice.csv`` and
+``spares/icefall_ssm.csv``) mark each spare used or free. The used spare
+flop is on a scan chain: chain 3 of every slice is 1,834 flops long, one
+more than in 1.2, and the block's scan shift time is unchanged, since the
+longest chain is still 1,856 flops.
+
+The Liberty views keep every pin of 1.2. At the top no arc moves by more
+than 0.5 ps. In the slice seven arcs move by more than 0.5 ps at SS, three
+at FF. The largest are the clock to output of ``creq_out_addr[7]`` (+6.3 ps
+at SS, +3.5 ps at FF), whose register's inverter now also feeds the alarm's
+decode, and the hold of ``slice_id[2]`` (-5.9 ps at SS), whose claim feeds
+the alarm's clear. The minimum clock period is unchanged (867.7 ps at SS).
+Flat timing of the two 1.3 layouts equals that of 1.2 in both modes.
 
 What rests on estimates
 -----------------------

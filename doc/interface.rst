@@ -169,8 +169,9 @@ unassigned.
        first multiframe (its T0).
 
 After ready time the block holds every calendar entry unassigned, every
-threshold 0 and every counter 0, and the active calendar bank is 0. Until a
-calendar is written, every position carries a justification word.
+threshold 0, every counter 0 and every underrun alarm 0, and the active
+calendar bank is 0. Until a calendar is written, every position carries a
+justification word.
 
 Client interface
 ----------------
@@ -425,7 +426,7 @@ words 2 and 3 the data, upper half first.
    * - 5
      - Slice status read
      - 2
-     - register 0 to 3
+     - register 0 to 4
      - Returns a status register of the slice
    * - 6
      - Calendar swap
@@ -482,9 +483,15 @@ zero when ``error`` is 1. A swap is never an error.
    * - 3
      - ``SERVICES``
      - ``slice number``
+   * - 4
+     - 0
+     - ``underrun_alarm`` in bit 0, bits ``[15:1]`` 0
 
 The counters are 16 bits wide. From release 1.1 on, a read of register 0,
 1 or 2 clears both of its counters, as section Status counters describes.
+Register 4 holds the underrun alarm from release 1.3 on, and a read of it
+clears the alarm alone. Up to release 1.2 register 4 reads as zero, like
+every register above 3.
 
 Top status register 0 holds the active bank and a multiframe count, and
 register 1 holds the design revision.
@@ -511,10 +518,11 @@ register 1 holds the design revision.
    * - ``[15:8]``
      - Major revision, 1
    * - ``[7:0]``
-     - Minor revision, 1
+     - Minor revision, 2
 
-Release 1.1 reads ``0x0000_0101`` in top status register 1, and release 1.0
-reads zero there. Top status registers 2 to 255 read as zero, without error.
+Release 1.3 reads ``0x0000_0102`` in top status register 1. Releases 1.1
+and 1.2 read ``0x0000_0101`` there, and release 1.0 reads zero. Top status
+registers 2 to 255 read as zero, without error.
 
 Requests are handled one at a time, in order: ``cfg_in_ready`` stays low
 from the last word of a packet until its response has been accepted in full.
@@ -558,15 +566,16 @@ Here ``a`` is the edge at which the slice accepts the word
 for a word that the top accepts at edge ``e``. ``t`` is the position's T0,
 so ``t + 5`` is the first edge at which its word is on ``sub_out`` lane 0.
 
-In release 1.1 a read of register 0, 1 or 2 returns both of its counters and
-clears them. In release 1.0 the counters were never cleared and counted from
-reset. A read is registered by the slice's configuration node at edge ``R``
-(``creq_out_*`` hold it in the cycle after ``R``). At edge ``R + 1`` the
-response register takes the status word from the counters as they stood
-before that edge, so the read returns every event counted at ``R`` or
-earlier. At the same edge each counter of the register is loaded with 1 if
-its event is counted at ``R + 1``, else with 0. An event at the clearing edge
-is thus the first of the next count. For a read registered at edge 100:
+From release 1.1 on, a read of register 0, 1 or 2 returns both of its
+counters and clears them. In release 1.0 the counters were never cleared
+and counted from reset. A read is registered by the slice's configuration
+node at edge ``R`` (``creq_out_*`` hold it in the cycle after ``R``). At
+edge ``R + 1`` the response register takes the status word from the
+counters as they stood before that edge, so the read returns every event
+counted at ``R`` or earlier. At the same edge each counter of the register
+is loaded with 1 if its event is counted at ``R + 1``, else with 0. An event
+at the clearing edge is thus the first of the next count. For a read
+registered at edge 100:
 
 .. list-table::
    :header-rows: 1
@@ -600,12 +609,53 @@ accepts at edge 201 is returned by that read, and one accepted at 202 by the
 next.
 
 A read clears only the register that it names, in the slice that it names.
-Register 3 holds constants, and reads of it or of a register above 3 clear
+Register 3 holds constants, and reads of it or of a register above 4 clear
 nothing. A request answered with ``error = 1`` never enters the request
 chain, so it reaches no slice and clears nothing. Neither does a top status
 read. ``range_drops`` is built only where ``SERVICES`` is below 128, and
 there it clears with register 0. At the built size of 128 services a 7-bit
 service number is never out of range, so ``range_drops`` is the constant 0.
+
+Underrun alarm
+~~~~~~~~~~~~~~
+
+From release 1.3 on, bit 0 of slice status register 4 is ``underrun_alarm``,
+so that software can poll for underruns without clearing the counters of
+register 1. Every underrun event sets the alarm at the edge that counts it
+in ``underruns``, which is ``t + 5``, also while the counter stands at
+65,535. A read of register 4 clears the alarm with the timing of the
+counters. The read registered at edge ``R`` returns the alarm as it stood
+before edge ``R + 1``, and at that edge the alarm is loaded with 1 if an
+underrun is counted at ``R + 1``, else with 0. For a read registered at edge
+100, with one underrun since the read of register 4 before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Underrun counted at edge
+     - Read registered at 100 returns
+     - Next read of register 4 returns
+   * - 99
+     - 1
+     - 0
+   * - 100
+     - 1
+     - 0
+   * - 101 (the clearing edge)
+     - 0
+     - 1
+   * - 102
+     - 0
+     - 1
+
+The alarm holds no count, so two underruns between reads read as one. A
+read of register 1 clears ``underruns`` and leaves the alarm set, and a read
+of register 4 clears the alarm and leaves every counter. Reads of registers
+0, 2 and 3, of registers above 4, of another slice, top status reads and
+requests answered with ``error = 1`` leave the alarm as it is. Reset clears
+it, so the first read of register 4 after ready time returns 0. Releases
+1.0 to 1.2 have no alarm: their register 4 reads as zero, and a read of it
+clears nothing.
 
 Meetings on one address or resource
 -----------------------------------
@@ -637,6 +687,14 @@ Meetings on one address or resource
      - The read returns the events counted up to the edge at which the node
        registers it. An event at the next edge, at which the counters clear,
        counts in the next read (section Status counters).
+   * - Read of register 4 against an underrun
+     - The read returns the alarm as it stood before its clearing edge. An
+       underrun counted at the clearing edge sets the alarm again, so the
+       next read of register 4 returns 1 (section Status counters, Underrun
+       alarm).
+   * - Reset against an underrun
+     - The reset wins. The alarm is 0 after the reset, whatever underruns
+       came before it.
    * - Configuration read against an engine read of a threshold
      - Thresholds are registers, so both are served in the same cycle. A
        threshold write takes effect for positions whose T2 follows the write.
@@ -756,10 +814,11 @@ a top status read too, so keeping them out is not visible at any port. It
 spares the request registers of all eight slices a load for a request that
 none of them takes, and no test can tell it apart (the top's mutant run
 lists a swap let into the chain as a survivor). A slice ignores opcodes 0
-and 6 to 15, and a status read of a register above 3 returns zero. While
-``sub_out_valid[0]`` is 0, ``sub_out_data`` and ``sub_out_just`` of lane 0
-are 0, and while a slice sends no response its share of ``crsp_out_data``
-is 0, so that the chain's OR carries only the answering slice's data.
+and 6 to 15, and a status read of a register above 4 (above 3 up to release
+1.2) returns zero. While ``sub_out_valid[0]`` is 0, ``sub_out_data`` and
+``sub_out_just`` of lane 0 are 0, and while a slice sends no response its
+share of ``crsp_out_data`` is 0, so that the chain's OR carries only the
+answering slice's data.
 A slice claims a request whose ``creq_in_slice`` equals ``slice_id``. For a
 read it sends ``crsp_out_valid`` with the data once; for a write it sends
 ``crsp_out_valid`` with zero data once the write is done. Only one request

@@ -1389,3 +1389,146 @@ would fail every level of an earlier release, and it does not apply there.
 Run rebuild_1 rebuilt 1.0 and 1.1 in this way from commit 80306e8 and found
 the eight views of each release equal to their lists. The Icefall-SSM
 README gives the commands in section Rebuilding releases 1.0 and 1.1.
+
+Release 1.3
+-----------
+
+Release 1.3 adds an underrun alarm that software can poll and raises the
+minor revision. Two registers change at the configuration port, and nothing
+else changes at the ports of either level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.2
+     - Release 1.3
+   * - Slice status 4, bit 0
+     - 0 (register 4 reads zero)
+     - ``underrun_alarm``
+   * - Top status 1
+     - ``0x0000_0101``
+     - ``0x0000_0102``
+
+Every underrun event sets the alarm at the edge that counts it in
+``underruns``, which is ``t + 5`` of its position. A read of slice status
+register 4 returns the alarm and clears it at the edge that takes its
+value, the clearing edge of section Status counters of the Icefall-SSM
+interface, and an underrun at that edge sets it again. The interface gives
+the edges with an example. Reads of registers 1 and 4 are independent. A
+read of register 1 returns and clears ``underruns`` but leaves the alarm
+set, and a read of register 4 leaves every counter. A monitor can thus poll
+register 4 as often as it likes without taking counts from the software
+that collects statistics from register 1. Register 3 still holds constants
+and clears nothing, and registers above 4 still read zero and clear nothing.
+
+We put the alarm in a register of its own because register 3 is the
+slice's identity. Software reads it to find ``SERVICES`` and the slice
+number, and the top testbench reads it at start-up for the same reason. The
+first plan placed the alarm in bit 15 of register 3 and cleared it by a read
+of register 3. After an underrun, an identity read of slice 5 would then
+have returned ``0x0080_8005`` instead of ``0x0080_0005``, and the same read
+would have cleared the alarm, so a poller could miss the underrun. Register
+4 read zero and cleared nothing up to release 1.2, so no earlier use of it
+changes meaning.
+
+Reset clears the alarm together with the counters, so the first read of
+register 4 after ready time returns 0. The alarm register has no reset pin,
+because the spare flop that holds it in the layout has none. The slice's
+reset is synchronous anyway, so the RTL writes it into the next state
+(``rst_n & (underrun | (alarm & !clear))``), and the register behaves at
+every edge as a register with a synchronous reset would.
+
+In the top, the revision is a constant of the configuration decoder, which
+returns ``0x0000_0102`` for a read of top status register 1.
+
+The main sources stay those of release 1.2, which the sign-off lock holds,
+so make can still rebuild the 1.2 databases. The change is three patches in
+``eco/`` (RTL, reference models and benches), which ``make eco-source``
+applies to a copy of the sources, as at release 1.1. The slice bench run
+``test=config,clear,alarm`` places one underrun at each edge from two before
+to two after the clearing edge of a read of register 4. Between an underrun
+and the read that must still find the alarm set, it reads registers 0 to 3
+and 5 to 255, register 4 of another slice, and a threshold and a calendar
+word at address 4. It also resets the slice with the alarm set, at chosen
+edges around an underrun and in mid-traffic, and reads register 4 in the
+first cycle after ready time. Every slice run, and every top run that reads
+all status registers, also reads register 4 and checks it against the
+reference model. The top bench run ``test=alarm`` reads the alarm in all
+eight slices. It sends a header-only status read after a good read of
+register 4, so that the address registers of the decoder and of every node
+hold 4, and checks that the read is answered with ``error = 1`` and clears
+nothing. It then resets the block in mid-traffic with every alarm set. The
+run ``test=revision`` expects ``0x0000_0102``.
+
+Layout
+~~~~~~
+
+Release 1.3 is a metal-only change on the 1.2 layouts of both levels, made
+from their spare cells without adding, removing, moving or resizing a cell.
+Each level has one ECO stage on its 1.2 finished database
+(``flow/eco/slice.tcl``, ``flow/eco/top.tcl``, with the shared procedures in
+``flow/eco/metal.tcl``), run in three sessions of the router. The patch
+session reconnects the spares that the change lists and writes the patched
+layout. The route session reads it, holds every net that the change does
+not touch as special wiring, which the global and detailed routers only
+route around, and routes the changed nets on Metal2 to Metal4. The load
+session reconnects the spares on the 1.2 database again and encodes the
+routed wires into it, so every other wire stays the database's own, and the
+router's check runs on the whole layout. The release's finish and view
+steps then run in the ECO tree (``make eco-layout-slice``,
+``make eco-layout-top``). A net that only gains a pin and has wiring above
+Metal4 keeps its wire and gets a branch from one of its loads, so that the
+held layers stay as they are.
+
+.. list-table:: Spares used by release 1.3 (``eco/ssm_slice.spares``,
+   ``eco/icefall_ssm.spares``)
+   :header-rows: 1
+
+   * - Level
+     - Island
+     - Cells
+     - Function
+   * - Slice
+     - 32, between the underrun register and the response register
+     - DFFHQNx1, AOI22, OAI22, two NOR2, NAND2, two INV
+     - alarm register with its scan multiplexer, its clear, the read of
+       register 4 and the OR into response bit 0
+   * - Slice
+     - 31, west of 32
+     - NOR2 x2, INV x2, OAI22
+     - decode of address 4 and the alarm's next state
+   * - Top
+     - 4, north of the decoder
+     - NOR2 x2, NAND2 x2, INV x2
+     - select of top status register 1, out of read-data bit 0 and into
+       bit 1
+
+The alarm flop holds the alarm at Q and gives its complement at QN. The
+island's AOI22 is its scan multiplexer, with ``scan_en`` on one pair and its
+complement on the other, so the functional input takes the complement of
+the next state. The flop sits in slice chain 3 between ``underruns[5]`` and
+``overflow_drops[8]``, which makes that chain 1,834 flops long (the longest
+stays 1,856). In shift it passes the data of the link unchanged. Every input
+of the new logic comes from a buffered branch: the claim from its first
+inverter, so the alarm's clear stays off the path from ``slice_id``, address
+bit 7 from the request register's inverter, and the reset from an INVx4 of
+its tree. The OR into response bit 0 joins after the status word, in the
+term of the response gate that already holds the claim and the reset, so
+the claim does not pass the new gates on its way to the response register.
+
+Synthesis folded the revision into the top's read-data logic, so no tie can
+change it. The top-status read of addresses 0 and 1 is one net of that
+logic (``_06689_`` low). With ``address[0]`` it gives the read of register 1,
+which is taken out of bit 0's next state and ORed into bit 1's. Island 1,
+the other island near the decoder, stays free.
+
+The change touches 24 nets in the slice (20 routed whole and 4 branches)
+and 11 at the top, and only Metal2 to Metal4 and Via1 to Via3 differ from
+the 1.2 GDS at either level. The sign-off files of the ECO levels
+(``signoff/ssm_slice_eco.toml``, ``signoff/icefall_ssm_eco.toml``) hold the
+1.2 ports, pins, pin order, outline, placement, base layers and clock tree
+and Via4 and above under ``[frozen]``, with goals of no cell added, removed,
+moved or resized. The run record metal_1 gives the trials and their
+figures, and section Release 1.3 of the integration notes what changes for
+the chip.
