@@ -77,18 +77,6 @@ signoff_level() {
     return "$status"
 }
 
-# $1 marker file, $2 process of the lane that writes it. True once the
-# marker is there, false when the lane ended without writing it.
-wait_for() {
-    while [[ ! -e $1 ]]; do
-        if ! kill -0 "$2" 2> /dev/null; then
-            [[ -e $1 ]]
-            return
-        fi
-        sleep 20
-    done
-}
-
 # Scan shift through the final netlists, with the chain lengths that the
 # layout reports. A report without them would leave the lengths unchecked,
 # so it fails here. $1 make's prefix, $2 build folder, $3 and $4 the slice's
@@ -147,12 +135,10 @@ step release_sums '^release_sums: ' '' make release-sums-check RELEASE=1.2
 
 # Release 1.2: the sign-off command on the slice and then the top, which
 # needs the slice's report. The latency comes from the top's bench and gate
-# runs. The markers tell the 1.3 lane when each level is done.
+# runs.
 (
     step signoff_slice '^SIGNOFF ' '^(FAIL|ERROR) ' signoff_level ssm_slice $slice_flags
-    touch "$out/signoff_slice.done"
     step signoff_top '^SIGNOFF ' '^(FAIL|ERROR) ' signoff_level icefall_ssm $top_flags
-    touch "$out/signoff_top.done"
     step latency '^latency ' '^(PASS|FAIL) ' make latency-table
 ) &
 levels=$!
@@ -167,19 +153,15 @@ if step eco_layout_slice '^gds_merge: wrote' '' env PNR_THREADS=$eco_threads SYN
     eco_built=1
 fi
 
-# Release 1.3: each ECO level signs off after its 1.2 level, the top after
-# the ECO slice too, since it reads that report. This lane and the 1.2 lane
-# are the two sign-off runs at a time.
+# Release 1.3: the ECO slice and then the ECO top, which reads that
+# report, in a lane of their own beside the 1.2 lane, so two sign-off runs
+# go at a time
 eco_levels=
 if [[ $eco_built -eq 1 ]]; then
     (
-        if wait_for "$out/signoff_slice.done" "$levels"; then
-            step signoff_slice_eco '^SIGNOFF ' '^(FAIL|ERROR) ' signoff_level ssm_slice_eco $slice_eco_flags
-        fi
-        if wait_for "$out/signoff_top.done" "$levels"; then
-            step signoff_top_eco '^SIGNOFF ' '^(FAIL|ERROR) ' signoff_level icefall_ssm_eco $top_eco_flags
-            step latency_eco '^latency ' '^(PASS|FAIL) ' make latency-table LATENCY_RUNS=build/signoff/icefall_ssm_eco
-        fi
+        step signoff_slice_eco '^SIGNOFF ' '^(FAIL|ERROR) ' signoff_level ssm_slice_eco $slice_eco_flags
+        step signoff_top_eco '^SIGNOFF ' '^(FAIL|ERROR) ' signoff_level icefall_ssm_eco $top_eco_flags
+        step latency_eco '^latency ' '^(PASS|FAIL) ' make latency-table LATENCY_RUNS=build/signoff/icefall_ssm_eco
     ) &
     eco_levels=$!
 fi
