@@ -1,6 +1,7 @@
 # Spare cells of the slice that release 1.3 connects (flow/eco/slice.tcl)
-spare_i31_nand2_1   # address bits 7 to 4 all low, inverted
-spare_i31_nor2_1    # address is 4
+spare_i31_nor2_1    # address bits 7 to 4 all low
+spare_i31_inv_2     # address bits 7 to 4 not all low
+spare_i31_nor2_2    # address is 4
 spare_i31_inv_1     # address is not 4
 spare_i31_oai22_1   # alarm next state, inverted
 spare_i32_nand2_1   # claimed status read of register 4, inverted
