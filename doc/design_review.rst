@@ -8,7 +8,12 @@ change of release 1.1. Rows 1.2-S1 and 1.2-S2 are the serious faults that a
 reading of the release 1.2 plan found, and 1.2-N1 and 1.2-N2 its minor
 points. That reading also checked the fold of the 1.1 patches, the island
 area of 1.18 um2 and the slice utilization with 32 islands (51.62% to
-51.86%, with room for about 40), and found them sound. Each row gives the
+51.86%, with room for about 40), and found them sound. Rows M1 to M4 are
+the serious faults that a reading of the release 1.3 plan found. Its minor
+points are taken up in the specification, section Release 1.3: a used tie
+cell has no input, so the spare check asks only that it drive a load; the
+error read is a header-only status read sent after a good read of register
+4; and the new OR keeps off the path from ``slice_id``. Each row gives the
 failing case, what we did about it and the test or run that shows the fix.
 A bench run is named as ``bench:run`` (``ssm_tb`` is the top bench,
 ``slice_tb`` the slice bench).
@@ -282,3 +287,62 @@ A bench run is named as ``bench:run`` (``ssm_tb`` is the top bench,
      - No decap cells are placed at either level, and the specification and
        the integration notes say why.
      - the fill cell lists of both finish stages (fill cells only)
+   * - M1
+     - The plan changed the top's revision with a spare tie or inverter.
+       Synthesis folded ``REVISION`` into the read-data register's next
+       state: bit 0's one is a term of the top-status read of address 1 and
+       bit 1 has none, so no retied pin gives ``0x0000_0102`` while every
+       other read keeps its data.
+     - high
+     - The select of address 1 is decoded again from the netlist's
+       top-status term of addresses 0 and 1 (``_06689_``) and
+       ``address[0]`` with spares of island 4, taken out of bit 0's next
+       state and ORed into bit 1's (six spares, ``flow/eco/top.tcl``).
+     - ``ssm_tb:revision`` on the patched copy (CI and run release_7);
+       equivalence of the 1.3 top with the synthesized patched RTL and
+       sign-off of ``icefall_ssm_eco`` (runs signoff_eco_1 and release_7)
+   * - M2
+     - The plan put the alarm in bit 15 of slice status register 3 and
+       cleared it on a read of register 3, which software reads at start-up
+       as the slice's identity: an identity read after an underrun would
+       show ``0x0080_8005`` in slice 5 and clear the alarm unseen.
+     - high
+     - The alarm is bit 0 of slice status register 4, which reads zero and
+       clears nothing up to 1.2, and only a read of register 4 clears it.
+       Register 3 stays constant.
+     - ``slice_tb:config,clear,alarm`` (an underrun at each edge from two
+       before to two after the clearing edge, reads of registers 0 to 3
+       and 5 to 255 that keep the alarm, resets with the alarm set and a
+       read in the first cycle after ready time); ``ssm_tb:alarm`` (an
+       error read of register 4 after a good one clears nothing, a reset in
+       mid-traffic); both fail on the 1.2 RTL (11 of 12 slice runs and 5
+       top runs fail there)
+   * - M3
+     - The plan left the used spare flop off the scan chains, so it would
+       capture unknown data in shift and its logic would be untestable
+       while every scan check still passed on its ``spare_`` name.
+     - high
+     - The island's AOI22 with ``scan_en`` and its inverse is the flop's
+       scan multiplexer, and the flop sits in chain 3 between
+       ``underruns[5]`` and ``overflow_drops[8]`` (1,834 flops, longest
+       chain 1,856). The chain cover and the scan bench leave out a spare
+       flop only while its D is tied low and its QN open, and trace a used
+       one as a non-inverting link.
+     - ``make scan-shift`` through all 36 chains of the 1.3 netlists (runs metal_1 and release_7); chain cover
+       ``1 used spare flops, 0 on no chain``; ``make spare-scan-bad`` (the
+       used flop taken off its chain is refused)
+   * - M4
+     - Nothing held the change to Metal1 to Metal4 or kept the clock
+       wiring: the router moves neighbouring wires and clock trunks, and
+       ``[frozen]`` ``clock_tree`` compares only cells, places and sinks.
+     - high
+     - The changed nets are routed in a session of their own on Metal2 to
+       Metal4, with every other net held as special wiring, and their wires
+       are encoded into the 1.2 database, whose other wires are never
+       rewritten. A net that only gains a pin and has wiring above Metal4
+       gets a branch from its nearest load, so its wire stays. The ECO
+       sign-off files hold Via4 and above under ``[frozen]`` ``layers``.
+     - ``frozen`` at both ECO levels (19 of 19, layers included); the
+       mask-layer list of the hand-off; the slice's clock latency at SS and
+       FF equal to 1.2's; flat hold on the 1.3 layouts +7.4 ps in both
+       modes (runs metal_1 and release_7)

@@ -12,7 +12,7 @@ configuration channel uses the north edge. The block runs on one clock,
 ``clk``, at 1.0625 GHz (941 ps), and scan shift uses the same pin at
 100 MHz.
 
-Both levels are signed off in three releases.
+Both levels are signed off in four releases.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +33,14 @@ Both levels are signed off in three releases.
      - The function of 1.1 on a new layout of both levels, with islands of
        spare cells for metal-only fixes, on the same pins, outline,
        keep-out, power grid and bumps
+   * - 1.3
+     - fbd02d2
+     - A metal-only change on the 1.2 layouts (an underrun alarm in slice
+       status register 4, revision ``0x0000_0102``), made from spare cells
+       on Metal1 to Metal4
 
-Sections Release 1.1 and Release 1.2 say what changed for the chip. The
+Sections Release 1.1, Release 1.2 and Release 1.3 say what changed for the
+chip. The
 figures below are those of release 1.0 from run release_1, ``make signoff``
 on a clean clone of the release commit, unless another run or release is
 named.
@@ -401,6 +407,14 @@ takes the folder whole, since the 1.2 top was laid out on the 1.2 slice
 views. The top GDS holds the slice GDS in each of its eight places, so it is
 complete apart from the memories (see What rests on estimates).
 
+``make handoff-1.3`` builds the folder of release 1.3,
+``build/handoff/release_1.3/``, with the same files from the ECO tree. Its
+spare tables have a column that marks each spare used or free, and its
+``mask_layers/ssm_slice.csv`` and ``icefall_ssm.csv`` list each GDS layer of
+the level with whether it differs from 1.2, read from the two GDS files
+layer by layer. A chip already built from 1.2 takes only the masks that the
+lists mark as changed.
+
 The folders of releases 1.0 and 1.1 are built by ``make handoff`` on a clone
 of commit 80306e8, which writes ``build/handoff/release_1.0/`` and
 ``build/handoff/release_1.1/``. They hold the same files as the 1.2 folder
@@ -727,10 +741,10 @@ and FF.
      - Used
      - Free
    * - Slice
-     - 12 in islands 31 and 32: the alarm flop and its AOI22 scan
-       multiplexer, an OAI22 in each island, three NOR2, a NAND2 and four
+     - 13 in islands 31 and 32: the alarm flop and its AOI22 scan
+       multiplexer, an OAI22 in each island, four NOR2, a NAND2 and four
        inverters
-     - 372; every other island is untouched
+     - 371; every other island is untouched
    * - Top
      - 6 in island 4: two NOR2, two NAND2, two inverters
      - 114; island 1, the other island next to the decoder, is free

@@ -1234,9 +1234,12 @@ flow may therefore size it within the ``DFFHQN`` family. The plan first tied
 its clock low, but an unclocked register stops the design check of every
 stage and fails the scan and skew scripts (Icefall-SSM design review, row
 1.2-S1). The flop is not a scan flop and is on no chain. The floorplan
-check's chain cover and the scan bench writer leave out plain flops whose
-names start with ``spare_`` and print how many they left out. Any other
-plain flop still fails them.
+check's chain cover and the scan bench writer leave out a spare flop only
+while its D is on its island's tie-low and its QN is open, and print how
+many they left out. Any other plain flop still fails them. A used spare
+flop behind its island's AOI22, wired as a scan multiplexer on ``scan_en``,
+is traced as a chain member that passes its data unchanged (section
+Release 1.3).
 
 Spares are named ``spare_iNN_KIND_N``, with the island number from 01, the
 kind from the table and the copy within the island (``spare_i07_nand2_1``).
@@ -1360,14 +1363,24 @@ Spare check
 * a spare output with a load
 * a spare flop whose clock is not on the ``clk`` tree
 
+With a used-spare list (``--used``, the lists ``eco/LEVEL.spares`` of
+release 1.3), a listed gate or flop must instead have every input on a net
+with exactly one driver and every output loaded, a listed tie cell must
+drive a load, and a listed name must be a spare of the layout. A spare on
+the list that is still tied and open fails, as does a spare off the list
+that drives a load. ``make spare-check-eco`` runs the check so on the 1.3
+layouts.
+
 ``make spare-check`` runs both levels, on the placed layouts in CI
 (``STAGE=place``, where the flops are still on the net of the ``clk`` port)
 and on the final ones in ``make signoff``. ``make spare-tables`` writes the
 hand-off tables from the final layouts, and only after the check passes.
-``make spare-check-bad`` gives the check six bad inputs made from the
-slice's layout and plan (a spare missing, a spare moved, an input off the
-tie-low, an output with a load, a flop clocked from another net and a plan
-one island short), and wants the exact line of each.
+``make spare-check-bad`` gives the check bad inputs made from the slice's
+layout and plan (a spare missing, a spare moved, an input off the tie-low,
+an output with a load, a flop clocked from another net and a plan one
+island short; with a used list, a used spare left tied, a free spare
+connected, a listed name that is no spare, a used input floating and one on
+an undriven net), and wants the exact line of each.
 
 Records of earlier releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

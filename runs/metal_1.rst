@@ -79,7 +79,7 @@ Result
      - 1.3
    * - Changed cells and nets, slice
      - 
-     - 12 spares, 24 nets (20 routed whole, 4 branches)
+     - 13 spares, 24 nets (20 routed whole, 4 branches)
    * - Changed cells and nets, top
      - 
      - 6 spares, 11 nets

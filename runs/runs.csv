@@ -50,6 +50,6 @@ ci,ci_trial5,4272c8b,,,,,,,,".ci/run on a clean clone with an empty HOME, alone 
 signoff,release_5,d068e22,0,0,7.5,0,0,,51.94,"make signoff of 1.2 on a clean clone with --record at both levels: SIGNOFF PASS at ssm_slice (+46.6/+10.7 ps) and icefall_ssm (+46.6/+7.5 ps), every own check passed, bad_inputs failed on stale assertion cases (fixed in 512dcf4), 98 minutes"
 signoff,release_6,56b8e29,0,0,7.5,0,0,,51.94,"make signoff of 1.2 on a clean clone beside the lock: PASS, 57 checks, 95 minutes; SIGNOFF PASS at ssm_slice (+46.6/+10.7 ps) and icefall_ssm (+46.6/+7.5 ps), records compared; make handoff 38 files"
 ci,ci_trial6,48b112a,,,,,,,,".ci/run on a clean clone with an empty HOME, alone on the machine: 11 steps passed in 783 s"
-eco_layout,metal_1,5cab27c,0,0,7.4,0,0,,51.94,"ECO stages of 1.3 on the 1.2 databases: 12 slice spares and 24 nets, 6 top spares and 11 nets; flow final slack equal to 1.2's; frozen 19 of 19 and equiv 6 of 6 at both levels (--only); flat +28.6/+7.4 ps func, +169.2/+7.4 ps shift"
+eco_layout,metal_1,5cab27c,0,0,7.4,0,0,,51.94,"ECO stages of 1.3 on the 1.2 databases: 13 slice spares and 24 nets, 6 top spares and 11 nets; flow final slack equal to 1.2's; frozen 19 of 19 and equiv 6 of 6 at both levels (--only); flat +28.6/+7.4 ps func, +169.2/+7.4 ps shift"
 ci,ci_trial7,283891b,,,,,,,,".ci/run on a clean clone with an empty HOME, beside the slice ECO sign-off: 15 steps passed in 1148 s"
 signoff,signoff_eco_1,7d76ac3,0,0,7.5,0,0,,51.94,"whole sign-off of the 1.3 levels with --record: SIGNOFF PASS ssm_slice_eco (+46.6/+10.7 ps, 48.93 mW) and icefall_ssm_eco (+46.6/+7.5 ps, 395.13 mW), 0 cells added, removed, moved or resized, 24 and 11 nets rerouted"
