@@ -298,9 +298,9 @@ A bench run is named as ``bench:run`` (``ssm_tb`` is the top bench,
        top-status term of addresses 0 and 1 (``_06689_``) and
        ``address[0]`` with spares of island 4, taken out of bit 0's next
        state and ORed into bit 1's (six spares, ``flow/eco/top.tcl``).
-     - ``ssm_tb:revision`` on the patched copy (CI and run release_7);
+     - ``ssm_tb:revision`` on the patched copy (CI and run release_8);
        equivalence of the 1.3 top with the synthesized patched RTL and
-       sign-off of ``icefall_ssm_eco`` (runs signoff_eco_1 and release_7)
+       sign-off of ``icefall_ssm_eco`` (runs signoff_eco_1 and release_8)
    * - M2
      - The plan put the alarm in bit 15 of slice status register 3 and
        cleared it on a read of register 3, which software reads at start-up
@@ -328,7 +328,7 @@ A bench run is named as ``bench:run`` (``ssm_tb`` is the top bench,
        chain 1,856). The chain cover and the scan bench leave out a spare
        flop only while its D is tied low and its QN open, and trace a used
        one as a non-inverting link.
-     - ``make scan-shift`` through all 36 chains of the 1.3 netlists (runs metal_1 and release_7); chain cover
+     - ``make scan-shift`` through all 36 chains of the 1.3 netlists (runs metal_1 and release_8); chain cover
        ``1 used spare flops, 0 on no chain``; ``make spare-scan-bad`` (the
        used flop taken off its chain is refused)
    * - M4
@@ -345,4 +345,4 @@ A bench run is named as ``bench:run`` (``ssm_tb`` is the top bench,
      - ``frozen`` at both ECO levels (19 of 19, layers included); the
        mask-layer list of the hand-off; the slice's clock latency at SS and
        FF equal to 1.2's; flat hold on the 1.3 layouts +7.4 ps in both
-       modes (runs metal_1 and release_7)
+       modes (runs metal_1 and release_8)

@@ -34,7 +34,7 @@ Both levels are signed off in four releases.
        spare cells for metal-only fixes, on the same pins, outline,
        keep-out, power grid and bumps
    * - 1.3
-     - fbd02d2
+     - 958075b
      - A metal-only change on the 1.2 layouts (an underrun alarm in slice
        status register 4, revision ``0x0000_0102``), made from spare cells
        on Metal1 to Metal4

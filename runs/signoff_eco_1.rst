@@ -1,5 +1,5 @@
 Sign-off of the 1.3 levels and their record (signoff_eco_1)
-==========================================================
+===========================================================
 
 The sign-off command, whole, on the two ECO levels of commit 7d76ac3 with
 ``--record``, in the working build of run metal_1 (the 1.2 levels of run
