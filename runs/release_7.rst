@@ -1,5 +1,5 @@
 Release 1.3: first make signoff, stopped on the used-spare list (release_7)
-=========================================================================
+===========================================================================
 
 ``make signoff`` on a clean clone of commit fbd02d2, beside the lock, with
 an empty ``build`` and an empty HOME, from 21:31 UTC. It rebuilt release 1.2
