@@ -55,3 +55,4 @@ ci,ci_trial7,283891b,,,,,,,,".ci/run on a clean clone with an empty HOME, beside
 signoff,signoff_eco_1,7d76ac3,0,0,7.5,0,0,,51.94,"whole sign-off of the 1.3 levels with --record: SIGNOFF PASS ssm_slice_eco (+46.6/+10.7 ps, 48.93 mW) and icefall_ssm_eco (+46.6/+7.5 ps, 395.13 mW), 0 cells added, removed, moved or resized, 24 and 11 nets rerouted"
 signoff,release_7,fbd02d2,,,,,,,,"make signoff of 1.3 on a clean clone, stopped after 35 minutes: 1.2 hashes equal, ssm_slice and ssm_slice_eco SIGNOFF PASS, every own check passed but the spare check of 1.3 and its tables, on a used-spare list one layout change behind (fixed in 24840f0)"
 signoff,release_8,958075b,0,0,7.5,0,0,,51.94,"make signoff of 1.3 on a clean clone beside the lock: PASS, 117 checks (47 steps), 115 minutes; SIGNOFF PASS at ssm_slice, icefall_ssm, ssm_slice_eco (+46.6/+10.7 ps, 48.93 mW) and icefall_ssm_eco (+46.6/+7.5 ps, 395.13 mW), records compared, 1.2 hashes equal; make handoff-1.3 40 files"
+ci,ci_trial8,ceaf833,,,,,,,,".ci/run on a clean clone with an empty HOME, alone on the machine: 15 steps passed in 972 s"
