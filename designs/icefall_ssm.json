@@ -28,7 +28,7 @@
     "files": ["model/ssm_slice_model.sv", "model/ssm_top_model.sv", "tb/ssm_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 75,
+    "seconds": 80,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
@@ -40,7 +40,8 @@
       "+test=thresholds +seed=7",
       "+test=counters +seed=8",
       "+test=clear +seed=9",
-      "+test=revision +seed=10"
+      "+test=revision +seed=10",
+      "+test=alarm +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -22,14 +22,14 @@
     "files": ["model/ssm_slice_model.sv", "tb/slice_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 4,
+    "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=loop +seed=1",
       "+test=overflow +seed=2",
       "+test=odd +seed=3",
       "+test=r1 +seed=4",
-      "+test=config,clear +seed=5",
+      "+test=config,clear,alarm +seed=5",
       "+test=reset_traffic +seed=6",
       "+test=reset_min +seed=7",
       "+test=reset_sweep +seed=8",
