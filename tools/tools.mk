@@ -81,7 +81,3 @@ TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
 .PHONY: print-tools
 print-tools:
 	@echo $(TOOL_COMMANDS)
-
-# Cut points of the ECO patch: a command that proves two small cones equal
-# ($(ECO_PROVER) FOLDER, exit 0 when equal), with the Liberty it reads
-ECO_PROVER = LIBERTY="$(SLOW_LIBS)" tools/prove_cones.sh
