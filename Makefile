@@ -28,7 +28,7 @@ SLICE_BUILD := $(BUILD)/ssm_slice
 TOP_BUILD := $(BUILD)/icefall_ssm
 
 # RTL
-# RTL_DIR is the source tree: rtl, or the patched copy of an ECO.
+# RTL_DIR is the source tree.
 RTL_DIR ?= rtl
 COMMON_RTL := $(sort $(wildcard $(RTL_DIR)/common/*.sv))
 SLICE_RTL := $(COMMON_RTL) $(sort $(wildcard $(RTL_DIR)/slice/*.sv))
@@ -106,9 +106,6 @@ include flow/slice.mk
 # Layout of the top: floorplan with the hardened slices, placement, flat timing
 include flow/top.mk
 
-# ECO stages for a change on the current release's final layouts
-include flow/eco.mk
-
 # Own checks: four-state run and scan shift through every chain
 include scripts/checks.mk
 
@@ -151,9 +148,11 @@ flow-guard-bad: $(SLICE_BUILD)/place/ssm_slice.odb
 
 # Hand-off
 # Every view of both levels, the flat timing reports, the pin orders and the
-# spare tables of the release, in one folder with its SHA-256 list
-HANDOFF_RELEASE ?= 1.2
-HANDOFF ?= $(BUILD)/handoff/release_$(HANDOFF_RELEASE)
+# spare tables, in one folder with its SHA-256 list. The folded sources are
+# a baseline for the next release, not a release, so the folder is named
+# after the baseline.
+HANDOFF_NAME ?= power_baseline
+HANDOFF ?= $(BUILD)/handoff/$(HANDOFF_NAME)
 SLICE_VIEWS_OUT := ssm_slice.gds ssm_slice.lef ssm_slice_ss.lib ssm_slice_tt.lib ssm_slice_ff.lib ssm_slice.v \
     ssm_slice.spef ssm_slice_func.sdc ssm_slice_shift.sdc
 TOP_VIEWS_OUT := icefall_ssm.gds icefall_ssm.lef icefall_ssm_ss.lib icefall_ssm_tt.lib icefall_ssm_ff.lib \
@@ -172,31 +171,11 @@ handoff: handoff-slice handoff-top flat-timing-routed pin-orders spare-tables
 	cp -r $(PIN_ORDERS) $(HANDOFF)/pin_orders
 	cp $(HANDOFF_SPARES) $(HANDOFF)/spares/
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@echo "handoff: release $(HANDOFF_RELEASE), $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF)"
-
-# Release 1.3 is the ECO tree on the 1.2 layouts, so it has a target of its
-# own, and make handoff still writes 1.2. It adds the spare tables with
-# each spare marked used or free, and each level's list of the GDS layers
-# that differ from 1.2, which must hold no layer below Metal1.
-HANDOFF_ECO ?= $(BUILD)/handoff/release_1.3
-
-.PHONY: handoff-1.3
-handoff-1.3: eco-layout-top eco-run-flat-timing-routed eco-run-pin-orders spare-tables-eco mask-layers
-	rm -rf $(HANDOFF_ECO)
-	mkdir -p $(addprefix $(HANDOFF_ECO)/,ssm_slice icefall_ssm flat spares mask_layers)
-	cp $(addprefix $(ECO_SLICE)/handoff/,$(SLICE_VIEWS_OUT)) $(HANDOFF_ECO)/ssm_slice/
-	cp $(addprefix $(ECO_TOP)/handoff/,$(TOP_VIEWS_OUT)) $(HANDOFF_ECO)/icefall_ssm/
-	cp $(addprefix $(ECO_TOP)/flat/route/,$(FLAT_REPORTS)) $(HANDOFF_ECO)/flat/
-	cp -r $(ECO_BUILD)/pin_orders $(HANDOFF_ECO)/pin_orders
-	cp $(ECO_SPARES)/ssm_slice.csv $(ECO_SPARES)/icefall_ssm.csv $(HANDOFF_ECO)/spares/
-	cp $(MASK_LAYERS_OUT)/ssm_slice.csv $(MASK_LAYERS_OUT)/icefall_ssm.csv $(HANDOFF_ECO)/mask_layers/
-	cd $(HANDOFF_ECO) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@echo "handoff: release 1.3, $$(find $(HANDOFF_ECO) -type f | wc -l) files in $(HANDOFF_ECO)"
+	@echo "handoff: $(HANDOFF_NAME), $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF)"
 
 # Sign-off
-# Both levels of release 1.2 from synthesis to GDS and the 1.3 ECO on them,
-# the sign-off command on all four levels, and the project's own checks on
-# both releases. It stays out of CI.
+# Both levels from synthesis to GDS, the sign-off command on each and the
+# project's own checks. It stays out of CI.
 .PHONY: signoff
 signoff:
 	scripts/signoff.sh

@@ -17,24 +17,6 @@ icefall_ssm,setup_slack_ns,0.046644
 icefall_ssm,synth_cells,5657
 icefall_ssm,timed_endpoints,11734
 icefall_ssm,wire_length_um,128519
-icefall_ssm_eco,bench_latency_max_cycles,11
-icefall_ssm_eco,bench_latency_spread_cycles,0
-icefall_ssm_eco,bench_latency_upper_max_cycles,10
-icefall_ssm_eco,bench_latency_upper_spread_cycles,0
-icefall_ssm_eco,bench_payload_gbps,81.92
-icefall_ssm_eco,cell_area_um2,1720.85
-icefall_ssm_eco,core_area_um2,177477
-icefall_ssm_eco,die_area_um2,178477
-icefall_ssm_eco,excepted_endpoints,4
-icefall_ssm_eco,exceptions,6
-icefall_ssm_eco,hold_slack_ns,0.007477
-icefall_ssm_eco,max_delays_ns,0.941
-icefall_ssm_eco,period_ns,0.941
-icefall_ssm_eco,power_mw,395.132
-icefall_ssm_eco,setup_slack_ns,0.046615
-icefall_ssm_eco,synth_cells,5657
-icefall_ssm_eco,timed_endpoints,11734
-icefall_ssm_eco,wire_length_um,128646
 ssm_slice,cell_area_um2,4187.38
 ssm_slice,core_area_um2,15519.7
 ssm_slice,die_area_um2,15939.6
@@ -47,15 +29,3 @@ ssm_slice,setup_slack_ns,0.046606
 ssm_slice,synth_cells,18598
 ssm_slice,timed_endpoints,31142
 ssm_slice,wire_length_um,186539
-ssm_slice_eco,cell_area_um2,4187.38
-ssm_slice_eco,core_area_um2,15519.7
-ssm_slice_eco,die_area_um2,15939.6
-ssm_slice_eco,excepted_endpoints,0
-ssm_slice_eco,exceptions,2
-ssm_slice_eco,hold_slack_ns,0.010721
-ssm_slice_eco,period_ns,0.941
-ssm_slice_eco,power_mw,48.9335
-ssm_slice_eco,setup_slack_ns,0.046567
-ssm_slice_eco,synth_cells,18702
-ssm_slice_eco,timed_endpoints,31144
-ssm_slice_eco,wire_length_um,186720

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the landing checks in four lanes side by side and ends with a line
+# Runs the landing checks in three lanes side by side and ends with a line
 # of passed and failed steps.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -34,27 +34,15 @@ signoff_step() {
     return "$status"
 }
 
-# Four lanes run side by side, at pinned job and thread counts that add up
-# to about the machine's 15 cores: the function checks of each release's
-# top, those of both releases' slices, and the flow with the checks that
-# need its results. Function: lock, design description, benches, coverage
-# and mutants. Release 1.3 is checked on the copy of the sources with the
-# ECO's patches applied, which is made first. The top's mutant runs take
-# longest, so each top gets 5 jobs and the slices 2.
-step eco_source make eco-source
-(
-    step slice_function signoff_step "$out/slice_function.out" signoff/ssm_slice.toml \
-        --only lock,design,bench,coverage,mutants -j 2 --out "$out/signoff/slice_function"
-    step slice_eco_function signoff_step "$out/slice_eco_function.out" signoff/ssm_slice_eco.toml \
-        --only lock,design,bench,coverage,mutants -j 2 --out "$out/signoff/slice_eco_function"
-
-    # The mask-layer check's bad input, which needs no layout
-    step mask_layers_bad make mask-layers-bad
-) &
+# Three lanes run side by side, at pinned job and thread counts that add up
+# to about the machine's 15 cores: the function checks of the top, those of
+# the slice, and the flow with the checks that need its results. Function:
+# lock, design description, benches, coverage and mutants. The top's
+# mutant runs take longest, so the top gets 7 jobs and the slice 3.
+step slice_function signoff_step "$out/slice_function.out" signoff/ssm_slice.toml \
+    --only lock,design,bench,coverage,mutants -j 3 --out "$out/signoff/slice_function" &
 step top_function signoff_step "$out/top_function.out" signoff/icefall_ssm.toml \
-    --only lock,design,bench,coverage,mutants -j 5 --out "$out/signoff/top_function" &
-step top_eco_function signoff_step "$out/top_eco_function.out" signoff/icefall_ssm_eco.toml \
-    --only lock,design,bench,coverage,mutants -j 5 --out "$out/signoff/top_eco_function" &
+    --only lock,design,bench,coverage,mutants -j 7 --out "$out/signoff/top_function" &
 (
     # Flow of the slice through its views, and the top placed on them
     export PNR_THREADS=4 SYNTH_THREADS=4 EQUIVALENCE_THREADS=4
@@ -81,8 +69,8 @@ step top_eco_function signoff_step "$out/top_eco_function.out" signoff/icefall_s
 wait
 
 # Results in order, with the last lines of each failed log
-steps="eco_source slice_function slice_eco_function mask_layers_bad top_function top_eco_function place flow_guard
-    flow_guard_bad spare_check_place equivalence slice_early top_early floorplan floorplan_bad"
+steps="slice_function top_function place flow_guard flow_guard_bad spare_check_place equivalence slice_early
+    top_early floorplan floorplan_bad"
 passed=0
 failures=()
 for name in $steps; do

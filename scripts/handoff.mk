@@ -193,12 +193,12 @@ release-sums-bad:
 	    echo "release-sums-bad: the wrong hash was not found"; exit 1; \
 	fi
 
-# Liberty against release 1.1
+# Liberty against release 1.3
 # Every pin of both levels stays, with its direction, level by level and
-# corner by corner against the committed summaries of the 1.1 views. The
+# corner by corner against the committed summaries of the 1.3 views. The
 # arcs that moved are listed, and the last line of the report gives the
 # largest moves.
-LIBERTY_KEPT ?= signoff/liberty_1.1
+LIBERTY_KEPT ?= signoff/liberty_1.3
 LIBERTY_COMPARE ?= $(BUILD)/liberty_compare
 LIBERTY_LEVELS := ssm_slice icefall_ssm
 LIBERTY_CORNERS := ss tt ff
@@ -211,9 +211,9 @@ LIBERTY_VIEWS = $(foreach level,$(LIBERTY_LEVELS),$(foreach corner,$(LIBERTY_COR
 liberty-compare:
 	$(PYTHON) scripts/liberty_compare.py --out $(LIBERTY_COMPARE) $(LIBERTY_VIEWS)
 
-# Summaries of BUILD's views, as signoff/liberty_1.1 holds those of 1.1
+# Summaries of BUILD's views, as signoff/liberty_1.3 holds those of 1.3
 LIBERTY_SUMMARIES ?= $(BUILD)/liberty_summaries
-LIBERTY_RELEASE ?= 1.2
+LIBERTY_RELEASE ?= 1.3
 
 liberty-summaries:
 	mkdir -p $(LIBERTY_SUMMARIES)
@@ -248,187 +248,3 @@ liberty-compare-bad:
 	if [ $$status -eq 0 ] || [ "$$(tail -n 1 $(LIBERTY_BAD)/files.log)" != '$(LIBERTY_BAD_FILES_LINE)' ]; then \
 	    echo "liberty-compare-bad: the pins were not refused between the files"; exit 1; \
 	fi
-
-# Liberty of release 1.3 against 1.2
-# The views of the ECO tree against the committed summaries of the 1.2
-# views, by the same rules as liberty-compare
-LIBERTY_ECO_KEPT ?= signoff/liberty_1.2
-LIBERTY_ECO_TREE ?= $(ECO_BUILD)
-LIBERTY_ECO_COMPARE ?= $(BUILD)/liberty_compare_eco
-LIBERTY_ECO_VIEWS = $(foreach level,$(LIBERTY_LEVELS),$(foreach corner,$(LIBERTY_CORNERS),--view '$(level) $(corner)' \
-    $(LIBERTY_ECO_KEPT)/$(level)_$(corner).txt $(LIBERTY_ECO_TREE)/$(level)/handoff/$(level)_$(corner).lib))
-
-.PHONY: liberty-compare-eco
-
-liberty-compare-eco:
-	$(PYTHON) scripts/liberty_compare.py --out $(LIBERTY_ECO_COMPARE) $(LIBERTY_ECO_VIEWS)
-
-# Mask layers of release 1.3 against 1.2
-# Each level's GDS against the release's, layer by layer. A layer below
-# Metal1 that differs fails the level. The top's GDS holds the slices, so
-# its table covers them too.
-MASK_LAYERS_OUT ?= $(BUILD)/mask_layers
-MASK_LAYERS_BEFORE ?= $(BUILD)
-MASK_LAYERS_AFTER ?= $(ECO_BUILD)
-MASK_LAYERS_THREADS ?= 3
-mask_layers = $(PYTHON) scripts/mask_layers.py --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp \
-    --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --threads $(MASK_LAYERS_THREADS)
-
-.PHONY: mask-layers mask-layers-bad
-
-# Both levels run, and the target fails after the second if either failed.
-mask-layers:
-	rm -rf $(MASK_LAYERS_OUT)
-	mkdir -p $(MASK_LAYERS_OUT)
-	status=0; for level in ssm_slice icefall_ssm; do \
-	    $(mask_layers) --label $$level --output $(MASK_LAYERS_OUT)/$$level.csv \
-	        $(MASK_LAYERS_BEFORE)/$$level/handoff/$$level.gds $(MASK_LAYERS_AFTER)/$$level/handoff/$$level.gds \
-	        > $(MASK_LAYERS_OUT)/$$level.txt 2>&1 || status=1; \
-	    grep -v '^ ' $(MASK_LAYERS_OUT)/$$level.txt; \
-	done; \
-	exit $$status
-
-# Small layouts written by the case: a change on metal alone must pass, and
-# one that also moves a cell and adds an implant must fail on exactly those
-# layers. A cut-off file must fail as unread.
-MASK_LAYERS_CASE := tests/cases/mask_layers
-MASK_LAYERS_BAD := $(BUILD)/mask_layers_bad
-MASK_LAYERS_BAD_METAL := mask_layers: PASS, case: 3 of 7 layers differ, all in the metal stack \
-    (20/0 M2 drawing, 21/0 V1 drawing, 40/2 M4 label), table in $(MASK_LAYERS_BAD)/metal.csv
-MASK_LAYERS_BAD_BASE := mask_layers: FAIL, case: 4 layers below Metal1 differ \
-    (7/0 Gate drawing, 11/0 Active drawing, 12/0 Nselect drawing, 18/0 V0 drawing), table in $(MASK_LAYERS_BAD)/base.csv
-
-mask-layers-bad:
-	rm -rf $(MASK_LAYERS_BAD)
-	mkdir -p $(MASK_LAYERS_BAD)
-	$(PYTHON) $(MASK_LAYERS_CASE)/write_case.py $(MASK_LAYERS_BAD)
-	$(mask_layers) --label case --output $(MASK_LAYERS_BAD)/metal.csv $(MASK_LAYERS_BAD)/old.gds \
-	    $(MASK_LAYERS_BAD)/metal.gds > $(MASK_LAYERS_BAD)/metal.log 2>&1 || { cat $(MASK_LAYERS_BAD)/metal.log; exit 1; }
-	tail -n 1 $(MASK_LAYERS_BAD)/metal.log
-	if [ "$$(tail -n 1 $(MASK_LAYERS_BAD)/metal.log)" != '$(MASK_LAYERS_BAD_METAL)' ]; then \
-	    echo "mask-layers-bad: the metal-only change was not passed with its three layers"; exit 1; \
-	fi
-	status=0; $(mask_layers) --label case --output $(MASK_LAYERS_BAD)/base.csv $(MASK_LAYERS_BAD)/old.gds \
-	    $(MASK_LAYERS_BAD)/base.gds > $(MASK_LAYERS_BAD)/base.log 2>&1 || status=$$?; \
-	tail -n 1 $(MASK_LAYERS_BAD)/base.log; \
-	if [ $$status -eq 0 ] || [ "$$(tail -n 1 $(MASK_LAYERS_BAD)/base.log)" != '$(MASK_LAYERS_BAD_BASE)' ]; then \
-	    echo "mask-layers-bad: the base layers that differ were not refused"; exit 1; \
-	fi
-	status=0; $(mask_layers) --label case --output $(MASK_LAYERS_BAD)/cut.csv $(MASK_LAYERS_BAD)/old.gds \
-	    $(MASK_LAYERS_BAD)/cut.gds > $(MASK_LAYERS_BAD)/cut.log 2>&1 || status=$$?; \
-	tail -n 1 $(MASK_LAYERS_BAD)/cut.log; \
-	if [ $$status -eq 0 ] || ! tail -n 1 $(MASK_LAYERS_BAD)/cut.log \
-	        | grep -q '^mask_layers: FAIL, case: $(MASK_LAYERS_BAD)/cut.gds could not be read: '; then \
-	    echo "mask-layers-bad: the cut-off file was not refused as unread"; exit 1; \
-	fi
-
-# Clock insertion of the slice, release 1.3 against 1.2
-# The early and late arrival of clk at every register, memory and clock-gate
-# pin of both finished slices, at SS and FF in the functional mode with the
-# final parasitics. The smallest and largest arrival of each kind of pin,
-# and the arrival at each pin, must stay within the tolerance. The change
-# keeps every clock cell and Metal5 and above, so only rerouted wire on the
-# lower layers near the tree can move them. The top takes the slice through
-# its Liberty views, where the insertion delay is in every arc, and the flat
-# hold margin of 1.2 is +7.4 ps: 1 ps leaves more than 6 ps of it to the
-# top's own change.
-CLOCK_INSERTION_OUT ?= $(BUILD)/clock_insertion
-CLOCK_INSERTION_CORNERS ?= ss ff
-CLOCK_INSERTION_TOLERANCE := 1
-CLOCK_INSERTION_BEFORE ?= $(SLICE_BUILD)/finish
-CLOCK_INSERTION_AFTER ?= $(ECO_BUILD)/ssm_slice/finish
-
-# One session: the layout's own extraction serves every corner, unless a
-# parasitics/CORNER.spef stands beside it, as for the clock-tree slew.
-# $(call clock_insertion_session,RELEASE,CORNER,LAYOUT FOLDER,OUTPUT FOLDER,EXTRA ENVIRONMENT)
-define clock_insertion_session
-spef=$(3)/parasitics/$(2).spef; [ -f $$spef ] || spef=$(3)/ssm_slice.spef; \
-status=0; CLOCK_RELEASE=$(1) CLOCK_CORNER=$(2) CLOCK_LAYOUT=$(3)/ssm_slice.def CLOCK_SPEF=$$spef \
-    CLOCK_TABLE=$(4)/$(1)_$(2).csv $(5) $(PNR) scripts/clock_insertion.tcl > $(4)/$(1)_$(2).log 2>&1 || status=$$?; \
-grep '^clock_insertion ' $(4)/$(1)_$(2).log || echo "clock_insertion ssm_slice $(1) $(2) FAIL the session stopped"; \
-[ $$status -eq 0 ] && grep -q '^clock_insertion ssm_slice $(1) $(2) PASS ' $(4)/$(1)_$(2).log
-endef
-
-# $(call clock_insertion_compare,OLD RELEASE,NEW RELEASE,FOLDER,CORNERS)
-clock_insertion_compare = $(PYTHON) scripts/clock_insertion.py --tolerance $(CLOCK_INSERTION_TOLERANCE) \
-    --label 'ssm_slice $(2) against $(1)' $(foreach corner,$(4),--corner $(corner) $(3)/$(1)_$(corner).csv \
-    $(3)/$(2)_$(corner).csv)
-
-.PHONY: clock-insertion clock-insertion-bad
-
-clock-insertion:
-	rm -rf $(CLOCK_INSERTION_OUT)
-	mkdir -p $(CLOCK_INSERTION_OUT)
-	$(foreach corner,$(CLOCK_INSERTION_CORNERS),\
-	    $(call clock_insertion_session,1.2,$(corner),$(CLOCK_INSERTION_BEFORE),$(CLOCK_INSERTION_OUT)) &&) true
-	$(foreach corner,$(CLOCK_INSERTION_CORNERS),\
-	    $(call clock_insertion_session,1.3,$(corner),$(CLOCK_INSERTION_AFTER),$(CLOCK_INSERTION_OUT)) &&) true
-	$(call clock_insertion_compare,1.2,1.3,$(CLOCK_INSERTION_OUT),$(CLOCK_INSERTION_CORNERS)) \
-	    | tee $(CLOCK_INSERTION_OUT)/report.txt
-
-# The 1.2 slice at SS stands for both releases. The case gives one leaf
-# net of its clock tree a lumped load of 15 fF in place of its extracted
-# wire (6.2 fF), as a longer route would, which moves the 49 registers on it
-# by about 4 ps but neither extreme, and must fail on those pins. A table
-# that lost a sink and a session without parasitics must fail too.
-CLOCK_INSERTION_CASE := tests/cases/clock_insertion/leaf.sdc
-CLOCK_INSERTION_BAD := $(BUILD)/clock_insertion_bad
-
-clock-insertion-bad:
-	rm -rf $(CLOCK_INSERTION_BAD)
-	mkdir -p $(CLOCK_INSERTION_BAD)
-	$(call clock_insertion_session,1.2,ss,$(CLOCK_INSERTION_BEFORE),$(CLOCK_INSERTION_BAD))
-	$(call clock_insertion_session,leaf,ss,$(CLOCK_INSERTION_BEFORE),$(CLOCK_INSERTION_BAD),CLOCK_SDC=$(CLOCK_INSERTION_CASE))
-	status=0; $(call clock_insertion_compare,1.2,leaf,$(CLOCK_INSERTION_BAD),ss) > $(CLOCK_INSERTION_BAD)/leaf.txt 2>&1 \
-	    || status=$$?; \
-	tail -n 1 $(CLOCK_INSERTION_BAD)/leaf.txt; \
-	if [ $$status -eq 0 ] || ! tail -n 1 $(CLOCK_INSERTION_BAD)/leaf.txt | grep -qE \
-	        '^clock_insertion: FAIL, ssm_slice leaf against 1.2 at ss: ss 49 sinks moved by more than 1 ps \(largest \+[0-9.]+ ps at [^ ]+\)$$'; then \
-	    echo "clock-insertion-bad: the loaded leaf was not refused on its sinks alone"; exit 1; \
-	fi
-	sed 2d $(CLOCK_INSERTION_BAD)/1.2_ss.csv > $(CLOCK_INSERTION_BAD)/lost_ss.csv
-	status=0; $(call clock_insertion_compare,1.2,lost,$(CLOCK_INSERTION_BAD),ss) > $(CLOCK_INSERTION_BAD)/lost.txt 2>&1 \
-	    || status=$$?; \
-	tail -n 1 $(CLOCK_INSERTION_BAD)/lost.txt; \
-	if [ $$status -eq 0 ] || ! tail -n 1 $(CLOCK_INSERTION_BAD)/lost.txt | grep -qE \
-	        '^clock_insertion: FAIL, ssm_slice lost against 1.2 at ss: ss 1 sinks lost \([^ ;]+\)$$'; then \
-	    echo "clock-insertion-bad: the lost sink was not refused"; exit 1; \
-	fi
-	status=0; CLOCK_RELEASE=bare CLOCK_LAYOUT=$(CLOCK_INSERTION_BEFORE)/ssm_slice.def \
-	    CLOCK_SPEF=$(CLOCK_INSERTION_BAD)/none.spef CLOCK_TABLE=$(CLOCK_INSERTION_BAD)/bare_ss.csv \
-	    $(PNR) scripts/clock_insertion.tcl > $(CLOCK_INSERTION_BAD)/bare_ss.log 2>&1 || status=$$?; \
-	grep '^clock_insertion ' $(CLOCK_INSERTION_BAD)/bare_ss.log || true; \
-	if [ $$status -eq 0 ] || ! grep -qx 'clock_insertion ssm_slice bare ss FAIL no spef ($(CLOCK_INSERTION_BAD)/none.spef)' \
-	        $(CLOCK_INSERTION_BAD)/bare_ss.log; then \
-	    echo "clock-insertion-bad: the session without parasitics did not fail"; exit 1; \
-	fi
-
-# Spare tables of release 1.3
-# From the ECO tree's final layouts after a passing check with the change's
-# used-spare lists, each spare marked used or free in a last column
-ECO_SPARES ?= $(ECO_BUILD)/spares
-SLICE_ECO_USED_SPARES ?= eco/ssm_slice.spares
-TOP_ECO_USED_SPARES ?= eco/icefall_ssm.spares
-
-# $(call spare_use_table,LEVEL,DEF,PLAN,ISLANDS,USED LIST,EXTRA OPTIONS)
-define spare_use_table
-$(call spare_check,$(2),$(3),$(4),--used $(5) --table $(ECO_SPARES)/$(1).checked.csv $(6))
-awk -v OFS=, 'FNR == NR { sub(/#.*/, ""); if ($$1 != "") used[$$1] = 1; next } \
-    FNR == 1 { print $$0, "use"; next } \
-    { split($$0, field, ","); print $$0, (field[1] in used ? "used" : "free") }' \
-    $(5) $(ECO_SPARES)/$(1).checked.csv > $(ECO_SPARES)/$(1).csv
-rm $(ECO_SPARES)/$(1).checked.csv
-endef
-
-.PHONY: spare-tables-eco
-
-spare-tables-eco:
-	mkdir -p $(ECO_SPARES)
-	$(call spare_use_table,ssm_slice,$(ECO_BUILD)/ssm_slice/finish/ssm_slice.def,$(SLICE_SPARE_PLAN),\
-	    $(SLICE_SPARE_ISLANDS),$(SLICE_ECO_USED_SPARES))
-	$(call spare_use_table,icefall_ssm,$(ECO_BUILD)/icefall_ssm/finish/icefall_ssm.def,$(TOP_SPARE_PLAN),\
-	    $(TOP_SPARE_ISLANDS),$(TOP_ECO_USED_SPARES),--lef $(ECO_BUILD)/ssm_slice/handoff/ssm_slice.lef)
-	@for level in ssm_slice icefall_ssm; do \
-	    echo "spare_tables: $$(awk -F, 'NR > 1 && $$7 == "used" { used++ } END { print NR - 1 " cells, " used + 0 " used" }' \
-	        $(ECO_SPARES)/$$level.csv) in $(ECO_SPARES)/$$level.csv"; \
-	done

@@ -14,8 +14,8 @@ SLICE_SPARE_PLAN ?= $(SLICE_BUILD)/place/spare_plan.csv
 TOP_SPARE_PLAN ?= $(TOP_BUILD)/place/spare_plan.csv
 SPARES ?= $(BUILD)/spares
 
-# Used-spare lists of a change, one a level. Without a list every spare
-# must be free, as in release 1.2.
+# Used-spare lists of a metal change, one a level. Without a list every
+# spare must be free, as in the current base layout.
 SLICE_USED_SPARES ?=
 TOP_USED_SPARES ?=
 
@@ -32,7 +32,7 @@ SPARE_TOP_DEF = $(call spare_def,$(TOP_BUILD),$(TOP_FINISH_DEF))
 spare_check = $(PYTHON) scripts/spare_check.py --def $(1) --plan $(2) --islands $(3) \
     $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) $(4)
 
-.PHONY: spare-check spare-check-eco spare-tables spare-check-bad spare-scan-bad
+.PHONY: spare-check spare-tables spare-check-bad spare-scan-bad
 
 # Both levels run, and the target fails after the second if either failed.
 spare-check:
@@ -45,15 +45,6 @@ spare-check:
 	    --lef $(SLICE_LEF) $(addprefix --used ,$(TOP_USED_SPARES))) > $(SPARES)/icefall_ssm_$(spare_stage).log 2>&1 || status=1; \
 	cat $(SPARES)/icefall_ssm_$(spare_stage).log; \
 	exit $$status
-
-# The ECO tree's final layouts keep the islands of the release they
-# change, so they are checked against that release's plans, with the
-# change's lists.
-spare-check-eco:
-	$(MAKE) spare-check STAGE=finish SPARES=$(ECO_BUILD)/spares \
-	    SLICE_FINISH_DEF=$(ECO_SLICE)/finish/ssm_slice.def TOP_FINISH_DEF=$(ECO_TOP)/finish/icefall_ssm.def \
-	    SLICE_LEF=$(ECO_SLICE)/handoff/ssm_slice.lef \
-	    SLICE_USED_SPARES=eco/ssm_slice.spares TOP_USED_SPARES=eco/icefall_ssm.spares
 
 # Tables come from the final layouts alone, and only from a passing check.
 spare-tables:

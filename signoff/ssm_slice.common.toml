@@ -1,6 +1,7 @@
-# Slice partition of release 1.3: the 1.2 layout with a metal-only change on its spare cells
+# Slice partition, placed eight times from one master. The level itself
+# is signoff/ssm_slice.toml, which adds the power window.
 include = "signoff/ssm_slice.limits.toml"
-design = "designs/ssm_slice_eco.json"
+design = "designs/ssm_slice.json"
 
 # Behavioural models of the memories, because the kit's fakeram model ORs
 # writes and its fakeregfile model has other ports
@@ -27,18 +28,9 @@ name = "shift"
 sdc = ["constraints/slice/shift.sdc"]
 
 [files]
-synth = "build/eco/ssm_slice/synth/ssm_slice.v"
-def = "build/eco/ssm_slice/finish/ssm_slice.def"
-gds = "build/eco/ssm_slice/handoff/ssm_slice.gds"
-
-# The change reconnects spare cells of the 1.2 layout and routes the nets
-# that it touches on Metal1 to Metal4, so every cell, the clock tree and the
-# masks from Via4 up stay those of 1.2.
-[frozen]
-start = "build/ssm_slice/finish/ssm_slice.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "release 1.3 is a metal-only change on the 1.2 layout: spare cells are reconnected and only Metal1 to Metal4 and their vias may change"
+synth = "build/ssm_slice/synth/ssm_slice.v"
+def = "build/ssm_slice/finish/ssm_slice.def"
+gds = "build/ssm_slice/handoff/ssm_slice.gds"
 
 # The buffer keeps words, not frames, and counts frames at their last word,
 # so the first-word marker of the slice's own lane is carried to the slice
@@ -139,27 +131,3 @@ output_ns = [0.0, 4.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 3.0
-
-# Metal-only change: no cell is added, removed, moved or resized. The
-# estimate of rerouted nets, made before the first ECO run, is 9 new nets
-# between spare cells, 8 existing nets that gain or lose a pin and 10 spare
-# tie nets that lose one, 27 in all, with room for a few more.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 40

@@ -1,69 +1,0 @@
-{
-  "top": "ssm_slice",
-  "files": [
-    "build/eco/source/rtl/common/ssm_clock_gate.sv",
-    "build/eco/source/rtl/common/ssm_sram_sp_256x64.sv",
-    "build/eco/source/rtl/common/ssm_sram_sp_256x32.sv",
-    "build/eco/source/rtl/common/ssm_sram_tp_128x64.sv",
-    "build/eco/source/rtl/slice/ssm_buffer.sv",
-    "build/eco/source/rtl/slice/ssm_calendar.sv",
-    "build/eco/source/rtl/slice/ssm_client_feed.sv",
-    "build/eco/source/rtl/slice/ssm_return_feed.sv",
-    "build/eco/source/rtl/slice/ssm_ingress.sv",
-    "build/eco/source/rtl/slice/ssm_engine.sv",
-    "build/eco/source/rtl/slice/ssm_slice_cfg.sv",
-    "build/eco/source/rtl/slice/ssm_slice.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": true
-  },
-  "bench": {
-    "top": "slice_tb",
-    "files": [
-      "build/eco/source/model/ssm_slice_model.sv",
-      "build/eco/source/tb/slice_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 5,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=loop +seed=1",
-      "+test=overflow +seed=2",
-      "+test=odd +seed=3",
-      "+test=r1 +seed=4",
-      "+test=config,clear,alarm +seed=5",
-      "+test=reset_traffic +seed=6",
-      "+test=reset_min +seed=7",
-      "+test=reset_sweep +seed=8",
-      "+test=workload +seed=9",
-      "+test=services +seed=10",
-      "+test=services +seed=11",
-      "+test=limits +seed=12"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/eco/source/model/ssm_slice_model.sv",
-  "macros": [
-    "fakeram_256x64",
-    "fakeram7_256x32",
-    "fakeregfile_128x64"
-  ],
-  "platform": "asap7",
-  "flow": null,
-  "goal": null,
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
