@@ -118,6 +118,9 @@ include scripts/handoff.mk
 # Spare cells: their check and hand-off tables
 include scripts/spares.mk
 
+# Where the power goes at both levels, from their sign-off folders
+include scripts/power_study.mk
+
 # Floorplan check of the placed top
 .PHONY: check-floorplan-top
 check-floorplan-top: $(TOP_BUILD)/place/check_floorplan.log

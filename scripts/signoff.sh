@@ -77,19 +77,32 @@ signoff_level() {
 # $1 level: the power check alone over the whole workload run, from the
 # run's first to its last FIGURE time (signoff/LEVEL_whole_run.toml). It
 # passes only when the power check passed, and prints the level's power.
+# The sign-off command counts a hardened slice at its own figure only from
+# a whole sign-off report, so the top's run counts its own logic and the
+# step adds each slice at the slice's whole-run figure, as the top's
+# sign-off run does with the window.
 power_whole() {
     local level=$1 status=0 folder=build/signoff/${1}_whole_run
     signoff run "signoff/${level}_whole_run.toml" --only power -j "$whole_jobs" --out "$folder" 2>&1 \
         | tee "$out/${level}_whole.run" || status=$?
-    python3 - "$folder/report.json" "$level" <<'END' || status=1
+    python3 - "$folder/report.json" "$level" build/signoff/ssm_slice_whole_run/report.json <<'END' || status=1
 import json, sys
-report = json.load(open(sys.argv[1]))
-check = report['checks']['power']
-figures = check['figures']
-if check['status'] != 'pass' or 'power_mw' not in figures:
-    sys.exit(f"power_whole: FAIL, {sys.argv[2]}: the power check ended {check['status']}")
-print(f"power_whole: {sys.argv[2]} {figures['power_mw']['value']:.2f} mW over "
-      f"{figures['workload_ns']['value']:.0f} ns of the workload run")
+def power(path, level):
+    check = json.load(open(path))['checks']['power']
+    if check['status'] != 'pass' or 'power_mw' not in check['figures']:
+        sys.exit(f"power_whole: FAIL, {level}: the power check ended {check['status']}")
+    return check['figures']
+level = sys.argv[2]
+figures = power(sys.argv[1], level)
+own = figures['power_mw']['value']
+line = f"power_whole: {level} {own:.2f} mW over {figures['workload_ns']['value']:.0f} ns of the workload run"
+if level == 'icefall_ssm':
+    if figures['macro_power_mw']['value'] != 0:
+        sys.exit('power_whole: FAIL, icefall_ssm: the slices were counted already')
+    slice_mw = power(sys.argv[3], 'ssm_slice')['power_mw']['value']
+    line = (f"power_whole: icefall_ssm {own + 8 * slice_mw:.2f} mW over {figures['workload_ns']['value']:.0f} ns "
+            f"of the workload run ({own:.2f} mW of its own logic and 8 slices at {slice_mw:.2f} mW)")
+print(line)
 END
     return "$status"
 }
@@ -169,7 +182,7 @@ step liberty_moves '^liberty_compare: ' '' make liberty-compare
 # Each own check must also reject its bad input.
 bad_targets="flow-guard-bad check-floorplan-bad measure-bad scan-bad-case fourstate-bad-case flat-timing-bad
     clock-slew-bad pin-order-bad bus-plan-tables-bad latency-bad assertions-bad release-sums-bad
-    liberty-compare-bad spare-check-bad spare-scan-bad pin-orders-kept-bad"
+    liberty-compare-bad spare-check-bad spare-scan-bad pin-orders-kept-bad power-study-bad"
 bad_inputs() {
     local target failed=()
     for target in $bad_targets; do
@@ -195,11 +208,14 @@ step bad_inputs '^bad_inputs: ' '' bad_inputs
 wait "$levels"
 wait "$whole"
 
+# Where the power goes in the window, from both levels' sign-off folders
+step power_study '^power_study: ' '^power_study: ' make power-study
+
 # Summary, one line a check
 own="flat_func flat_shift scan_shift fourstate_rtl fourstate_gates floorplan_slice floorplan_top measure_slice
     measure_top clock_slew_slice clock_slew_top pin_orders bus_plan pin_orders_kept"
-steps="layout signoff_slice signoff_top latency power_whole_slice power_whole_top $own spare_check spare_tables
-    liberty_moves bad_inputs"
+steps="layout signoff_slice signoff_top latency power_whole_slice power_whole_top power_study $own spare_check
+    spare_tables liberty_moves bad_inputs"
 for name in $steps; do
     cat "$summary.$name" 2>/dev/null || echo "FAIL $name: did not run"
 done > "$summary"

@@ -1,6 +1,6 @@
 # Top power over the whole workload run, as releases 1.2 and 1.3 were
-# measured, with each slice at its own whole-run figure. Only its power
-# check is run.
+# measured. Only its power check is run, so it counts the top's own logic,
+# and make signoff adds each slice at its whole-run figure.
 include = "signoff/icefall_ssm.common.toml"
 
 # The slice, hardened on its own, by its hand-off views. The slice writes
