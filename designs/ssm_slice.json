@@ -27,8 +27,8 @@
     "plusargs": [
       "+test=loop +seed=1",
       "+test=overflow +seed=2",
-      "+test=odd +seed=3",
-      "+test=r1 +seed=4",
+      "+test=odd,pairs +seed=3",
+      "+test=r1,stream +seed=4",
       "+test=config,clear,alarm +seed=5",
       "+test=reset_traffic +seed=6",
       "+test=reset_min +seed=7",
