@@ -28,7 +28,7 @@
     "files": ["model/ssm_slice_model.sv", "model/ssm_top_model.sv", "tb/ssm_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 80,
+    "seconds": 90,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
