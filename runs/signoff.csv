@@ -4,28 +4,64 @@ icefall_ssm,bench_latency_spread_cycles,0
 icefall_ssm,bench_latency_upper_max_cycles,10
 icefall_ssm,bench_latency_upper_spread_cycles,0
 icefall_ssm,bench_payload_gbps,81.92
-icefall_ssm,cell_area_um2,1720.85
+icefall_ssm,bench_run_end_ns,59138.1
+icefall_ssm,bench_run_start_ns,0
+icefall_ssm,bench_window_client_words,8192
+icefall_ssm,bench_window_cycles,3400
+icefall_ssm,bench_window_end_ns,54650
+icefall_ssm,bench_window_just_words,0
+icefall_ssm,bench_window_multiframes,1
+icefall_ssm,bench_window_positions,8192
+icefall_ssm,bench_window_services,1024
+icefall_ssm,bench_window_start_ns,51450.6
+icefall_ssm,bench_window_words,8192
+icefall_ssm,bench_window_words_per_cycle_slice,0.3012
+icefall_ssm,bench_window_words_slice0,1024
+icefall_ssm,bench_window_words_slice1,1024
+icefall_ssm,bench_window_words_slice2,1024
+icefall_ssm,bench_window_words_slice3,1024
+icefall_ssm,bench_window_words_slice4,1024
+icefall_ssm,bench_window_words_slice5,1024
+icefall_ssm,bench_window_words_slice6,1024
+icefall_ssm,bench_window_words_slice7,1024
+icefall_ssm,cell_area_um2,1717.99
 icefall_ssm,core_area_um2,177477
 icefall_ssm,die_area_um2,178477
 icefall_ssm,excepted_endpoints,4
 icefall_ssm,exceptions,6
-icefall_ssm,hold_slack_ns,0.007477
+icefall_ssm,hold_slack_ns,0.007643
 icefall_ssm,max_delays_ns,0.941
 icefall_ssm,period_ns,0.941
-icefall_ssm,power_mw,395.135
-icefall_ssm,setup_slack_ns,0.046644
+icefall_ssm,power_mw,399.696
+icefall_ssm,setup_slack_ns,0.054279
 icefall_ssm,synth_cells,5657
 icefall_ssm,timed_endpoints,11734
-icefall_ssm,wire_length_um,128519
-ssm_slice,cell_area_um2,4187.38
+icefall_ssm,wire_length_um,128338
+ssm_slice,bench_primed_words,914
+ssm_slice,bench_run_end_ns,5391.07
+ssm_slice,bench_run_start_ns,0
+ssm_slice,bench_window_client_frames,388
+ssm_slice,bench_window_client_words,975
+ssm_slice,bench_window_cycles,3400
+ssm_slice,bench_window_cycles_per_word,3.32
+ssm_slice,bench_window_data_words,1024
+ssm_slice,bench_window_end_ns,5207.85
+ssm_slice,bench_window_just_words,0
+ssm_slice,bench_window_multiframes,1
+ssm_slice,bench_window_positions,1024
+ssm_slice,bench_window_requests,0
+ssm_slice,bench_window_services,128
+ssm_slice,bench_window_start_ns,2005.05
+ssm_slice,bench_window_words_per_cycle,0.3012
+ssm_slice,cell_area_um2,4192.23
 ssm_slice,core_area_um2,15519.7
 ssm_slice,die_area_um2,15939.6
 ssm_slice,excepted_endpoints,0
 ssm_slice,exceptions,2
-ssm_slice,hold_slack_ns,0.010721
+ssm_slice,hold_slack_ns,0.008273
 ssm_slice,period_ns,0.941
-ssm_slice,power_mw,48.9338
-ssm_slice,setup_slack_ns,0.046606
-ssm_slice,synth_cells,18598
-ssm_slice,timed_endpoints,31142
-ssm_slice,wire_length_um,186539
+ssm_slice,power_mw,49.3624
+ssm_slice,setup_slack_ns,0.054397
+ssm_slice,synth_cells,18702
+ssm_slice,timed_endpoints,31146
+ssm_slice,wire_length_um,192173
