@@ -52,7 +52,8 @@ module ssm_slice_cfg #(
   input  logic [15:0] underruns,
   input  logic [15:0] data_words,
   input  logic [15:0] just_words,
-  output logic [2:0]  status_clear
+  input  logic        underrun_alarm,
+  output logic [3:0]  status_clear
 );
 
   localparam logic [3:0] OP_CALENDAR_WRITE  = 4'd1;
@@ -169,6 +170,7 @@ module ssm_slice_cfg #(
       8'd1:    status_word = {underruns, frames};
       8'd2:    status_word = {data_words, just_words};
       8'd3:    status_word = {16'(SERVICES), 13'd0, slice_id};
+      8'd4:    status_word = {31'd0, underrun_alarm};
       default: status_word = 32'd0;
     endcase
   end
@@ -179,6 +181,7 @@ module ssm_slice_cfg #(
   assign status_clear[0] = claim_status & (creq_out_addr == 8'd0);
   assign status_clear[1] = claim_status & (creq_out_addr == 8'd1);
   assign status_clear[2] = claim_status & (creq_out_addr == 8'd2);
+  assign status_clear[3] = claim_status & (creq_out_addr == 8'd4);
 
   // own response
   logic        response_valid;
