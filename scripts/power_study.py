@@ -568,7 +568,10 @@ def study(args):
     instances = read_instances(os.path.join(args.signoff, 'power', 'instances.tsv'))
     activity = read_activity(os.path.join(args.signoff, 'activity', 'activity.tcl'))
     # The netlist run that gave the activity prints the same FIGURE lines as
-    # the bench's own run, and where both are there they must agree.
+    # the bench's own run, and where both are there the window and the words
+    # that it carries must agree. Gate runs reseed the bench's random
+    # numbers, so the client offers (window_client_*) may differ in detail,
+    # and the netlist run's figures are the ones the power was taken on.
     logs = [path for path in (os.path.join(args.signoff, 'activity', 'run.log'),
                               os.path.join(args.signoff, 'bench', f'run.{report["run"]}.log')) if os.path.isfile(path)]
     if not logs:
@@ -578,7 +581,8 @@ def study(args):
     for other in logs[1:]:
         figures_other = read_figures(other)
         for name in sorted(set(bench) | set(figures_other)):
-            if name.startswith('window_') and bench.get(name) != figures_other.get(name):
+            if (name.startswith('window_') and not name.startswith('window_client_')
+                    and bench.get(name) != figures_other.get(name)):
                 raise StudyError(f'FIGURE {name} is {bench.get(name, "missing")} in {bench_log} and '
                                  f'{figures_other.get(name, "missing")} in {other}')
     lefs = read_lefs(args.lef)
