@@ -56,3 +56,9 @@ signoff,signoff_eco_1,7d76ac3,0,0,7.5,0,0,,51.94,"whole sign-off of the 1.3 leve
 signoff,release_7,fbd02d2,,,,,,,,"make signoff of 1.3 on a clean clone, stopped after 35 minutes: 1.2 hashes equal, ssm_slice and ssm_slice_eco SIGNOFF PASS, every own check passed but the spare check of 1.3 and its tables, on a used-spare list one layout change behind (fixed in 24840f0)"
 signoff,release_8,958075b,0,0,7.5,0,0,,51.94,"make signoff of 1.3 on a clean clone beside the lock: PASS, 117 checks (47 steps), 115 minutes; SIGNOFF PASS at ssm_slice, icefall_ssm, ssm_slice_eco (+46.6/+10.7 ps, 48.93 mW) and icefall_ssm_eco (+46.6/+7.5 ps, 395.13 mW), records compared, 1.2 hashes equal; make handoff-1.3 40 files"
 ci,ci_trial8,ceaf833,,,,,,,,".ci/run on a clean clone with an empty HOME, alone on the machine: 15 steps passed in 972 s"
+rebuild,rebuild_2,958075b,,,,,,,,"1.2 and 1.3 rebuilt from the release commit on a clone with no lock beside it, 8 threads, 9 min 39 s: both equal their hash lists (8 files each; the 1.3 list from main)"
+mutants,mutants_slice_1,522afd0,,,,,,,,"extra slice draws on the folded sources, seeds 2 to 5: 29/30 27/30 30/30 28/30 before the new cases, 30/30 28/30 30/30 29/30 after (control 20/20 each after); left: reset-walk order (two) and a held-half clock gate, no port sees them; own draw 30/30 and 20/20"
+mutants,mutants_top_1,c138ee6,,,,,,,,"extra top draws on the folded sources, seeds 2 to 5: 27/30 29/30 29/30 28/30 before, 30/30 29/30 30/30 29/30 after (control 19, 20, 20, 20 of 20); left: walk state write twice, a queue-entry clock gate, multiframe count bit 11; own draw 30/30 and 19/20"
+signoff,baseline_trial,522afd0,0,0,7.6,0,0,,51.97,"trial sign-off of the baseline layout in the working build, in parts, with --record: slice SIGNOFF PASS (+54.4/+8.3 ps, 49.36 mW in the window, IR 0.41%), top physical, bench, power and IR passed (+54.3/+7.6 ps, 399.70 mW); every own check passed, flat func +57.9/+3.5 ps"
+signoff,baseline_1,d1596c0,,,,,,,51.97,"make signoff of the baseline on a clean clone, stopped after 23 minutes on its one failure: assertions-bad, whose case held the 1.2 copy of ssm_slice_cfg.sv (fixed in 37b9583); layout, whole-run power (49.45 and 399.30 mW) and every own check passed"
+signoff,baseline_2,37b9583,,,,,,,,"make signoff of the baseline on a clean clone, stopped after ten minutes (layout and flat timing passed) when a trial of the power study refused the slice on client figures that gate runs reseed (fixed in 06f8f04)"
