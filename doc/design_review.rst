@@ -9,7 +9,12 @@ reading of the release 1.2 plan found, and 1.2-N1 and 1.2-N2 its minor
 points. That reading also checked the fold of the 1.1 patches, the island
 area of 1.18 um2 and the slice utilization with 32 islands (51.62% to
 51.86%, with room for about 40), and found them sound. Rows M1 to M4 are
-the serious faults that a reading of the release 1.3 plan found. Its minor
+the serious faults that a reading of the release 1.3 plan found, and the
+files they name stay in the 1.3 release commit, 958075b. Rows P1 to P4 are
+those of the plan for the step before release 1.4, which folds the 1.3
+function into the sources and lays out a power baseline, and rows U1 to U5
+give the mutants of that step's extra draws that no bench run can see. Its
+minor
 points are taken up in the specification, section Release 1.3: a used tie
 cell has no input, so the spare check asks only that it drive a load; the
 error read is a header-only status read sent after a good read of register
@@ -346,3 +351,108 @@ A bench run is named as ``bench:run`` (``ssm_tb`` is the top bench,
        mask-layer list of the hand-off; the slice's clock latency at SS and
        FF equal to 1.2's; flat hold on the 1.3 layouts +7.4 ps in both
        modes (runs metal_1 and release_8)
+   * - P1
+     - The plan kept the 1.3 flow unchanged after the fold. ``make signoff``
+       would still compare the new netlists with the 1.2 hash list, which
+       must fail once they hold the alarm, and its ECO lane would run the
+       1.3 stages on new databases whose net names (``net881``,
+       ``net1046``) name other nets, so both ECO levels would fail
+       equivalence. ``make handoff`` would write the baseline into the 1.2
+       folder.
+     - high
+     - The 1.2 hash check, the ECO lane, the ECO levels and the checks
+       that compared 1.3 with 1.2 leave ``make signoff``, CI and ``make
+       handoff``. They stay in commit 958075b, where a metal-only fix to
+       the 1.3 silicon starts on a branch. ``make handoff`` writes
+       ``build/handoff/power_baseline``, and the spare check reads no used
+       list.
+     - ``make signoff`` of the baseline on a clean clone (run baseline_3);
+       1.2 and 1.3 rebuilt from 958075b equal to their hash lists (run
+       rebuild_2)
+   * - P2
+     - Neither level set a power window. The slice's workload run spent
+       most of its 4,844 ns on the reset walk and the configuration before
+       one multiframe from empty buffers, and the top's mostly on
+       calendar-swap sweeps, so the 48.93 mW and the class split described
+       configuration.
+     - high
+     - Both workload runs print ``window_start_ns`` and ``window_end_ns``
+       at the edges where position 0 is sent, around one whole multiframe
+       of steady traffic after priming, and ``[power]`` of both levels
+       takes them. ``signoff/LEVEL_whole_run.toml`` measures the whole run
+       as before, and ``make signoff`` gives both. The slice's static drop
+       stays under its 0.5% share in steady traffic, so the grid is
+       unchanged.
+     - Power and IR drop of both levels with the window, and the whole-run
+       figures (runs baseline_trial and baseline_3); the power study in
+       the specification, section Power
+   * - P3
+     - The plan let the folded RTL rewrite the alarm. A natural rewrite
+       sets it from the counter increment, which stops at 65,535, so it
+       would never set again after saturation, and no bench saturates
+       ``underruns``.
+     - high
+     - The three patches are folded byte for byte, in the order model,
+       RTL, bench, and the alarm stays as 1.3 wrote it.
+     - The sign-off lock check, which holds the folded ``rtl/`` and
+       ``model/`` (CI and run baseline_3)
+   * - P4
+     - The lock still held 1.2's ``rtl/``, ``tb/`` and ``model/``, so
+       every landing of the fold would fail the lock check, and a lock of
+       the benches taken before the mutant cases would shut them out.
+     - high
+     - The lock holds the folded ``rtl/`` and ``model/``, and the benches
+       stay open for the mutant cases and the power window. The first
+       commit of the step is the fold.
+     - CI on the first landing (lock check of both levels)
+   * - U1
+     - Two slice mutants change the order in which the reset walk visits
+       addresses (``ssm_engine.sv`` line 65, ``ssm_calendar.sv`` line 40),
+       and every slice run passes.
+     - none
+     - No test: the walk still writes every calendar word and state entry
+       within its 256 edges and ready time does not move. Nothing reads
+       the memories during the walk, and a reset restarts it, so after
+       ready time no port can tell the orders apart. Listed as a survivor.
+     - Slice draw with seed 3 (run mutants_slice_1); copies of the RTL with
+       each mutant pass all 12 slice runs from memories filled with ones,
+       including the read-back after a reset
+   * - U2
+     - The clock inverted at the clock gate of service 121's held lower
+       half (``ssm_clock_gate.sv`` line 9), and every slice run passes.
+     - none
+     - No test: the register loads at the falling edge of the cycle in
+       which the even word is stored, and its only reader, the odd word's
+       row, is formed at a later edge, so its value at every rising edge is
+       unchanged. In a layout it would be a half-cycle path. Listed.
+     - Slice draw with seed 5 (run mutants_slice_1); an RTL copy with the
+       mutant passes all 12 slice runs
+   * - U3
+     - The walk's state write enable (``walk_write & !walk_index[7]``,
+       ``ssm_engine.sv`` line 275) stuck at 1 in slice 6, and every top
+       run passes.
+     - none
+     - No test: the walk then writes the same zeros to the same 128 state
+       entries a second time, and no position reads the state during the
+       walk, so the memory holds the same contents at every edge. Listed.
+     - Top draw with seed 2 (run mutants_top_1); an RTL copy with the
+       mutant in all eight slices passes every top run
+   * - U4
+     - The clock inverted at the gate of write-queue entry 0 in slice 0
+       (``ssm_clock_gate.sv`` line 9), and every top run passes.
+     - none
+     - No test: the entry loads the same row half a cycle early, and it is
+       read only after the next edge, because the ingress ready keeps the
+       queue to seven rows, so it is never full when a row is stored.
+       Listed.
+     - Top draw with seed 3 (run mutants_top_1); an RTL copy with entry 0
+       inverted in every slice passes every top run
+   * - U5
+     - Bit 11 of the top's multiframe count stuck at 0
+       (``ssm_sequencer.sv`` line 83), and every top run passes.
+     - none
+     - No test: top status 0 shows the bit only from multiframe 2,048,
+       about 7.0 million cycles after reset, while the longest run lasts
+       266,000. It is a long counter of the kind the mutant bars allow
+       for. Listed.
+     - Top draw with seed 5 (run mutants_top_1)

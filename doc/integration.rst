@@ -399,16 +399,22 @@ rate, where it has a whole period of 10 ns.
 Hand-off folder
 ---------------
 
-``make handoff`` builds the folder of release 1.2,
-``build/handoff/release_1.2/``, from the hand-off views of both levels, the
-flat timing of both routed levels, the pin orders and shapes and the spare
-tables, with a ``SHA256SUMS`` file. Every file belongs to 1.2, and a chip
-takes the folder whole, since the 1.2 top was laid out on the 1.2 slice
-views. The top GDS holds the slice GDS in each of its eight places, so it is
-complete apart from the memories (see What rests on estimates).
+``make handoff`` builds ``build/handoff/power_baseline/`` from the
+hand-off views of both levels, the flat timing of both routed levels, the
+pin orders and shapes and the spare tables, with a ``SHA256SUMS`` file. The
+baseline has the 1.3 function and the 1.3 pins on a new layout of both
+levels, and it is not a release: a chip takes 1.3 until release 1.4. The
+top GDS holds the slice GDS in each of its eight places, so it is complete
+apart from the memories (see What rests on estimates).
 
-``make handoff-1.3`` builds the folder of release 1.3,
-``build/handoff/release_1.3/``, with the same files from the ECO tree. Its
+The folders of releases 1.2 and 1.3 are built on a clone of the 1.3
+release commit, 958075b, whose ``make handoff`` writes
+``build/handoff/release_1.2/`` and whose ``make handoff-1.3`` writes
+``build/handoff/release_1.3/``. Every file of the 1.2 folder belongs to
+1.2, and a chip takes it whole, since the 1.2 top was laid out on the 1.2
+slice views.
+
+The 1.3 folder holds the same files from the ECO tree. Its
 spare tables have a column that marks each spare used or free, and its
 ``mask_layers/ssm_slice.csv`` and ``icefall_ssm.csv`` list each GDS layer of
 the level with whether it differs from 1.2, read from the two GDS files
@@ -777,11 +783,12 @@ depends on them is an estimate.
   files. Our DRC and LVS take them as black boxes and judge them by their
   LEF pins only, and a chip DRC or LVS on these files sees them empty as
   well.
-- Power: the memories are counted at the specification's stated figures,
-  each accessed every cycle: 3.0 mW for each 256x64 bank, 2.0 mW for each
-  calendar and 2.5 mW for the state memory, which is 18.5 mW a slice and
-  148 mW in the block. The power and drop figures above rest on these and
-  on Liberty.
+- Power: each memory counts with its Liberty power, which charges 1.345 pJ
+  on every clock edge whatever the enables are (2.86 mW a clock pin), and
+  with the specification's stated figure added on top by the limits: 3.0 mW
+  for each 256x64 bank, 2.0 mW for each calendar and 2.5 mW for the state
+  memory, 18.5 mW a slice. A slice's memories thus count about 42.3 mW, and
+  the power and drop figures rest on both (specification, section Power).
 - Simulation: the kit's fakeram model ORs writes into the array and its
   fakeregfile model has other ports, so a gate-level simulation of the
   block needs the behavioural models in ``macros/models/``.
@@ -825,9 +832,8 @@ and out of each slice is in the Icefall-SSM bus plan.
 Open items
 ----------
 
-Nothing was on the sign-off pending list at releases 1.0 and 1.1, and at
-release 1.2 it holds nothing on the pending list. These weaknesses are listed and not
-waived:
+Nothing was on the sign-off pending list at any release, and nothing is
+on it for the power baseline. These weaknesses are listed and not waived:
 
 .. list-table::
    :header-rows: 1
@@ -839,7 +845,8 @@ waived:
      - No layout, typical timing only
      - The kit gives the three memories as models. DRC and LVS judge them
        by their LEF pins, and timing, power and drop rest on typical views
-       with a 10% derate and the specification's stated power.
+       with a 10% derate, on their Liberty power and on the specification's
+       stated power, which the limits add on top.
    * - DRC coverage
      - 370 of the top's 1,848 windows, 36 of the slice's 169
      - The sign-off command runs the deck on a drawn sample of windows.
@@ -847,15 +854,25 @@ waived:
      - 19 of 20 caught (limit 70%)
      - A term that keeps swaps off the request chain is not observable at
        any port (Icefall-SSM interface, section on the request chain).
+   * - Survivors of the extra mutant draws
+     - Five, in the slice and the top
+     - No port sees them (design review, rows U1 to U5). The sign-off
+       command's own draws pass at both levels.
+   * - Flat hold, functional
+     - +3.5 ps in the baseline, +7.4 ps in 1.2 and 1.3
+     - Positive, but the smallest hold margin of the block. The baseline
+       is a new layout of both levels, and its slice hold at sign-off is
+       +8.3 ps (1.3: +10.7 ps).
    * - Flat setup, functional
-     - +11.5 ps in 1.0, +11.0 ps in 1.1, +28.6 ps in 1.2
-     - Positive, but the smallest margin of the block, on the
-       configuration input budget of 510 ps. In 1.2 the route stages take
-       out surplus hold buffers on this path.
+     - +11.5 ps in 1.0, +11.0 ps in 1.1, +28.6 ps in 1.2 and 1.3, +57.9 ps
+       in the baseline
+     - Positive. In 1.2 the route stages started to take out surplus hold
+       buffers on this path.
    * - Spare cells
-     - No change has used them yet
-     - The metal-only method of section Release 1.2 is untried, and the
-       spare flops are on no scan chain.
+     - 1.3 used 13 in the slice and 6 at the top; the baseline's are all
+       free
+     - A metal-only change on the baseline's layout would start from new
+       net names, as section Release 1.3 describes for 1.2.
 
 The sign-off command's antenna check is not applicable at either level,
 because the kit has no antenna rules. Its LEF files give no antenna ratios

@@ -1050,6 +1050,185 @@ and 158,000 in the block, of which 7,300 flip-flops a slice stay under the
 8,000 that four chains of 2,000 allow. The figures come from synthesis at
 the slow corner with registers kept.
 
+Power
+-----
+
+Power is measured by the sign-off command at TT on the final netlist with
+its extracted parasitics, with the activity of the workload run of each
+bench. From the power baseline on, each level counts only a window of
+steady traffic: one whole multiframe (3,400 cycles) that starts at the
+edge where position 0 is sent, after the reset walk, the configuration and
+the priming of the buffers. The workload runs print its edges as
+``window_start_ns`` and ``window_end_ns``, and ``[power]`` of both levels
+takes them. The slice's window carries 1,024 data words of 128 services in
+1,024 positions, one word per 3.32 cycles, which is the average the
+multiframe gives (section Multiframe and sequencer). The top's window
+carries the same in every slice (8,192 words). Releases 1.2 and 1.3 were
+measured over the whole workload run, and ``make signoff`` still gives that
+figure beside the window (``signoff/LEVEL_whole_run.toml``).
+
+.. list-table:: Power of the baseline (run baseline_3)
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+   * - Window
+     - 49.36 mW
+     - 399.70 mW
+   * - Whole workload run
+     - 49.45 mW
+     - 399.30 mW
+   * - Release 1.3, whole run (release_8)
+     - 48.93 mW
+     - 395.13 mW
+
+The top counts each slice at the slice's own figure, so eight slices make
+up 394.90 mW of the top's 399.70 mW, and the top's own logic draws 4.80 mW.
+``make power-study`` reads the power report, each instance's power and the
+annotated activity of both levels, with the worst slack through each cell
+from a timing session at SS, and writes ``build/power_study/LEVEL.txt``.
+The figures below come from it, in the window, and the tables of run
+baseline_3 are kept in ``doc/power``.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The memories dominate. The kit's memory Liberty charges 1.345 pJ on every
+clock edge whatever the chip and write enables are, so each clock pin draws
+2.86 mW at 1.0625 GHz, and the Liberty already counts every macro as
+accessed in every cycle. The locked limits then add the specification's
+budget (``power.macro_mw``: 3.0, 2.0 and 2.5 mW) to each macro on top of its
+Liberty power. The seven macros of a slice thus count 42.28 mW, of which
+23.78 mW is Liberty and 18.5 mW the budget, against the 18.5 mW that
+section Power grid and IR drop plans for.
+
+.. list-table:: Slice power by class, in the window (run baseline_3)
+   :header-rows: 1
+
+   * - Class
+     - Power
+     - Share
+   * - Clock tree (buffers, inverters and clock gates)
+     - 2.03 mW
+     - 4.1%
+   * - Sequential
+     - 3.19 mW
+     - 6.5%
+   * - Combinational
+     - 1.87 mW
+     - 3.8%
+   * - Memories, by their Liberty
+     - 23.78 mW
+     - 48.2%
+   * - Memories, the budget that the limits add
+     - 18.50 mW
+     - 37.5%
+   * - Total (leakage 0.96 mW of it)
+     - 49.36 mW
+     - 100%
+
+By unit, the buffer draws 12.25 mW, the engine 6.45 mW and the
+calendar 6.05 mW, almost all of it in their macros. The ingress draws
+4.89 mW, which is most of the logic's power: 1,825 of its flops are
+clocked in every cycle and change in fewer than 2% of them. They are the
+``accepted``, ``committed`` and ``limit`` registers of each service (1,792
+flops), and their clock pins and clock wiring draw about 2.9 mW. Every
+other unit draws under 0.5 mW. Cells that synthesis flattened are given to
+the units that read their outputs, in proportion to the loads, which
+places 7.8% of the power by rule and leaves none unplaced.
+
+The clock tree's buffers draw 1.96 mW and the 146 clock gates 0.06 mW.
+The flops' clock pins draw about 2.7 mW (an estimate, from each flip-flop
+type's energy per cycle with its other pins still). 5,304 of the slice's
+7,362 flops (72%) sit behind a clock gate. The gates of the per-service
+held words open in 0.1% of the cycles on average, those of the eight
+ingress entries in 3.6%, the input gate in 28.9%, and the threshold and
+configuration gates not at all in the window. Leakage is 0.96 mW, 94% of
+it in the macros. Of the cells, LVT (92%) leaks 36 uW and SLVT (8%) 22 uW.
+515 cells sit above the smallest drive of their function on paths with more
+than 100 ps of setup slack at SS, mostly inverters and buffers that repair
+added, but sizing them down would save about 0.007 mW.
+
+At the top, the logic outside the slices draws 4.80 mW in the window.
+1,192 of its 2,313 flops (52%) are gated, all in the assembler, with
+enables high in 7.5% of the cycles for the slot gates and 30% for the
+return gate. 639 ungated flops hold their value in 98% of the cycles or
+more, mostly the client skid words (8 x 41) and the configuration decoder
+(198), and draw about 1.06 mW of clock power. The top's logic sits below 1%
+of its power, since the slices count 98.8%.
+
+Levers
+~~~~~~
+
+The savings are estimates from the study's tables of run baseline_3, for one
+slice unless stated. None has been built or verified.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - Lever
+     - Saving
+     - Timing
+     - Area
+     - Verification
+   * - Gate each memory clock with its access enable (an ICG in each
+       memory wrapper)
+     - 18.6 mW a slice (38%), 149 mW in the block: 2.856 mW a clock pin
+       times the share of cycles in which its enable is low (0.70 to 1.00)
+     - The enable reaches the gate half a cycle earlier than the memory
+       input. The calendar's enable has 67 ps at its worst pin, and the
+       memory inputs need hold repair again
+     - Eight ICGx1 a slice, about 2.1 um2 (utilization 51.97% against 52%)
+     - The memory model ignores a clock without enable, so benches see no
+       change. A gate stuck on only costs power, which the mutant rules
+       replace by proof. Equivalence needs the gates mapped as clock
+       gates. The saving exists in the kit's model, and a real memory may
+       draw little clock energy when disabled
+   * - Clock gates over the ingress's per-service registers, one for each
+       16 services
+     - About 2.6 mW a slice (5%), 20 mW in the block: 2.89 mW of clock
+       power on 1,792 flops, of which each group of 16 services needs the
+       clock in about 11% of the cycles
+     - The enable joins a path from the client input; it must include the
+       reset
+     - Eight ICGx1, about 2.1 um2
+     - An RTL change in ``ssm_ingress``; the benches and equivalence
+       cover it, and the new enables are control mutants
+   * - One clock gate per service for those registers
+     - About 2.8 mW a slice
+     - As above
+     - 128 gates, 33.6 um2, utilization 52.19%, over the specification's
+       52%
+     - As above
+   * - Top: clock gates over the decoder's and the client skid words'
+       holding registers
+     - About 1.0 mW in the block (0.25%), of the 1.06 mW that they draw
+     - Small
+     - About 14 gates
+     - RTL change at the top
+   * - Size down cells with more than 100 ps of slack
+     - 0.007 mW
+     - Eats slack that hold and port budgets now use
+     - Frees 14 um2
+     - Equivalence only
+   * - SLVT to LVT where slack allows
+     - Under 0.02 mW (SLVT leaks 22 uW in all)
+     - Up to the slack of each path
+     - None
+     - Equivalence only
+   * - Drop the memory budget that the limits add to the Liberty power
+     - 18.5 mW a slice, 148 mW in the block, in the counted figure only
+     - None
+     - None
+     - Not ours to take: ``power.macro_mw`` is the specification's limit,
+       and the lock holds it
+
+With the first two levers the slice would count about 28 mW in the window,
+of which 18.5 mW is the memory budget of the limits. Every other lever
+saves less than 1% of the slice.
+
 Release 1.1
 -----------
 
@@ -1455,8 +1634,10 @@ every edge as a register with a synchronous reset would.
 In the top, the revision is a constant of the configuration decoder, which
 returns ``0x0000_0102`` for a read of top status register 1.
 
-The main sources stay those of release 1.2, which the sign-off lock holds,
-so make can still rebuild the 1.2 databases. The change is three patches in
+At the release commit the main sources stay those of release 1.2, which
+the sign-off lock then held, so make can still rebuild the 1.2 databases
+there. Main has since folded the patches in (section The power baseline
+before release 1.4). The change is three patches in
 ``eco/`` (RTL, reference models and benches), which ``make eco-source``
 applies to a copy of the sources, as at release 1.1. The slice bench run
 ``test=config,clear,alarm`` places one underrun at each edge from two before
@@ -1545,3 +1726,135 @@ and Via4 and above under ``[frozen]``, with goals of no cell added, removed,
 moved or resized. The run record metal_1 gives the trials and their
 figures, and section Release 1.3 of the integration notes what changes for
 the chip.
+
+The power baseline before release 1.4
+-------------------------------------
+
+Release 1.4 is to lower power at the same function on a new base layout.
+Its benches and models are held fixed while it runs, so the step before it
+moves the 1.3 function into the main sources, gives the known surviving
+mutants a test, and lays out and signs off the folded sources as the
+baseline that 1.4 is measured against. The baseline is not a release, and
+1.3 stays the released design.
+
+Sources
+~~~~~~~
+
+``rtl/``, ``tb/`` and ``model/`` are the 1.2 files with the model, RTL and
+bench patches of 1.3 applied in that order, byte for byte. The alarm stays
+as 1.3 wrote it, cleared through its next state, which is the slice's
+normal style since its reset is synchronous. A rewrite that set the alarm
+from the counter's increment would stop setting it once ``underruns``
+saturates, and no bench saturates that counter, so we kept the 1.3 text.
+The revision stays ``0x0000_0102``. The 1.3 bench runs
+(``slice_tb:config,clear,alarm`` and ``ssm_tb:alarm``) moved into the main
+design files.
+
+Build
+~~~~~
+
+The build of 1.3 on 1.2 leaves main with the patches: the 1.2 hash check,
+the ECO stages, the ECO levels and the checks that compared 1.3 with 1.2.
+On the new databases the 1.3 stages would name nets that now hold other
+logic (``net881``, ``net1046``), so they could not run there. They stay in
+commit 958075b, where a metal-only fix to the 1.3 silicon starts on a
+branch. Ports, pins, outline, floorplan, grid, bumps, spare islands and
+every flow setting stay those of 1.3. ``make handoff`` writes
+``build/handoff/power_baseline``, and the spare check runs with every spare
+free. Releases 1.2 and 1.3 were rebuilt from 958075b and equal their hash
+lists (run rebuild_2).
+
+Each level's sign-off file includes a common part
+(``signoff/LEVEL.common.toml``) and adds the power window. A second file a
+level (``signoff/LEVEL_whole_run.toml``) takes the whole workload run
+instead, and ``make signoff`` runs only its power check. The sign-off
+command counts a hardened slice at its own power only from a whole
+sign-off report, so at the top that run counts the top's own logic and
+``make signoff`` adds each slice at its whole-run figure.
+
+Power window
+~~~~~~~~~~~~
+
+The slice's workload run assigns every position of the calendar, primes
+the buffers while the 384 configuration writes run, feeds each client at
+its calendar rate, and starts the sequencer late enough that every service
+is visited once before the window. The window is the next whole
+multiframe, from 2,005.05 to 5,207.85 ns of a 5,391 ns run. The top's
+workload keeps its swap sweeps and primes the buffers after them, and its
+window is a whole multiframe from 51,450.6 to 54,650.0 ns of a 59,138 ns
+run. Both windows start at the edge where position 0 is sent. In steady
+traffic the slice's static drop is 0.41%, under its 0.5% share, so the grid
+is unchanged.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Draws made on the 1.3 slice with seeds 2 and 3 had left four survivors in
+logic that 1.3 did not change. The slice bench now kills three of them, in
+runs other than the workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Case that kills it
+   * - Ingress queue pop stuck at 1 for service 36 (``ssm_ingress.sv``)
+     - ``pairs`` in run ``test=odd,pairs``: two words of every service are
+       stored with no positions running, then one lap visits each service
+       twice, twice in rotated order, and a third round stores one word a
+       service, which the first visit must send and the second must not
+   * - Service 71's threshold reset to 2 (``ssm_engine.sv``)
+     - ``pairs`` as above, and ``config``, which reads all 256 threshold
+       addresses right after ready time
+   * - A buffer write that waits for every engine read, not only reads of
+       its own bank (``ssm_buffer.sv``)
+     - ``stream`` in run ``test=r1,stream``: 83 positions on consecutive
+       edges, 80 reading bank 0, with words for banks 1 to 3 accepted 28
+       edges before their positions
+   * - The order of the reset walk (``ssm_engine.sv``, ``ssm_calendar.sv``)
+     - None. The walk still writes every calendar word and state entry
+       within its 256 edges and ready time does not move, nothing reads the
+       memories during the walk, and a reset restarts it, so after ready
+       time no port can tell the orders apart. It stays listed.
+
+The extra draws were repeated on the folded sources with seeds 2 to 5 at
+both levels (runs mutants_slice_1 and mutants_top_1). In the slice, the new cases
+raised the catches from 29, 27, 30 and 28 of 30 to 30, 28, 30 and 29 (all
+20 of 20 in control logic). At the top, new cases in the thresholds run
+(every threshold written inverted and read back), in the test words (the
+upper half inverted by the running number) and in the counters run (eight
+words in a row in every service) raised the catches from 27, 29, 29 and 28
+of 30 to 30, 29, 30 and 29. The command's own draw catches 30 of 30 and 20
+of 20 in the slice and 30 of 30 and 19 of 20 at the top, as before. These
+survivors stay listed, with their reasons in the design review, rows U1 to
+U5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutant
+     - Why no bench run sees it
+   * - Slice, seed 3
+     - The reset walk's address order (two mutants)
+     - The order leaves no trace after ready time (above)
+   * - Slice, seed 5
+     - The clock inverted at the gate of one service's held lower half
+     - The register loads at the falling edge of the cycle in which the
+       even word is stored, and its only reader takes it at a later edge
+   * - Top, seed 2
+     - The walk's state write enable stuck on in one slice
+     - The walk writes the same zeros to the same entries a second time,
+       and nothing reads the state memory during the walk
+   * - Top, seed 3
+     - The clock inverted at the gate of write-queue entry 0 in one slice
+     - The entry loads the same row half a cycle early, and it is never
+       read before the next edge, because the ingress ready keeps the
+       queue to seven rows
+   * - Top, seed 5
+     - Bit 11 of the multiframe count stuck at 0
+     - Top status 0 shows it only from multiframe 2,048, about 7.0 million
+       cycles after reset, and the longest run is 266,000 cycles
+
+Mutants that invert a clock at a gate would show in a layout as a
+half-cycle path, which timing judges.
