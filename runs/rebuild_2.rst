@@ -7,7 +7,7 @@ the 1.3 release commit, on a clone with no lock folder beside it, so the
 sign-off lock check does not apply there (the lock now holds the folded
 sources).
 
-Commit 958075b was cloned into ``/var/cache/icefall/rebuild`` with an empty
+Commit 958075b was cloned into a folder of its own with an empty
 build folder and an empty HOME, and built with eight threads a tool::
 
     make handoff-slice handoff-top
