@@ -2,17 +2,50 @@
 #
 # The tree builder would put the SRAMs on a tree of their own, with a
 # latency of its own choosing. So their clock pins are taken off before the
-# tree is built and hung on the register tree afterwards.
+# tree is built and hung on the register tree afterwards. A macro clock pin
+# behind a clock gate stays on the gate's output, and the gate's clock pin
+# comes off instead. Each item is {macro pin root gate}, with an empty gate
+# for a pin that sat on the root itself.
 
 proc clock_detach_macros {root} {
     set detached {}
+    set gates 0
     foreach iterm [$root getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            lappend detached [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$root getName]]
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            lappend detached [list [$inst getName] [[$iterm getMTerm] getName] [$root getName] {}]
             $iterm disconnect
+            continue
         }
+        if {![string match ICG* [[$inst getMaster] getName]] || ![$iterm isInputSignal]} {
+            continue
+        }
+        set gated [[$inst getFirstOutput] getNet]
+        if {$gated eq "NULL"} {
+            continue
+        }
+        set loads {}
+        set macros_only 1
+        foreach load [$gated getITerms] {
+            if {[$load isOutputSignal]} {
+                continue
+            }
+            lappend loads $load
+            if {![[[$load getInst] getMaster] isBlock]} {
+                set macros_only 0
+            }
+        }
+        if {!$macros_only || [llength $loads] == 0} {
+            continue
+        }
+        foreach load $loads {
+            lappend detached [list [[$load getInst] getName] [[$load getMTerm] getName] [$root getName] \
+                [$inst getName]]
+        }
+        $iterm disconnect
+        incr gates
     }
-    puts "clock: [llength $detached] macro clock pins taken off [$root getName]"
+    puts "clock: [llength $detached] macro clock pins taken off [$root getName], $gates of them behind clock gates"
     return $detached
 }
 
@@ -107,9 +140,11 @@ proc clock_attach_macros {detached buffer advance {candidates 6}} {
     set dbu [$block getDbUnitsPerMicron]
     set master [$db findMaster $buffer]
     set pins_of {}
+    set gate_of {}
     foreach item $detached {
-        lassign $item inst_name pin_name root_name
+        lassign $item inst_name pin_name root_name gate
         dict lappend pins_of [list $inst_name $root_name] $pin_name
+        dict set gate_of [list $inst_name $pin_name] $gate
     }
     estimate_parasitics -placement
     set mean [clock_register_mean]
@@ -136,7 +171,19 @@ proc clock_attach_macros {detached buffer advance {candidates 6}} {
         $macro_net setSigType CLOCK
         [$driver getFirstOutput] connect $macro_net
         foreach pin $pins {
-            [$inst findITerm $pin] connect $macro_net
+            set gate [dict get $gate_of [list $inst_name $pin]]
+            if {$gate eq ""} {
+                [$inst findITerm $pin] connect $macro_net
+            } else {
+                set gate_inst [$block findInst $gate]
+                if {[string match *Y* [$inst getOrient]]} {
+                    $gate_inst setLocation [expr {$x + [$master getWidth]}] $y
+                } else {
+                    $gate_inst setLocation [expr {$x - [[$gate_inst getMaster] getWidth]}] $y
+                }
+                $gate_inst setPlacementStatus PLACED
+                [$gate_inst findITerm CLK] connect $macro_net
+            }
         }
         set input [$driver getFirstInput]
 

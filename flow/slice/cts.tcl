@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. common clock.tcl]
 source [file join [file dirname [info script]] bus_paths.tcl]
+source [file join [file dirname [info script]] .. common size_down.tcl]
 set stage_dir $out/cts
 stage_clear_figures $stage_dir
 
@@ -71,16 +72,20 @@ proc clock_worst_slew {} {
 # nearest the macro and all nets above them, that clocks the macro closest
 # to ADVANCE before the mean register while slowing the registers least and
 # keeping every slew of the branch under MAX_SLEW. OVERRIDES gives another
-# advance for the macros of some masters.
+# advance for the macros of some masters. A pin behind a memory clock gate
+# gets the gate between the feed and its pin buffer, so the aim still holds
+# at the macro pin and the gate's clock pin runs about 60 ps ahead of it.
 proc macro_clock_branches {detached buffer advance overrides max_slew {nearest 8}} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set master [$db findMaster $buffer]
     set pins_of {}
+    set gate_of {}
     foreach item $detached {
-        lassign $item inst_name pin_name root_name
+        lassign $item inst_name pin_name root_name gate
         dict lappend pins_of [list $inst_name $root_name] $pin_name
+        dict set gate_of [list $inst_name $pin_name] $gate
     }
     estimate_parasitics -placement
     set mean [clock_register_mean]
@@ -117,13 +122,34 @@ proc macro_clock_branches {detached buffer advance overrides max_slew {nearest 8
             lassign [[$inst findITerm $pin] getAvgXY] found pin_x pin_y
             set pin_tag [regsub -all {[^A-Za-z0-9]+} $pin _]
             set pin_buffer [odb::dbInst_create $block $master clkbuf_macro_${tag}_$pin_tag]
-            $pin_buffer setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
+            set buffer_y [expr {$pin_y - [$master getHeight] / 2}]
+            $pin_buffer setLocation $x $buffer_y
             $pin_buffer setPlacementStatus PLACED
             set pin_net [odb::dbNet_create $block clknet_macro_${tag}_$pin_tag]
             $pin_net setSigType CLOCK
             [$pin_buffer getFirstOutput] connect $pin_net
-            [$inst findITerm $pin] connect $pin_net
-            [$pin_buffer getFirstInput] connect $feed_net
+            set macro_pin [$inst findITerm $pin]
+            set gate [dict get $gate_of [list $inst_name $pin]]
+            if {$gate eq ""} {
+                $macro_pin connect $pin_net
+                [$pin_buffer getFirstInput] connect $feed_net
+            } else {
+                # The gate goes between the feed and the pin buffer, beside
+                # the buffer on the side away from the macro.
+                set gate_inst [$block findInst $gate]
+                set gated_net [[$gate_inst getFirstOutput] getNet]
+                $macro_pin disconnect
+                $macro_pin connect $pin_net
+                [$pin_buffer getFirstInput] connect $gated_net
+                [$gate_inst findITerm CLK] connect $feed_net
+                if {[string match *Y* [$inst getOrient]]} {
+                    $gate_inst setLocation [expr {$x + [$master getWidth]}] $buffer_y
+                } else {
+                    $gate_inst setLocation [expr {$x - [[$gate_inst getMaster] getWidth]}] $buffer_y
+                }
+                $gate_inst setPlacementStatus PLACED
+                lappend branch_nets $gated_net
+            }
             lappend branch_nets $pin_net
         }
         set input [$feed_buffer getFirstInput]
@@ -149,8 +175,20 @@ proc macro_clock_branches {detached buffer advance overrides max_slew {nearest 8
         set target [expr {$mean - $aim}]
         set best ""
         set best_score -1
+        # A gate before the pin buffers delays the branch, so nets higher up
+        # the tree come in, whose nearest pin may lie far from the macro. The
+        # feed buffer is tried at that pin and a third and two thirds of the
+        # way to the macro, which splits the wire between the two nets.
+        set places {}
         foreach net [dict values $tried] {
-            lassign [clock_net_nearest $net $x $y] distance pin_x pin_y
+            lassign [clock_net_nearest $net $x $y] distance near_x near_y
+            foreach share {0.0 0.33 0.67} {
+                lappend places [list $net [expr {round($near_x + ($x - $near_x) * $share)}] \
+                    [expr {round($near_y + ($y - $near_y) * $share)}]]
+            }
+        }
+        foreach place $places {
+            lassign $place net pin_x pin_y
             $feed_buffer setLocation $pin_x $pin_y
             $input connect $net
             estimate_parasitics -placement
@@ -248,7 +286,7 @@ set detached [clock_detach_macros $clock_root]
 clock_tree_synthesis -root_buf $cts(root) -buf_list $cts(buffers) -repair_clock_nets
 set_propagated_clock [all_clocks]
 macro_clock_branches $detached $cts(macro_buffer) $cts(macro_advance) $cts(port_macro_advance) \
-    $cts(max_slew) $cts(feed_candidates)
+    $cts(macro_branch_slew) $cts(feed_candidates)
 global_connect
 detailed_placement
 check_placement -verbose
@@ -290,6 +328,16 @@ set_max_transition $cts(max_slew) -clock_path [all_clocks]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# Size-down
+# The memory and ingress gates take the slice over 52% utilization, so cells
+# with plenty of setup slack give back area.
+estimate_parasitics -placement
+lassign [size_down_cells $size_down(setup_floor) $size_down(keep) $size_down(hold_floor) $size_down(max_slew)] \
+    sized saved
+stage_figure $stage_dir sized_down_cells $sized
+stage_figure $stage_dir sized_down_um2 [format %.1f $saved]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

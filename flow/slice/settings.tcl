@@ -107,10 +107,23 @@ set cts(wire_layer) M5
 # tree nets nearest it or from a net above them.
 set cts(max_slew) 50
 set cts(feed_candidates) 8
+# A memory clock gate sits between the feed and the pin buffers and delays
+# the branch by some 25 ps, so to keep the advance the feeds hang higher up
+# the tree, where the branch slew reads a few ps more. The macro branches
+# may reach 55 ps at SS, still 5 ps under the limit.
+set cts(macro_branch_slew) 55
 # slice_id reaches the write and chip enables of the calendars within the
 # cycle, so the calendars count among the port registers, which must stay
 # within 30 ps of the mean arrival. They run only 15 ps ahead.
 set cts(port_macro_advance) [list $macro_master(calendar) 15]
+
+# Size-down after the tree
+# Cells on paths with more than 100 ps of setup slack take a smaller drive
+# where setup keeps 75 ps, hold keeps 2 ps over the margin and the output
+# slew stays under 120 ps at SS.
+set size_down(setup_floor) 100
+set size_down(keep) 75
+set size_down(max_slew) 120
 
 # Setup repair after the tree
 # Detailed routing changes the slack little, so a small margin is enough.
@@ -132,6 +145,7 @@ set route(seed) 0
 # Every fakeram input needs about 50 ps of hold, and the flat run reads hold
 # inside a block 4 to 6 ps worse than the block alone.
 set hold_margin 8
+set size_down(hold_floor) [expr {$hold_margin + 2}]
 
 # Timing ECO
 # The routed layout is repaired where setup misses or hold falls under the

@@ -217,34 +217,48 @@ set strip_root [clock_run clk_strip $west [list [list $west_split $middle_y] [li
 set region_root [clock_run clk_region $east [list [list $east_split $middle_y] [list $gap_x $middle_y] \
     [list $gap_x $region_y] [list $region_x $region_y]]]
 set gates {}
+set strip_gates {}
 foreach iterm $sinks {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
         continue
     }
     lassign [scan_centre $inst] x y
-    if {[um $x] < $strip_east} {
+    set gate [string match ICG* [[$inst getMaster] getName]]
+    if {[um $x] < $strip_east && $gate} {
+        lappend strip_gates $inst
+    } elseif {[um $x] < $strip_east} {
         $iterm connect $strip_root
-    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    } elseif {$gate} {
         lappend gates $inst
     } else {
         $iterm connect $region_root
     }
 }
 
-# The clock gates get a driver of their own at their centre, which hangs
-# for now from the net before the region root.
-set sum_x 0.0
-set sum_y 0.0
-foreach inst $gates {
-    lassign [scan_centre $inst] x y
-    set sum_x [expr {$sum_x + [um $x]}]
-    set sum_y [expr {$sum_y + [um $y]}]
+# The clock gates of each side get a driver of their own at their centre,
+# which hangs for now from the net before the side's root. A gate on the
+# root net itself would drive its registers late and with a slow edge.
+proc clock_gate_driver {name gates input} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $gates {
+        lassign [scan_centre $inst] x y
+        set sum_x [expr {$sum_x + [um $x]}]
+        set sum_y [expr {$sum_y + [um $y]}]
+    }
+    set net [clock_buffer $name $::trunk_buffer [expr {$sum_x / [llength $gates]}] \
+        [expr {$sum_y / [llength $gates]}] $input]
+    foreach inst $gates {
+        [$inst findITerm CLK] connect $net
+    }
 }
-set gate_net [clock_buffer clk_gates $trunk_buffer [expr {$sum_x / [llength $gates]}] \
-    [expr {$sum_y / [llength $gates]}] [clock_input_net clk_region_[clock_run_length clk_region]]]
-foreach inst $gates {
-    [$inst findITerm CLK] connect $gate_net
+clock_gate_driver clk_gates $gates [clock_input_net clk_region_[clock_run_length clk_region]]
+set strip_drivers {}
+foreach inst $strip_gates {
+    set name clk_strip_gate_[llength $strip_drivers]
+    clock_gate_driver $name [list $inst] [clock_input_net clk_strip_[clock_run_length clk_strip]]
+    lappend strip_drivers [list $name $inst]
 }
 
 detailed_placement
@@ -260,7 +274,7 @@ puts "clock: [llength $hand_built] trunk and branch buffers"
 # Trees of the branches
 # The tree builder gets the two branch roots and the gated nets, and leaves
 # the trunk as it is.
-set gated_nets [lmap inst $gates { [$inst findITerm GCLK] getNet }]
+set gated_nets [lmap inst [concat $gates $strip_gates] { [$inst findITerm GCLK] getNet }]
 set tree_nets [lmap net [concat [list $strip_root $region_root] $gated_nets] { $net getName }]
 set_max_transition -clock_path $clock_slew_aim [get_clocks clk]
 clock_tree_synthesis \
@@ -272,14 +286,18 @@ estimate_parasitics -placement
 
 # Register groups
 set west_pins {}
+set west_gated_pins {}
 set region_pins {}
 set gated_pins {}
 foreach pin [top_register_clock_pins] {
     set inst [$block findInst [get_full_name [$pin instance]]]
     lassign [scan_centre $inst] x y
-    if {[um $x] < $strip_east} {
+    set gated [expr {[clock_gate_of $inst] ne ""}]
+    if {[um $x] < $strip_east && $gated} {
+        lappend west_gated_pins $pin
+    } elseif {[um $x] < $strip_east} {
         lappend west_pins $pin
-    } elseif {[clock_gate_of $inst] ne ""} {
+    } elseif {$gated} {
         lappend gated_pins $pin
     } else {
         lappend region_pins $pin
@@ -289,10 +307,12 @@ set slice_pins [get_pins [lmap name [concat $north_row $south_row] { string cat 
 
 # Clock gates
 # The gated registers sit one gate and one tree deeper than the free ones of
-# the region. Their driver moves up the branch to the net that brings the
-# two means closest.
+# the region. Their driver moves up the branch, from the region's root net
+# on, to the net that brings the two means closest. With the decoder's gate
+# among them, the gated registers ran early even from the net before the
+# root, so the root net is tried too.
 set gate_driver [[$block findInst clk_gates] findITerm A]
-set candidate [$gate_driver getNet]
+set candidate $region_root
 set best ""
 for {set level 0} {$level < $gate_search_depth && $candidate ne "NULL"} {incr level} {
     $gate_driver disconnect
@@ -311,17 +331,56 @@ $gate_driver connect $best
 estimate_parasitics -placement
 stage_figure $stage_dir gated_offset_ss_ps [format %.1f $best_gap]
 
+# The strip's gated registers are port registers, and each skid gate's tree
+# comes out a little different, so each gate has a driver of its own that
+# is searched the same way, against the free registers of the strip, but
+# only along the strip's own run, below the point where the strip's delay
+# buffers go in.
+set top_of_run [clock_input_net clk_strip_1]
+set strip_worst 0.0
+foreach item $strip_drivers {
+    lassign $item name gate
+    set gate_pins {}
+    foreach pin $west_gated_pins {
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        if {[clock_gate_of $inst] eq [$gate getName]} {
+            lappend gate_pins $pin
+        }
+    }
+    set gate_driver [[$block findInst $name] findITerm A]
+    set candidate $strip_root
+    set best ""
+    while {$candidate ne "NULL" && [$candidate getName] ne [$top_of_run getName]} {
+        $gate_driver disconnect
+        $gate_driver connect $candidate
+        estimate_parasitics -placement
+        set gap [expr {[mean_rise_arrival $gate_pins ss] - [mean_rise_arrival $west_pins ss]}]
+        puts [format "clock: %s from %s, %.1f ps after the free registers" [$gate getName] [$candidate getName] $gap]
+        if {$best eq "" || abs($gap) < abs($best_gap)} {
+            set best $candidate
+            set best_gap $gap
+        }
+        set candidate [clock_net_parent_net $candidate]
+    }
+    $gate_driver disconnect
+    $gate_driver connect $best
+    set strip_worst [expr {max($strip_worst, abs($best_gap))}]
+}
+estimate_parasitics -placement
+stage_figure $stage_dir strip_gated_offset_ss_ps [format %.1f $strip_worst]
+
 # Offsets
 # Every slice pin is launched earlier than the top registers by the slice's
 # own insertion delay. The latest of the three groups sets the aim, and the
 # others get delay buffers ahead of their root, the slices one at each tap.
 set aim [expr {max([mean_rise_arrival $slice_pins ss] + $insertion(ss), \
-    [mean_rise_arrival $west_pins ss], [mean_rise_arrival [concat $region_pins $gated_pins] ss])}]
+    [mean_rise_arrival [concat $west_pins $west_gated_pins] ss], \
+    [mean_rise_arrival [concat $region_pins $gated_pins] ss])}]
 puts [format "clock: aim %.1f ps at SS for the top registers" $aim]
 set taps [lmap column {0 1 2 3} { [$block findInst clk_tap${column}_[clock_run_length clk_tap$column]] findITerm A }]
 clock_delay_to_aim slices $taps $slice_pins $insertion(ss) $aim
-clock_delay_to_aim strip [list [[$block findInst clk_strip_[clock_run_length clk_strip]] findITerm A]] \
-    $west_pins 0 $aim
+clock_delay_to_aim strip [list [[$block findInst clk_strip_1] findITerm A]] \
+    [concat $west_pins $west_gated_pins] 0 $aim
 clock_delay_to_aim region [list [[$block findInst clk_region_1] findITerm A]] \
     [concat $region_pins $gated_pins] 0 $aim
 detailed_placement
@@ -394,17 +453,23 @@ for {set round 0} {$round < $port_hold_rounds} {incr round} {
         if {[get_full_name $port] in {clk scan_en}} {
             continue
         }
+        set margin $hold_margin
+        foreach pattern $gated_port_inputs {
+            if {[string match $pattern [get_full_name $port]]} {
+                set margin $gated_port_hold_margin
+            }
+        }
         set slack [port_hold_slack $port]
-        if {$slack < $hold_margin} {
-            lappend short [list $port $slack]
+        if {$slack < $margin} {
+            lappend short [list $port $slack $margin]
         }
     }
     if {[llength $short] == 0} {
         break
     }
     foreach item $short {
-        lassign $item port slack
-        set count [expr {max(1, int(ceil(($hold_margin - $slack) / $port_hold_step)))}]
+        lassign $item port slack margin
+        set count [expr {max(1, int(ceil(($margin - $slack) / $port_hold_step)))}]
         set name [regsub -all {[^A-Za-z0-9]+} [get_full_name $port] _]
         for {set index 0} {$index < $count} {incr index} {
             insert_buffer -buffer_cell $port_hold_buffer -net [get_nets -of_objects $port] \

@@ -128,9 +128,10 @@ set max_delay_buffers 24
 # Trees aim at 45 ps at SS, so that routing stays under the 60 ps allowed at
 # the clock pins.
 set clock_slew_aim 45
-# The gated trees of the assembler hang from the point of the region's branch
-# that brings them nearest the free registers, searched this many buffers up.
-set gate_search_depth 4
+# The gated trees of the assembler and the decoder hang from the point of the
+# region's branch that brings them nearest the free registers, searched from
+# the region's root net this many nets up.
+set gate_search_depth 5
 # The port registers' hold checks pay the derates on the whole latency, so
 # every input takes hold buffers. The margin is kept small to avoid padding
 # those further than routing needs.
@@ -143,6 +144,13 @@ set hold_recovery(setup_goal) 40.0
 set hold_recovery(guard) 3.0
 set port_hold_step 10.0
 set port_hold_rounds 3
+# The data inputs of the gated decoder and skid registers are padded to a
+# larger margin, because the flat run reads their hold about 6 ps worse than
+# the top alone and the gates move their capture clocks. cfg_in_valid and
+# cli_valid keep the common margin, since cfg_in_valid starts the top's worst
+# setup path.
+set gated_port_hold_margin 11
+set gated_port_inputs {cfg_in_data* cli_data* cli_sid* cli_sof* cli_eof*}
 
 # Clock measurements for the stages after the tree
 # An arrival is that of the rising edge at a pin, midway between its early
