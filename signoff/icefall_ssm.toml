@@ -15,3 +15,15 @@ report = "build/signoff/ssm_slice/report.json"
 [power]
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# Release 1.4 power goals in the window. macro_power_mw holds the eight
+# slices at the power of their own sign-off, so the rest is the top's own
+# logic.
+[[goal]]
+figure = "power_mw"
+max = 236.0
+
+[[goal]]
+figure = "top_logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 4.1
