@@ -114,6 +114,8 @@ include scripts/measure.mk
 
 # Clock-tree slew, pin orders and the bus plan's tables on the final layouts
 include scripts/handoff.mk
+# Clock gates held closed in patched copies of the RTL, run by hand
+include scripts/gates_closed.mk
 
 # Spare cells: their check and hand-off tables
 include scripts/spares.mk
