@@ -153,10 +153,9 @@ flow-guard-bad: $(SLICE_BUILD)/place/ssm_slice.odb
 
 # Hand-off
 # Every view of both levels, the flat timing reports, the pin orders and the
-# spare tables, in one folder with its SHA-256 list. The folded sources are
-# a baseline for the next release, not a release, so the folder is named
-# after the baseline.
-HANDOFF_NAME ?= power_baseline
+# spare tables, in one folder with its SHA-256 list. The release's own hash
+# list (signoff/release_1.4.sha256) comes from make release-sums.
+HANDOFF_NAME ?= release_1.4
 HANDOFF ?= $(BUILD)/handoff/$(HANDOFF_NAME)
 SLICE_VIEWS_OUT := ssm_slice.gds ssm_slice.lef ssm_slice_ss.lib ssm_slice_tt.lib ssm_slice_ff.lib ssm_slice.v \
     ssm_slice.spef ssm_slice_func.sdc ssm_slice_shift.sdc

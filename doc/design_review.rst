@@ -13,9 +13,11 @@ the serious faults that a reading of the release 1.3 plan found, and the
 files they name stay in the 1.3 release commit, 958075b. Rows P1 to P4 are
 those of the plan for the step before release 1.4, which folds the 1.3
 function into the sources and lays out a power baseline, and rows U1 to U5
-give the mutants of that step's extra draws that no bench run can see. Its
-minor
-points are taken up in the specification, section Release 1.3: a used tie
+give the mutants of that step's extra draws that no bench run can see.
+Rows 1.4-R1 to 1.4-R3 are the serious faults that a reading of the release
+1.4 plan found, and rows 1.4-U1 to 1.4-U3 the survivors and misses of its
+verification that the locked benches cannot see. The minor
+points of the release 1.3 plan are taken up in the specification, section Release 1.3: a used tie
 cell has no input, so the spare check asks only that it drive a load; the
 error read is a header-only status read sent after a good read of register
 4; and the new OR keeps off the path from ``slice_id``. Each row gives the
@@ -456,3 +458,86 @@ A bench run is named as ``bench:run`` (``ssm_tb`` is the top bench,
        266,000. It is a long counter of the kind the mutant bars allow
        for. Listed.
      - Top draw with seed 5 (run mutants_top_1)
+   * - 1.4-R1
+     - The plan balanced the tree to the macro pins behind the new memory
+       gates. The baseline clocks the macros ahead of the mean register
+       (about 40 ps, the calendars 15 ps) to spare hold buffers at the
+       memory inputs, and the step that builds this finds the macro pins on
+       the clock port's net, which they leave once the gate is in the
+       wrapper. Keeping the advance puts the gate's clock pin some 60 ps
+       ahead of the macro pin, which would leave the calendar enable, with
+       its ``slice_id`` compare, about 7 ps.
+     - high
+     - Each gate sits between its branch's feed buffer and the macro's pin
+       buffer, and the step finds the macro pins behind the gates. The
+       feed is chosen for the aim at the macro pin, tried at three points
+       towards the macro, with the macro branches allowed 55 ps of slew.
+       Every gate enable is timed at the gate pin. The calendar gates open
+       on the walk, the bank's position read and a held calendar request
+       for the bank, whatever slice it names, so ``slice_id`` stays at the
+       macro's own enable.
+     - Run release_9: gate pins 60 to 65 ps ahead of the macro pins;
+       calendar gate enables +351.7 and +354.7 ps and the calendar chip
+       enables +84.7 and +85.9 ps (baseline +67.1 ps); advance 19.4 and
+       22.3 ps at the calendars, 25.2 to 35.2 ps at the buffer banks and
+       19.3 ps at the state memory; 503 hold buffers against 522;
+       utilization 51.97% (``make memory-gates``)
+   * - 1.4-R2
+     - The skid words sit in the west strip, whose tree hangs every sink on
+       ``clk_strip`` and has no gated branch. A skid gate on that net would
+       drive its 41 flops directly, about 130 ps late with about 190 ps of
+       slew at SS, and these flops are port registers, which must stay
+       within 30 ps of the mean.
+     - high
+     - Each skid gate has a driver of its own on the strip's run, moved up
+       the run to the net that brings its registers nearest the strip's
+       free registers, above the strip's delay buffers. One driver for all
+       eight gates left the registers of port 4 30.0 ps late, because each
+       gate's tree comes out a little different. The gated trees are built
+       as the region's.
+     - Run release_9: port registers of the top within 19.9 ps of their
+       mean at SS; worst clock slew 49.1 ps at SS and 45.4 ps at TT;
+       SIGNOFF PASS at the top
+   * - 1.4-R3
+     - The top repairs input hold to 5 ps, the flat run reads the top's
+       inputs about 6 ps worse, and the new gates move the capture clocks of
+       exactly the closest flat hold ends (``cfg_in_data`` into the decoder,
+       ``cli_*`` into the skid words).
+     - high
+     - The data inputs of the gated registers (``cfg_in_data``,
+       ``cli_data``, ``cli_sid``, ``cli_sof``, ``cli_eof``) are padded to
+       11 ps at the port. ``cfg_in_valid`` and ``cli_valid`` keep 5 ps,
+       since ``cfg_in_valid`` starts the top's worst setup path.
+     - Run release_9: flat hold at FF +8.1 ps in both modes (baseline
+       +3.5 ps functional); the closest flat hold ends are again
+       ``cfg_in_data`` into the decoder; 1,423 port hold buffers against
+       857
+   * - 1.4-U1
+     - The skid gate of client port 5 held closed, and every top run
+       passes.
+     - none
+     - No test while the benches are locked. No top run stalls lane 5, so
+       port 5 never loads its skid word (the other ports load theirs 30 to
+       53 times). For the step after the release: flood client 5 until
+       slice 5's ingress fills, as the workload run floods service 5 of
+       slice 3, so that port 5 takes a word into its skid register. The
+       bench already checks every accepted word. Listed as a miss.
+     - ``make gates-closed`` (run gates_closed_1): 5 of 6 cases caught
+   * - 1.4-U2
+     - The calendar gate enables' request term stuck at 1 (``ssm_calendar``
+       line 51, banks 0 and 1), and every slice run passes.
+     - none
+     - No test can see it: the gate only opens more often, and the macro's
+       own chip enable still decides every access. The sign-off command
+       did not replace these two mutants by proof, because its proof
+       compares the gated macro clock pin, which does differ. The slice's
+       control draw catches 18 of 20 (at least 14 are needed). Listed.
+     - The command's draw on the 1.4 RTL (run gates_closed_1)
+   * - 1.4-U3
+     - The swap opcode sent down the request chain (``to_slice`` stuck at
+       1 in ``ssm_cfg_decoder``), and every top run passes.
+     - none
+     - Known since 1.3: every slice ignores the swap opcode, so no port of
+       the block sees the request. Listed.
+     - The command's draw on the 1.4 RTL (run gates_closed_1): 19 of 20 in
+       control logic

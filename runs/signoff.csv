@@ -24,19 +24,20 @@ icefall_ssm,bench_window_words_slice4,1024
 icefall_ssm,bench_window_words_slice5,1024
 icefall_ssm,bench_window_words_slice6,1024
 icefall_ssm,bench_window_words_slice7,1024
-icefall_ssm,cell_area_um2,1717.99
+icefall_ssm,cell_area_um2,1744.13
 icefall_ssm,core_area_um2,177477
 icefall_ssm,die_area_um2,178477
 icefall_ssm,excepted_endpoints,4
 icefall_ssm,exceptions,6
-icefall_ssm,hold_slack_ns,0.007643
+icefall_ssm,hold_slack_ns,0.008622
 icefall_ssm,max_delays_ns,0.941
 icefall_ssm,period_ns,0.941
-icefall_ssm,power_mw,399.696
-icefall_ssm,setup_slack_ns,0.054279
-icefall_ssm,synth_cells,5657
+icefall_ssm,power_mw,226.939
+icefall_ssm,setup_slack_ns,0.058312
+icefall_ssm,synth_cells,5385
 icefall_ssm,timed_endpoints,11734
-icefall_ssm,wire_length_um,128338
+icefall_ssm,top_logic_power_mw,4.03758
+icefall_ssm,wire_length_um,126478
 ssm_slice,bench_primed_words,914
 ssm_slice,bench_run_end_ns,5391.07
 ssm_slice,bench_run_start_ns,0
@@ -53,15 +54,16 @@ ssm_slice,bench_window_requests,0
 ssm_slice,bench_window_services,128
 ssm_slice,bench_window_start_ns,2005.05
 ssm_slice,bench_window_words_per_cycle,0.3012
-ssm_slice,cell_area_um2,4192.23
+ssm_slice,cell_area_um2,4192.76
 ssm_slice,core_area_um2,15519.7
 ssm_slice,die_area_um2,15939.6
 ssm_slice,excepted_endpoints,0
 ssm_slice,exceptions,2
-ssm_slice,hold_slack_ns,0.008273
+ssm_slice,hold_slack_ns,0.0079
 ssm_slice,period_ns,0.941
-ssm_slice,power_mw,49.3624
-ssm_slice,setup_slack_ns,0.054397
-ssm_slice,synth_cells,18702
-ssm_slice,timed_endpoints,31146
-ssm_slice,wire_length_um,192173
+ssm_slice,power_mw,27.8627
+ssm_slice,power_without_memory_budget_mw,9.36274
+ssm_slice,setup_slack_ns,0.050113
+ssm_slice,synth_cells,18688
+ssm_slice,timed_endpoints,31178
+ssm_slice,wire_length_um,192965

@@ -165,7 +165,7 @@ bus-plan-tables-bad:
 # SHA-256 of both levels' netlists, LEF and GDS, with paths relative to the
 # build folder. release-sums writes the list from BUILD, and
 # release-sums-check compares BUILD with it.
-RELEASE ?= 1.2
+RELEASE ?= 1.4
 RELEASE_SUMS ?= signoff/release_$(RELEASE).sha256
 
 .PHONY: release-sums release-sums-check release-sums-bad

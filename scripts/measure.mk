@@ -53,3 +53,10 @@ measure-bad:
 	    || ! grep -qx 'targets_failed 1' $(MEASURE_BAD)/targets.txt; then \
 	    echo "measure-bad: the bad layout was not rejected on its Vt mix alone"; exit 1; \
 	fi
+
+# Timing of the memory clock gates on the signed-off slice: each gate's clock
+# and its macro pin's, the advance on the mean register, and the setup slack
+# of the gate enable and of the macro's own enable
+.PHONY: memory-gates
+memory-gates:
+	$(PNR) scripts/memory_gates.tcl
