@@ -66,3 +66,4 @@ ci,ci_trial10,40ff079,,,,,,,,".ci/run on a clean clone beside the lock with an e
 signoff,baseline_3,06f8f04,0,0,7.6,0,0,,51.97,"make signoff of the power baseline on a clean clone beside the lock: PASS, 60 checks (25 steps), 97 minutes; SIGNOFF PASS ssm_slice (+54.4/+8.3 ps, 49.36 mW in the window, 49.45 whole run, IR 0.41%) and icefall_ssm (+54.3/+7.6 ps, 399.70 and 399.30 mW, IR 1.40%), records compared; flat func +57.9/+3.5 ps"
 ci,ci_trial11,ff9d262,,,,,,,,".ci/run on a clean clone of the final code commit beside the lock with an empty HOME, alone on the machine: 11 steps passed in 956 s"
 bench,gates_closed_1,2abedae,,,,,,,,"make gates-closed on the 1.4 RTL: 5 of 6 gates held closed fail the locked benches (slice 3 of 3, top 2 of 3); the skid gate of port 5 passes every run, because no run stalls lane 5; 6.0 minutes with make -j 2; own draws 30/30 and 18/20 in the slice (two calendar gate enables left), 30/30 and 19/20 at the top"
+layout,gates_layout_1,2abedae,0,0,7.9,0,0,4192.8,51.97,"1.4 layout trials in the working build: slice 4 trials (52.21% with ECO padding; size-down shrank the scan_en tree, electrical FAIL; 51.998%; macro branch slew 55 ps gives 51.97%), top 5 trials (strip gate drivers, port registers from 30.0 and 49.2 ps to 20.4 ps); slice SIGNOFF PASS with --record, 27.86 mW; top partial with --record, 226.94 mW, own logic 4.04 mW"
