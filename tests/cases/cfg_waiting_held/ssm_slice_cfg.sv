@@ -37,6 +37,7 @@ module ssm_slice_cfg #(
   output logic [7:0]  access_address,
   output logic [31:0] access_data,
   input  logic        access_grant,
+  output logic        access_held,
   input  logic [31:0] calendar_data_bank0,
   input  logic [31:0] calendar_data_bank1,
 
@@ -126,6 +127,11 @@ module ssm_slice_cfg #(
   assign access_write   = creq_out_op == OP_CALENDAR_WRITE;
   assign access_address = creq_out_addr;
   assign access_data    = creq_out_data;
+
+  // A calendar request held in the node, whichever slice it names. The
+  // calendar opens the bank's clock gate with it, ahead of the claim.
+  assign access_held = (creq_out_valid & ((creq_out_op == OP_CALENDAR_WRITE) | (creq_out_op == OP_CALENDAR_READ)))
+                     | calendar_waiting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -86,6 +86,31 @@ module ssm_ingress #(
   logic [6:0]             head_service;
   logic [4:0]             head_slot;
 
+  // The pointers and limits of each group of 16 services share one clock
+  // gate. Its enable is wider than the registers' own enables: a word in
+  // the input register, the queue's head and a freed row of a service of
+  // the group, whether or not the word is stored or the head written. The
+  // slice reset is synchronous, so the enable includes it.
+  localparam int GROUPS = (SERVICES + 15) / 16;
+
+  logic [GROUPS-1:0] group_clock;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic group_enable;
+
+    assign group_enable = !rst_n
+                        | (in_valid & (in_sid[6:4] == 3'(g)))
+                        | (write_valid & (head_service[6:4] == 3'(g)))
+                        | (free_valid & (free_service[6:4] == 3'(g)));
+
+    ssm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_enable),
+      .scan_en     (scan_en),
+      .gated_clock (group_clock[g])
+    );
+  end
+
   for (genvar s = 0; s < SERVICES; s++) begin : g_service
     logic [4:0]  accepted;
     logic [4:0]  committed;
@@ -93,7 +118,7 @@ module ssm_ingress #(
     logic [31:0] held;
     logic        held_clock;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge group_clock[s / 16]) begin
       if (!rst_n) begin
         accepted  <= 5'd0;
         committed <= 5'd0;
