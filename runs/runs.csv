@@ -67,3 +67,5 @@ signoff,baseline_3,06f8f04,0,0,7.6,0,0,,51.97,"make signoff of the power baselin
 ci,ci_trial11,ff9d262,,,,,,,,".ci/run on a clean clone of the final code commit beside the lock with an empty HOME, alone on the machine: 11 steps passed in 956 s"
 bench,gates_closed_1,2abedae,,,,,,,,"make gates-closed on the 1.4 RTL: 5 of 6 gates held closed fail the locked benches (slice 3 of 3, top 2 of 3); the skid gate of port 5 passes every run, because no run stalls lane 5; 6.0 minutes with make -j 2; own draws 30/30 and 18/20 in the slice (two calendar gate enables left), 30/30 and 19/20 at the top"
 layout,gates_layout_1,2abedae,0,0,7.9,0,0,4192.8,51.97,"1.4 layout trials in the working build: slice 4 trials (52.21% with ECO padding; size-down shrank the scan_en tree, electrical FAIL; 51.998%; macro branch slew 55 ps gives 51.97%), top 5 trials (strip gate drivers, port registers from 30.0 and 49.2 ps to 20.4 ps); slice SIGNOFF PASS with --record, 27.86 mW; top partial with --record, 226.94 mW, own logic 4.04 mW"
+rebuild,rebuild_3,958075b,,,,,,,,"1.2 and 1.3 rebuilt again from the release commit on a clone with no lock beside it, 4 threads, 10 min 46 s: both equal their hash lists (8 files each; the 1.3 list from main)"
+ci,ci_trial12,37b3c8a,,,,,,,,".ci/run on a clean clone of the first 1.4 release candidate beside the lock with an empty HOME, at low priority beside its sign-off run: 11 steps passed in 17 minutes"
