@@ -69,3 +69,4 @@ bench,gates_closed_1,2abedae,,,,,,,,"make gates-closed on the 1.4 RTL: 5 of 6 ga
 layout,gates_layout_1,2abedae,0,0,7.9,0,0,4192.8,51.97,"1.4 layout trials in the working build: slice 4 trials (52.21% with ECO padding; size-down shrank the scan_en tree, electrical FAIL; 51.998%; macro branch slew 55 ps gives 51.97%), top 5 trials (strip gate drivers, port registers from 30.0 and 49.2 ps to 20.4 ps); slice SIGNOFF PASS with --record, 27.86 mW; top partial with --record, 226.94 mW, own logic 4.04 mW"
 rebuild,rebuild_3,958075b,,,,,,,,"1.2 and 1.3 rebuilt again from the release commit on a clone with no lock beside it, 4 threads, 10 min 46 s: both equal their hash lists (8 files each; the 1.3 list from main)"
 ci,ci_trial12,37b3c8a,,,,,,,,".ci/run on a clean clone of the first 1.4 release candidate beside the lock with an empty HOME, at low priority beside its sign-off run: 11 steps passed in 17 minutes"
+signoff,release_9,37b3c8a,0,0,7.9,0,0,4192.8,51.97,"make signoff of the first 1.4 candidate on a clean clone beside the lock: FAIL, 1 of 60 checks (assertions-bad: its slice configuration case was the baseline's copy, fixed in ccfe4dc); SIGNOFF PASS ssm_slice (+50.1/+7.9 ps, 27.86 mW) and icefall_ssm (+58.3/+8.6 ps, 226.94 mW, own logic 4.04 mW), records compared; flat func +43.5/+8.1 ps; 104 minutes"
