@@ -476,7 +476,7 @@ A bench run is named as ``bench:run`` (``ssm_tb`` is the top bench,
        on the walk, the bank's position read and a held calendar request
        for the bank, whatever slice it names, so ``slice_id`` stays at the
        macro's own enable.
-     - Run release_9: gate pins 60 to 65 ps ahead of the macro pins;
+     - Run release_10: gate pins 60 to 65 ps ahead of the macro pins;
        calendar gate enables +351.7 and +354.7 ps and the calendar chip
        enables +84.7 and +85.9 ps (baseline +67.1 ps); advance 19.4 and
        22.3 ps at the calendars, 25.2 to 35.2 ps at the buffer banks and
@@ -495,7 +495,7 @@ A bench run is named as ``bench:run`` (``ssm_tb`` is the top bench,
        eight gates left the registers of port 4 30.0 ps late, because each
        gate's tree comes out a little different. The gated trees are built
        as the region's.
-     - Run release_9: port registers of the top within 19.9 ps of their
+     - Run release_10: port registers of the top within 19.9 ps of their
        mean at SS; worst clock slew 49.1 ps at SS and 45.4 ps at TT;
        SIGNOFF PASS at the top
    * - 1.4-R3
@@ -508,7 +508,7 @@ A bench run is named as ``bench:run`` (``ssm_tb`` is the top bench,
        ``cli_data``, ``cli_sid``, ``cli_sof``, ``cli_eof``) are padded to
        11 ps at the port. ``cfg_in_valid`` and ``cli_valid`` keep 5 ps,
        since ``cfg_in_valid`` starts the top's worst setup path.
-     - Run release_9: flat hold at FF +8.1 ps in both modes (baseline
+     - Run release_10: flat hold at FF +8.1 ps in both modes (baseline
        +3.5 ps functional); the closest flat hold ends are again
        ``cfg_in_data`` into the decoder; 1,423 port hold buffers against
        857

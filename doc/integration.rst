@@ -399,12 +399,12 @@ rate, where it has a whole period of 10 ns.
 Hand-off folder
 ---------------
 
-``make handoff`` builds ``build/handoff/power_baseline/`` from the
+``make handoff`` builds ``build/handoff/release_1.4/`` from the
 hand-off views of both levels, the flat timing of both routed levels, the
-pin orders and shapes and the spare tables, with a ``SHA256SUMS`` file. The
-baseline has the 1.3 function and the 1.3 pins on a new layout of both
-levels, and it is not a release: a chip takes 1.3 until release 1.4. The
-top GDS holds the slice GDS in each of its eight places, so it is complete
+pin orders and shapes and the spare tables, with a ``SHA256SUMS`` file.
+Release 1.4 has the 1.3 function and the 1.3 pins on a new layout of both
+levels. The power baseline before it had its own folder
+(``power_baseline``, commit 06f8f04) and was not a release. The top GDS holds the slice GDS in each of its eight places, so it is complete
 apart from the memories (see What rests on estimates).
 
 The folders of releases 1.2 and 1.3 are built on a clone of the 1.3
@@ -769,6 +769,43 @@ decode, and the hold of ``slice_id[2]`` (-5.9 ps at SS), whose claim feeds
 the alarm's clear. The minimum clock period is unchanged (867.7 ps at SS).
 Flat timing of the two 1.3 layouts equals that of 1.2 in both modes.
 
+Release 1.4
+-----------
+
+Release 1.4 has the function, registers, ports, pins and revision of
+release 1.3 (``0x0000_0102``), so software and the chip's netlist see no
+change, and software cannot tell 1.4 from 1.3. It is a new layout of both
+levels from the RTL with clock gates on the memories, on the ingress's
+per-service registers and on the top's configuration decoder and client
+skid words (Icefall-SSM specification, section Release 1.4). The
+floorplan, grid, bumps and spare islands are those of 1.3, every spare is
+free, and ``build/handoff/release_1.4`` holds the views, with
+``signoff/release_1.4.sha256`` listing both levels' netlists, LEF and GDS.
+
+In steady traffic the block draws 226.94 mW at TT in the power window,
+against 399.70 mW in the baseline and 395.13 mW that release 1.3 drew over
+its whole workload run. Each slice draws 27.86 mW, of which the memories'
+stated figure, which the limits add, is 18.5 mW, and the top's own logic
+4.04 mW. The static drop fell with the power: 0.21% in the slice and 0.79%
+above it on the worse rail (0.41% and 1.40% in the baseline). The chip's
+own power budget should take these figures with the caveats of section
+What rests on estimates, since most of the saving is in the memories'
+clock power, which rests on the kit's memory model.
+
+In scan shift every new gate is held open by ``scan_en``, so the memories
+see every clock edge and their own enables decide, as in 1.3. The scan
+chains keep their count and their ports. The slice's four chains are
+1,789 to 1,880 flops long (1.3: 1,808 to 1,856), so a load of the longest
+chain takes 1,880 shift cycles.
+
+The Liberty views keep every pin of 1.3. Arcs moved, because both levels
+were laid out anew, all within the port budgets of section Port budgets
+and loads. At SS the slice's minimum period went from 867.7 to 853.0 ps
+and the top's from 855.5 to 812.9 ps. The largest moves are the slice's
+clock to output of ``creq_out_op[1]`` (+85.0 ps at SS), the top's hold of
+``cfg_in_data[10]`` (+80.3 ps at SS, the padding of the gated decoder's
+inputs) and the top's setup of ``rst_n`` (-163.1 ps at SS).
+
 What rests on estimates
 -----------------------
 
@@ -833,7 +870,7 @@ Open items
 ----------
 
 Nothing was on the sign-off pending list at any release, and nothing is
-on it for the power baseline. These weaknesses are listed and not waived:
+on it for release 1.4. These weaknesses are listed and not waived:
 
 .. list-table::
    :header-rows: 1
@@ -858,21 +895,34 @@ on it for the power baseline. These weaknesses are listed and not waived:
      - Five, in the slice and the top
      - No port sees them (design review, rows U1 to U5). The sign-off
        command's own draws pass at both levels.
+   * - Slice control mutants
+     - 18 of 20 caught in 1.4 (limit 70%)
+     - Two hold a calendar gate's request term at 1, which only opens the
+       gate more often (design review, row 1.4-U2).
+   * - A skid gate held closed
+     - Port 5's is missed by every top run
+     - No top run stalls lane 5, so port 5 never loads its skid word
+       (design review, row 1.4-U1). Port 4's gate held closed is caught.
+   * - Memory clock advance
+     - 19.3 to 35.2 ps in 1.4 against an aim of 40 ps (calendars 19.4 and
+       22.3 ps, aim 15 ps)
+     - The gate delays each memory branch, and nets higher up the tree
+       exceed the branch slew aim. The slice needed fewer hold buffers than
+       the baseline all the same.
    * - Flat hold, functional
-     - +3.5 ps in the baseline, +7.4 ps in 1.2 and 1.3
-     - Positive, but the smallest hold margin of the block. The baseline
-       is a new layout of both levels, and its slice hold at sign-off is
-       +8.3 ps (1.3: +10.7 ps).
+     - +8.1 ps in 1.4, +3.5 ps in the baseline, +7.4 ps in 1.2 and 1.3
+     - Positive. The gated decoder's and skid words' data inputs are
+       padded to 11 ps at the top.
    * - Flat setup, functional
      - +11.5 ps in 1.0, +11.0 ps in 1.1, +28.6 ps in 1.2 and 1.3, +57.9 ps
-       in the baseline
-     - Positive. In 1.2 the route stages started to take out surplus hold
-       buffers on this path.
+       in the baseline, +43.5 ps in 1.4
+     - Positive. In 1.4 the worst path runs from ``cli_valid[4]`` into port
+       4's lane register.
    * - Spare cells
-     - 1.3 used 13 in the slice and 6 at the top; the baseline's are all
+     - 1.3 used 13 in the slice and 6 at the top; those of 1.4 are all
        free
-     - A metal-only change on the baseline's layout would start from new
-       net names, as section Release 1.3 describes for 1.2.
+     - A metal-only change on the 1.4 layout would start from new net
+       names, as section Release 1.3 describes for 1.2.
 
 The sign-off command's antenna check is not applicable at either level,
 because the kit has no antenna rules. Its LEF files give no antenna ratios

@@ -1089,7 +1089,8 @@ up 394.90 mW of the top's 399.70 mW, and the top's own logic draws 4.80 mW.
 annotated activity of both levels, with the worst slack through each cell
 from a timing session at SS, and writes ``build/power_study/LEVEL.txt``.
 The figures below come from it, in the window, and the tables of run
-baseline_3 are kept in ``doc/power``.
+baseline_3 are kept in ``doc/power``, those of release 1.4 in
+``doc/power/release_1.4``.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -1858,3 +1859,378 @@ U5:
 
 Mutants that invert a clock at a gate would show in a layout as a
 half-cycle path, which timing judges.
+
+Release 1.4
+-----------
+
+Release 1.4 lowers the power in steady traffic at the function, ports and
+revision (``0x0000_0102``) of release 1.3. It adds clock gates where the
+baseline's study found registers and memories clocked in cycles that do
+not use them, and lays out both levels anew from synthesis. Its figures are
+read in the window of the power baseline (run baseline_3, commit 06f8f04),
+and the benches, models and limits are those of the baseline, held by the
+sign-off lock.
+
+Clock gates
+~~~~~~~~~~~
+
+Every new gate is an instance of ``ssm_clock_gate`` (an ``ICGx1``), like
+the gates already in the design. The slice has 162 gates (146 before), the
+top 14 (5 before).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Gate
+     - Clocks
+     - Enable
+   * - Buffer bank ``b`` (4)
+     - one 256x64 macro
+     - The bank's own chip enable: a read or a granted write of bank ``b``
+   * - Calendar bank ``b`` (2)
+     - one 256x32 macro
+     - The walk, a position read of bank ``b``, or a calendar request for
+       bank ``b`` held in the configuration node (``access_held``),
+       whatever slice it names
+   * - State memory read and write (2)
+     - the ``rclk`` and ``wclk`` pins of the 128x64 register file
+     - The read enable (a position with an assigned service in T2) and the
+       write enable (T3 write-back or the walk)
+   * - Ingress group ``g`` (8)
+     - ``accepted``, ``committed`` and ``limit`` of services ``16g`` to
+       ``16g+15`` (224 flops)
+     - Reset, a word of the group in the input register, the queue's head
+       of the group, or a freed row of the group
+   * - Configuration decoder (1)
+     - every decoder register but ``cfg_in_ready`` (197 flops)
+     - Reset, ``cfg_in_valid``, or any state other than ``RECEIVE``
+   * - Skid word of client port ``k`` (8)
+     - the port's 41-bit skid word
+     - The skid load (lane stalled and a word accepted)
+
+A gate enable may be wider than the loads it covers, because each register
+or macro keeps its own enable and the gate only stops edges that would not
+change it. The memory models ignore an edge with the chip enable low, so
+no port can tell a gated memory from an ungated one. The calendar gates
+leave out the ``slice_id`` compare and the grant on purpose: their clock
+pins run some 60 ps ahead of the macro pins, and the compare stays only at
+the macro's chip enable, where it had 67 ps in the baseline. In the decoder,
+``chain_valid`` and ``chain_data`` no longer follow the response chain while
+the decoder waits in ``RECEIVE``, but they are read only in ``SLICE`` and
+are loaded again in ``DECODE``, so the answers are unchanged. Both levels
+reset synchronously, so every gate in front of registers with a reset
+opens on reset. In the skid word the load enable moved into the gate, so
+its flops lost their hold multiplexers.
+
+In shift mode every gate is held open by ``scan_en``, the memory gates
+too. A memory then sees every clock edge, as in release 1.3, and its own
+chip and write enables decide as before, so shifted values can write a
+memory exactly where 1.3 let them and nowhere else. We did not close the
+memory gates during shift (``SE`` tied low), which would have saved shift
+power, because the enables would then be timed from shifting flops in shift
+mode, and keeping the shift behaviour of 1.3 needs no argument about which
+writes a closed gate suppresses. The sign-off command times the gated
+memories in shift mode and found them met.
+
+Layout
+~~~~~~
+
+The layouts keep the pins, outline, floorplan, grid, bumps and spare
+islands of 1.3. The flow changed only where the gates needed it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - Slice: each memory gate sits between its macro's feed buffer and
+       pin buffer, and the clock tree step finds the macro pins behind the
+       gates
+     - The macro pins left the clock port's net, and the baseline's early
+       memory clock must hold at the macro pin
+   * - Slice: the feed buffer is tried at its tree net's nearest pin and a
+       third and two thirds of the way to the macro; macro branches may
+       reach 55 ps of slew at SS (``cts(macro_branch_slew)``; the tree
+       keeps 50)
+     - The gate delays the branch by about 25 ps, so the feeds must hang
+       higher up the tree, whose nets are far from the macros
+   * - Slice: cells with more than 100 ps of setup slack take the smallest
+       drive that keeps 75 ps of setup, 10 ps of hold and 120 ps of slew
+       (``flow/common/size_down.tcl``, 359 cells, 18.2 um2)
+     - The sixteen gates and their trees take about 4 um2 and the slice
+       had 4.7 um2 left under 52%
+   * - Slice: the routed ECO pads only ends under the hold margin
+       (``-hold_missed_only``)
+     - Two shift ends 0.3 ps short on the gated layout made the repair pad
+       243 other ends (19 um2), past 52%
+   * - Top: each skid gate has a driver of its own on the strip's run,
+       searched for the strip's mean below the strip's delay buffers
+     - The strip's sinks all hung on ``clk_strip``, and with one driver for
+       the eight gates port 4's skid registers were 30.0 ps late
+   * - Top: the region's gated driver is searched from the region's root
+       net on, five nets deep (``gate_search_depth``)
+     - With the decoder's gate among them, the gated registers ran 31.8 ps
+       early from the first net the baseline tried
+   * - Top: the data inputs of the gated registers (``cfg_in_data``,
+       ``cli_data``, ``cli_sid``, ``cli_sof``, ``cli_eof``) are padded to
+       11 ps of hold at the port (``gated_port_hold_margin``)
+     - The flat run reads the top's inputs about 6 ps worse than the top
+       alone, and the gates moved the capture clocks of its closest hold
+       ends
+
+The memory clocks keep most of their advance. The table gives them from
+the signed-off slice at SS (``make memory-gates``, run release_10). The
+calendars meet their 15 ps, and the other memories come 5 to 21 ps short
+of 40 ps, because the nets higher up the tree read over 55 ps of slew
+with a feed on them. The slice still needed fewer hold buffers than the
+baseline (503 against 522).
+
+.. list-table:: Memory clocks in the slice, SS (run release_10)
+   :header-rows: 1
+
+   * - Memory
+     - Gate clock pin
+     - Macro pin
+     - Ahead of the mean register (681.6 ps)
+     - Gate enable slack
+     - Macro enable slack
+   * - Buffer banks 0 to 3
+     - 585.2 to 593.6 ps
+     - 646.4 to 656.4 ps
+     - 25.2 to 35.2 ps (aim 40)
+     - +99.3 to +151.2 ps
+     - +153.9 to +212.6 ps
+   * - Calendar banks 0 and 1
+     - 597.5 and 599.6 ps
+     - 659.2 and 662.2 ps
+     - 22.3 and 19.4 ps (aim 15)
+     - +354.7 and +351.7 ps
+     - +84.7 and +85.9 ps (baseline +67.1)
+   * - State memory, read and write
+     - 599.0 ps
+     - 662.2 ps
+     - 19.3 ps (aim 40)
+     - +412.2 and +497.2 ps
+     - +467.2 and +552.4 ps
+
+Power
+~~~~~
+
+.. list-table:: Power in the window and over the whole run (runs baseline_3 and release_10)
+   :header-rows: 1
+
+   * - Figure
+     - Baseline
+     - Release 1.4
+     - Goal
+   * - Slice ``power_mw``, window
+     - 49.36 mW
+     - 27.86 mW
+     - at most 29.0 mW
+   * - Slice without the memory budget, window
+     - 30.86 mW
+     - 9.36 mW
+     - at most 10.5 mW
+   * - Top's own logic, window
+     - 4.80 mW
+     - 4.04 mW
+     - at most 4.1 mW
+   * - Block ``power_mw``, window
+     - 399.70 mW
+     - 226.94 mW
+     - at most 236 mW
+   * - Block without the memory budget, window
+     - 251.70 mW
+     - 78.94 mW
+     -
+   * - Slice and block, whole workload run
+     - 49.45 and 399.30 mW
+     - 27.50 and 223.21 mW (the top's own logic 3.19 mW)
+     -
+
+The four goals stand as ``[[goal]]`` entries in ``signoff/ssm_slice.toml``
+and ``signoff/icefall_ssm.toml``. The sign-off still adds the
+specification's memory budget (18.5 mW a slice, 148 mW in the block) on
+top of the memories' Liberty power, so that part of each figure cannot
+move. Of the slice's saving of 21.50 mW, 18.58 mW is in the memories'
+Liberty power. That part is an estimate: it rests on the kit's memory
+model, which charges 1.345 pJ on every clock edge and nothing on an edge
+that a gate stops. A real memory may draw less when disabled, and then the
+gates would save less. The rest of the saving, 2.92 mW a slice, is in cells
+of the kit's library.
+
+.. list-table:: Slice power by class, in the window (``make power-study``)
+   :header-rows: 1
+
+   * - Class
+     - Baseline
+     - Release 1.4
+   * - Clock tree (buffers, inverters and clock gates)
+     - 2.03 mW
+     - 1.08 mW
+   * - Sequential
+     - 3.19 mW
+     - 1.07 mW
+   * - Combinational
+     - 1.87 mW
+     - 2.01 mW
+   * - Memories, by their Liberty (an estimate)
+     - 23.78 mW
+     - 5.20 mW
+   * - Memories, the budget that the limits add
+     - 18.50 mW
+     - 18.50 mW
+   * - Total (leakage)
+     - 49.36 mW (0.96 mW)
+     - 27.86 mW (0.97 mW)
+
+.. list-table:: Slice power by unit, in the window, without the memory budget
+   :header-rows: 1
+
+   * - Unit
+     - Baseline
+     - Release 1.4
+   * - Buffer (4 macros)
+     - 12.25 mW
+     - 2.45 mW
+   * - Engine (state memory)
+     - 6.45 mW
+     - 2.50 mW
+   * - Calendar (2 macros)
+     - 6.05 mW
+     - 1.17 mW
+   * - Ingress
+     - 4.89 mW
+     - 1.85 mW
+   * - Client and return feeds
+     - 0.79 mW
+     - 0.93 mW
+   * - Configuration node, own logic and spares
+     - 0.44 mW
+     - 0.46 mW
+
+The memory gates open as often as their memories are used: the active
+calendar bank and both state memory ports in 30.1% of the cycles (one
+position every 3.32 cycles), the buffer banks in 11.7% to 17.0%, and the
+inactive calendar bank not at all. The macros' clock pins draw 4.27 mW
+(22.85 mW before). The ingress group gates open in 5.9% to 7.9% of the
+cycles, and the ingress's clock and register power fell from 4.37 mW to
+1.33 mW. The feeds, which hold no gate, drew 0.14 mW more. The 359 cells
+sized down for area save too little to show, as the baseline's study found
+(under 0.01 mW).
+
+.. list-table:: Top power by unit, in the window (own logic)
+   :header-rows: 1
+
+   * - Unit
+     - Baseline
+     - Release 1.4
+   * - Configuration decoder
+     - 0.42 mW
+     - 0.02 mW
+   * - Client ports
+     - 2.03 mW
+     - 1.57 mW
+   * - Assembler
+     - 2.04 mW
+     - 1.98 mW
+   * - Sequencer, reset synchronizer, own logic and spares
+     - 0.30 mW
+     - 0.47 mW
+   * - Total
+     - 4.80 mW
+     - 4.04 mW
+
+The decoder gate and the skid gates stayed closed through the window,
+since no configuration runs there and no lane stalls. The top's clock tree
+grew by 45 buffers for the eight skid drivers and the gated trees, and the
+padding of the gated data inputs added 566 port hold buffers in the clock
+tree stage, so the sequencer, the reset synchronizer and the top's own
+cells drew 0.16 mW more. The top's own logic ends 0.06 mW under its goal.
+
+Slack
+~~~~~
+
+.. list-table:: Slack at sign-off and flat (runs baseline_3 and release_10)
+   :header-rows: 1
+
+   * - Figure
+     - Baseline
+     - Release 1.4
+   * - Slice setup and hold
+     - +54.4 and +8.3 ps
+     - +50.1 and +7.9 ps
+   * - Top setup and hold
+     - +54.3 and +7.6 ps
+     - +58.3 and +8.6 ps
+   * - Flat setup at SS and hold at FF, functional
+     - +57.9 and +3.5 ps
+     - +43.5 and +8.1 ps
+   * - Flat setup at SS and hold at FF, shift
+     - +224.7 and +6.4 ps
+     - +287.9 and +8.1 ps
+   * - Slice utilization
+     - 51.97%
+     - 51.97%
+
+The release gave up 4.3 ps of setup in the slice and 14.4 ps of flat
+functional setup, whose worst path now runs from ``cli_valid[4]`` into the
+lane register of client port 4. The flat functional hold rose from +3.5 to
++8.1 ps, because the gated registers' data inputs are padded to 11 ps.
+
+Verification
+~~~~~~~~~~~~
+
+The locked benches pass at both levels on the RTL and on the final
+netlists. The sign-off command's mutant draw catches 30 of 30 and 18 of 20
+in control logic in the slice, and 30 of 30 and 19 of 20 at the top. Two of
+the slice's control mutants hold a calendar gate's request term at 1, so
+the gate opens more often. No port can see that, since the macro's chip
+enable still decides the access, and the command did not replace them by
+proof, because its proof compares the gated clock pin itself. The table of
+levers above expected that proof to take such mutants, and it does not.
+Both are listed in the design review (row 1.4-U2).
+
+``make gates-closed`` holds one gate closed in a patched copy of the RTL
+and runs the locked bench of its level, which must fail on its own
+verdict or on an assertion. It is run by hand, not in ``make signoff``
+(run gates_closed_1, six minutes with two jobs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate held closed
+     - Level
+     - Runs that fail
+   * - Buffer bank 1
+     - slice
+     - 11 of 12 (``test=loop`` sends a wrong word first)
+   * - State memory write
+     - slice
+     - 12 of 12 (the fill assertion in ``ssm_engine``)
+   * - Ingress group 3 (services 48 to 63)
+     - slice
+     - 9 of 12
+   * - Configuration decoder
+     - top
+     - 11 of 11
+   * - Skid word of port 4
+     - top
+     - 2 of 11 (``test=workload`` and ``test=counters``)
+   * - Skid word of port 5
+     - top
+     - none: no top run stalls lane 5, so port 5 never loads its skid word.
+       It is listed as a miss (design review, row 1.4-U1) with the case for
+       the step after the release.
+
+The equivalence checker proves the slice's synthesized netlist (``make
+equivalence-slice``) and its placed netlist (``make
+equivalence-slice-place``, in CI) equal to the RTL. The reference and the
+netlist hold the same 162 ``ICGx1`` cells, which the checker reads from the
+kit's Liberty as integrated clock gates (``latch_posedge_precontrol``).
+The sign-off command proves every register's clock and every macro pin,
+the gated macro clocks included, equal between the synthesized and the
+final netlists at both levels. Coverage stays at 235 of 235 lines and 110 of 110
+branches in the slice, and 483 of 483 and 239 of 239 at the top.

@@ -1,5 +1,5 @@
 Releases 1.2 and 1.3 rebuilt from their release commit again (rebuild_3)
-=======================================================================
+========================================================================
 
 Release 1.4 changes the RTL, the flow and the benches' lock, so the 1.3
 release commit was rebuilt once more to show that it still builds as

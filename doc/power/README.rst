@@ -1,11 +1,26 @@
-Power study tables of the baseline
-==================================
+Power study tables
+==================
 
 Generated files: ``make power-study`` (``scripts/power_study.py`` with the
-timing session ``scripts/power_slack.tcl``) wrote ``ssm_slice.txt`` and
-``icefall_ssm.txt`` in run baseline_3, the clean-clone ``make signoff`` of
-the power baseline, from the sign-off folders of both levels
+timing session ``scripts/power_slack.tcl``) writes ``ssm_slice.txt`` and
+``icefall_ssm.txt`` from the sign-off folders of both levels
 (``build/signoff/ssm_slice`` and ``build/signoff/icefall_ssm``) and the
 finished layouts. Every figure is in the power window, one multiframe of
-steady traffic in the workload run. The specification's section Power
-reads them and sets out the levers.
+steady traffic in the workload run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Layout
+     - Run
+   * - ``doc/power``
+     - the power baseline, commit 06f8f04
+     - baseline_3
+   * - ``doc/power/release_1.4``
+     - release 1.4
+     - release_10
+
+The specification reads them in section Power, which sets out the levers,
+and in section Release 1.4, which sets the release beside the baseline by
+class and by unit.
