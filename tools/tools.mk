@@ -13,6 +13,9 @@ SYNTH_SCRIPT = tools/synth.tcl
 PNR_THREADS ?= 4
 PNR = laypnr -threads $(PNR_THREADS) -no_init -no_splash -exit
 
+# Hook of the routed ECO's hold repair (flow/slice/eco.tcl)
+export HOLD_REPAIR_HOOK := $(abspath tools/hold_repair.tcl)
+
 # Simulation
 SIM_THREADS ?= 4
 SIM = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
