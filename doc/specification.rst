@@ -1961,8 +1961,8 @@ islands of 1.3. The flow changed only where the gates needed it:
        (``flow/common/size_down.tcl``, 359 cells, 18.2 um2)
      - The sixteen gates and their trees take about 4 um2 and the slice
        had 4.7 um2 left under 52%
-   * - Slice: the routed ECO pads only ends under the hold margin
-       (``-hold_missed_only``)
+   * - Slice: the routed ECO pads only ends under the hold margin (the
+       router's own procedure for it is a hook in ``tools/``)
      - Two shift ends 0.3 ps short on the gated layout made the repair pad
        243 other ends (19 um2), past 52%
    * - Top: each skid gate has a driver of its own on the strip's run,

@@ -78,7 +78,7 @@ check-floorplan-bad:
 # Clock tree, routing, ECO and fill of the slice, and its hand-off views
 SLICE_CTS_FLOW := $(SLICE_COMMON) flow/slice/cts.tcl flow/slice/bus_paths.tcl
 SLICE_ROUTE_FLOW := $(SLICE_COMMON) flow/slice/route.tcl flow/slice/bus_paths.tcl
-SLICE_ECO_FLOW := $(SLICE_COMMON) flow/slice/eco.tcl flow/slice/bus_paths.tcl
+SLICE_ECO_FLOW := $(SLICE_COMMON) flow/slice/eco.tcl flow/slice/bus_paths.tcl $(HOLD_REPAIR_HOOK:$(CURDIR)/%=%)
 SLICE_FINISH_FLOW := $(SLICE_COMMON) flow/slice/finish.tcl flow/slice/bus_paths.tcl
 SLICE_VIEWS_FLOW := $(SLICE_COMMON) flow/slice/views.tcl
 SLICE_HANDOFF := $(SLICE_BUILD)/handoff

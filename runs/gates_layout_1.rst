@@ -23,7 +23,7 @@ Slice
        against the 8 ps margin and padded 243 other ends. Utilization
        51.96% after the tree, 52.08% routed and 52.21% finished
        (``check_floorplan`` FAIL)
-     - The ECO pads only ends that miss (``-hold_missed_only``); a
+     - The ECO pads only ends that miss (a hook of the router's); a
        size-down step after the tree; each feed tried at three points
    * - 2: with the size-down
      - 522 cells sized down (46.8 um2), 51.81% finished. The slice's

@@ -47,16 +47,25 @@ proc eco_misses {setup_margin hold_margin} {
 # Feedthroughs are padded to zero slack alone. Their SS setup budget leaves
 # no room for hold buffers, and flat timing runs them between top registers,
 # so the margin for flat timing does not concern them.
-# Only the ends under the margin are padded. Left to itself, the repair
-# also pads ends that meet hold narrowly, which took 243 buffers (19 um2)
-# for two shift ends 0.3 ps short on the gated layout.
+# Only the ends under the margin are padded. A tool set whose repair also
+# pads ends that meet hold narrowly gives its own procedure
+# (HOLD_REPAIR_HOOK): on the gated slice such padding took 243 buffers
+# (19 um2) for two shift ends 0.3 ps short.
+if {[info exists ::env(HOLD_REPAIR_HOOK)] && $::env(HOLD_REPAIR_HOOK) ne ""} {
+    source $::env(HOLD_REPAIR_HOOK)
+} else {
+    proc repair_hold_misses {margin} {
+        repair_timing -hold -hold_margin $margin
+    }
+}
+
 proc eco_repair_hold {margin} {
     set from [all_inputs -no_clocks]
     set to [all_outputs]
     set_false_path -hold -from $from -to $to
-    repair_timing -hold -hold_margin $margin -hold_missed_only
+    repair_hold_misses $margin
     unset_path_exceptions -hold -from $from -to $to
-    repair_timing -hold -hold_margin 0 -hold_missed_only
+    repair_hold_misses 0
 }
 
 proc eco_extract {} {
