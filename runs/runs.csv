@@ -72,3 +72,5 @@ ci,ci_trial12,37b3c8a,,,,,,,,".ci/run on a clean clone of the first 1.4 release 
 signoff,release_9,37b3c8a,0,0,7.9,0,0,4192.8,51.97,"make signoff of the first 1.4 candidate on a clean clone beside the lock: FAIL, 1 of 60 checks (assertions-bad: its slice configuration case was the baseline's copy, fixed in ccfe4dc); SIGNOFF PASS ssm_slice (+50.1/+7.9 ps, 27.86 mW) and icefall_ssm (+58.3/+8.6 ps, 226.94 mW, own logic 4.04 mW), records compared; flat func +43.5/+8.1 ps; 104 minutes"
 signoff,release_10,f727b8d,0,0,7.9,0,0,4192.8,51.97,"make signoff of release 1.4 on a clean clone beside the lock: PASS, 60 checks (25 steps), 106 minutes; SIGNOFF PASS ssm_slice (+50.1/+7.9 ps, 27.86 mW in the window, 9.36 without the memory budget, 27.50 whole run, IR 0.21%) and icefall_ssm (+58.3/+8.6 ps, 226.94 and 223.21 mW, own logic 4.04 mW, IR 0.79%), records and goals compared; flat func +43.5/+8.1 ps; make handoff 38 files, release_1.4.sha256 written, release-sums-check PASS"
 ci,ci_trial13,e24b2ca,,,,,,,,".ci/run on a clean clone of the release 1.4 documents commit beside the lock with an empty HOME, alone on the machine: 11 steps passed in 871 s"
+rebuild,rebuild_4,3d6cdf8,,,,,,,,"release 1.4 rebuilt on a clean clone of main after the ECO hold repair moved into the tool set's hook, 8 threads, 6 min 53 s: 8 of 8 files equal signoff/release_1.4.sha256"
+ci,ci_trial14,3d6cdf8,,,,,,,,".ci/run on a clean clone of the last code commit beside the lock with an empty HOME, beside the rebuild_4 build for its first 7 minutes: 11 steps passed in 860 s"
