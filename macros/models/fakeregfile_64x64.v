@@ -1,0 +1,40 @@
+// Behavioural model of the fakeregfile_64x64 macro, written for this project
+module fakeregfile_64x64 (
+  rclk,
+  ren_in,
+  raddr_in,
+  rdata_out,
+  wclk,
+  wen_in,
+  waddr_in,
+  wdata_in,
+  wmask_in
+);
+
+  input             rclk;
+  input             ren_in;
+  input      [5:0]  raddr_in;
+  output reg [63:0] rdata_out;
+  input             wclk;
+  input             wen_in;
+  input      [5:0]  waddr_in;
+  input      [63:0] wdata_in;
+  input      [63:0] wmask_in;
+
+  reg [63:0] memory [0:63];
+
+  // A mask bit of 1 writes that bit.
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // A read of the address written at the same edge returns the old word.
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule
