@@ -47,6 +47,12 @@ set_design_rules -same_polarity
 
 # Design
 set read_options [list -top $top]
+# defines=NAME=VALUE,NAME=VALUE: the build's defines (size, memories, names)
+if {[info exists option(defines)] && $option(defines) ne ""} {
+    foreach define [split $option(defines) ,] {
+        lappend read_options -define $define
+    }
+}
 if {[info exists option(blackbox)]} {
     lappend read_options -blackbox $option(blackbox)
 }

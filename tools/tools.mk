@@ -44,7 +44,8 @@ SIM_ASSERTION_FAILED = ProcAssertFail
 # the checker's own name.
 export EQCHECK_THREADS := $(or $(EQUIVALENCE_THREADS),$(EQCHECK_THREADS),4)
 EQCHECK = eqcheck
-EQCHECK_REFERENCE = gatesyn ref --threads $(EQCHECK_THREADS) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS))
+EQCHECK_REFERENCE = gatesyn ref --threads $(EQCHECK_THREADS) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
+    $(addprefix -D ,$(subst $(comma),$(space),$(BUILD_DEFINES)))
 EQCHECK_LIBERTY = [$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS) $(MACRO_LIBS)))]
 
 # $(call EQUIVALENCE,TOP,NETLIST,STAGES,JOB,FOLDER,RTL) proves NETLIST equal
