@@ -24,8 +24,29 @@ $(SUM_DIR)/%.sum: FORCE
 
 .PHONY: FORCE
 FORCE:
-SLICE_BUILD := $(BUILD)/ssm_slice
-TOP_BUILD := $(BUILD)/icefall_ssm
+# Builds
+# The default build has 128 services a slice. VARIANT=s64 gives the
+# 64-service build, with the small memories, whose levels and views are
+# named ssm_slice_s64 and icefall_ssm_s64. Both share one build folder.
+VARIANT ?=
+VARIANT_SUFFIX := $(if $(VARIANT),_$(VARIANT))
+export SLICE := ssm_slice$(VARIANT_SUFFIX)
+export TOP := icefall_ssm$(VARIANT_SUFFIX)
+ifeq ($(VARIANT),)
+SERVICES := 128
+BUILD_DEFINES :=
+MACROS := fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
+else ifeq ($(VARIANT),s64)
+SERVICES := 64
+BUILD_DEFINES := SSM_SERVICES=64,SSM_SMALL_MEMORIES=1,SSM_SLICE=$(SLICE),SSM_TOP=$(TOP)
+MACROS := fakeram7_128x64 fakeram7_256x32 fakeregfile_64x64
+else
+$(error VARIANT=$(VARIANT): the builds are the default (128 services) and s64)
+endif
+export VARIANT MACROS SERVICES
+
+SLICE_BUILD := $(BUILD)/$(SLICE)
+TOP_BUILD := $(BUILD)/$(TOP)
 
 # RTL
 # RTL_DIR is the source tree.
@@ -40,7 +61,6 @@ TOP_RTL := $(SLICE_RTL) $(sort $(wildcard $(RTL_DIR)/top/*.sv))
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 VTS := LVT SLVT
-MACROS := fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
 
 cell_libs = $(foreach vt,$(VTS), \
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
@@ -66,39 +86,39 @@ all: synth-slice synth-top
 SLICE_SYNTH := $(SLICE_BUILD)/synth
 TOP_SYNTH := $(TOP_BUILD)/synth
 
-synth-slice: $(SLICE_SYNTH)/ssm_slice.v
+synth-slice: $(SLICE_SYNTH)/$(SLICE).v
 
-$(SLICE_SYNTH)/ssm_slice.v: $(call sums,$(SLICE_RTL) constraints/slice/func.sdc $(SYNTH_SCRIPT) tools/tools.mk)
+$(SLICE_SYNTH)/$(SLICE).v: $(call sums,$(SLICE_RTL) constraints/slice/func.sdc $(SYNTH_SCRIPT) tools/tools.mk)
 	rm -rf $(SLICE_SYNTH)
 	mkdir -p $(SLICE_SYNTH)
-	$(SYNTH) $(SYNTH_SCRIPT) top=ssm_slice out=$(SLICE_SYNTH) sdc=constraints/slice/func.sdc \
-	    threads=$(SYNTH_THREADS) $(SLICE_RTL) 2>&1 | tee $(SLICE_SYNTH)/synth.log
-	cp constraints/slice/func.sdc $(SLICE_SYNTH)/ssm_slice.sdc
+	$(SYNTH) $(SYNTH_SCRIPT) top=$(SLICE) out=$(SLICE_SYNTH) sdc=constraints/slice/func.sdc \
+	    defines=$(BUILD_DEFINES) threads=$(SYNTH_THREADS) $(SLICE_RTL) 2>&1 | tee $(SLICE_SYNTH)/synth.log
+	cp constraints/slice/func.sdc $(SLICE_SYNTH)/$(SLICE).sdc
 	cat $(SLICE_SYNTH)/reports/summary.txt
 
 # The top sees each slice as a hardened black box.
-synth-top: $(TOP_SYNTH)/icefall_ssm.v
+synth-top: $(TOP_SYNTH)/$(TOP).v
 
-$(TOP_SYNTH)/icefall_ssm.v: $(call sums,$(TOP_RTL) constraints/top/func.sdc $(SYNTH_SCRIPT) tools/tools.mk)
+$(TOP_SYNTH)/$(TOP).v: $(call sums,$(TOP_RTL) constraints/top/func.sdc $(SYNTH_SCRIPT) tools/tools.mk)
 	rm -rf $(TOP_SYNTH)
 	mkdir -p $(TOP_SYNTH)
-	$(SYNTH) $(SYNTH_SCRIPT) top=icefall_ssm out=$(TOP_SYNTH) sdc=constraints/top/func.sdc \
-	    blackbox=ssm_slice threads=$(SYNTH_THREADS) $(TOP_RTL) 2>&1 | tee $(TOP_SYNTH)/synth.log
-	cp constraints/top/func.sdc $(TOP_SYNTH)/icefall_ssm.sdc
+	$(SYNTH) $(SYNTH_SCRIPT) top=$(TOP) out=$(TOP_SYNTH) sdc=constraints/top/func.sdc \
+	    defines=$(BUILD_DEFINES) blackbox=$(SLICE) threads=$(SYNTH_THREADS) $(TOP_RTL) 2>&1 | tee $(TOP_SYNTH)/synth.log
+	cp constraints/top/func.sdc $(TOP_SYNTH)/$(TOP).sdc
 	cat $(TOP_SYNTH)/reports/summary.txt
 
 # Equivalence
-SLICE_EQUIVALENCE = $(or $(realpath $(BUILD)),$(error $(BUILD) is missing))/ssm_slice/equivalence/synth
+SLICE_EQUIVALENCE = $(or $(realpath $(BUILD)),$(error $(BUILD) is missing))/$(SLICE)/equivalence/synth
 
-equivalence-slice: $(SLICE_SYNTH)/ssm_slice.v
-	$(call EQUIVALENCE,ssm_slice,$<,$(SLICE_SYNTH)/stages,synth,$(SLICE_EQUIVALENCE),$(SLICE_RTL))
+equivalence-slice: $(SLICE_SYNTH)/$(SLICE).v
+	$(call EQUIVALENCE,$(SLICE),$<,$(SLICE_SYNTH)/stages,synth,$(SLICE_EQUIVALENCE),$(SLICE_RTL))
 
 # The last netlist of the flow that CI runs: the placed slice
-SLICE_PLACE_EQUIVALENCE = $(or $(realpath $(BUILD)),$(error $(BUILD) is missing))/ssm_slice/equivalence/place
+SLICE_PLACE_EQUIVALENCE = $(or $(realpath $(BUILD)),$(error $(BUILD) is missing))/$(SLICE)/equivalence/place
 
 .PHONY: equivalence-slice-place
-equivalence-slice-place: $(SLICE_BUILD)/place/ssm_slice.odb
-	$(call EQUIVALENCE_LAYOUT,ssm_slice,$(SLICE_BUILD)/place/ssm_slice.v,$(SLICE_SYNTH)/stages,$(SLICE_PLACE_EQUIVALENCE),$(SLICE_RTL))
+equivalence-slice-place: $(SLICE_BUILD)/place/$(SLICE).odb
+	$(call EQUIVALENCE_LAYOUT,$(SLICE),$(SLICE_BUILD)/place/$(SLICE).v,$(SLICE_SYNTH)/stages,$(SLICE_PLACE_EQUIVALENCE),$(SLICE_RTL))
 
 # Layout of the slice: floorplan, scan, placement, the sizing trial and views
 include flow/slice.mk
@@ -127,9 +147,9 @@ include scripts/power_study.mk
 .PHONY: check-floorplan-top
 check-floorplan-top: $(TOP_BUILD)/place/check_floorplan.log
 
-$(TOP_BUILD)/place/check_floorplan.log: $(TOP_BUILD)/place/icefall_ssm.odb \
-        $(call sums,scripts/check_floorplan.tcl flow/top/settings.tcl)
-	CHECK_DEF=$(TOP_BUILD)/place/icefall_ssm.def CHECK_LEFS=$(SLICE_LEF) $(OPENROAD) -no_init -no_splash -exit \
+$(TOP_BUILD)/place/check_floorplan.log: $(TOP_BUILD)/place/$(TOP).odb \
+        $(call sums,scripts/check_floorplan.tcl flow/top/settings.tcl $(if $(VARIANT),flow/top/settings_$(VARIANT).tcl))
+	CHECK_DEF=$(TOP_BUILD)/place/$(TOP).def CHECK_LEFS=$(SLICE_LEF) $(OPENROAD) -no_init -no_splash -exit \
 	    scripts/check_floorplan.tcl 2>&1 | tee $@.running
 	mv $@.running $@
 
@@ -142,11 +162,11 @@ ci:
 # A constraint that matches nothing fails the placement stages.
 .PHONY: flow-guard flow-guard-bad
 
-flow-guard: $(SLICE_BUILD)/place/ssm_slice.odb $(TOP_BUILD)/place/icefall_ssm.odb
+flow-guard: $(SLICE_BUILD)/place/$(SLICE).odb $(TOP_BUILD)/place/$(TOP).odb
 	scripts/flow_guard.sh $(SLICE_BUILD)/place/place.log $(TOP_BUILD)/place/place.log
 
 # The guard must be seen to fail on a bad SDC.
-flow-guard-bad: $(SLICE_BUILD)/place/ssm_slice.odb
+flow-guard-bad: $(SLICE_BUILD)/place/$(SLICE).odb
 	mkdir -p $(BUILD)/flow_guard_bad
 	$(PNR) tests/cases/flow_guard_read.tcl > $(BUILD)/flow_guard_bad/read.log 2>&1
 	! scripts/flow_guard.sh $(BUILD)/flow_guard_bad/read.log
@@ -157,20 +177,20 @@ flow-guard-bad: $(SLICE_BUILD)/place/ssm_slice.odb
 # list (signoff/release_1.4.sha256) comes from make release-sums.
 HANDOFF_NAME ?= release_1.4
 HANDOFF ?= $(BUILD)/handoff/$(HANDOFF_NAME)
-SLICE_VIEWS_OUT := ssm_slice.gds ssm_slice.lef ssm_slice_ss.lib ssm_slice_tt.lib ssm_slice_ff.lib ssm_slice.v \
-    ssm_slice.spef ssm_slice_func.sdc ssm_slice_shift.sdc
-TOP_VIEWS_OUT := icefall_ssm.gds icefall_ssm.lef icefall_ssm_ss.lib icefall_ssm_tt.lib icefall_ssm_ff.lib \
-    icefall_ssm.v icefall_ssm.spef icefall_ssm_func.sdc icefall_ssm_shift.sdc
+SLICE_VIEWS_OUT := $(SLICE).gds $(SLICE).lef $(SLICE)_ss.lib $(SLICE)_tt.lib $(SLICE)_ff.lib $(SLICE).v \
+    $(SLICE).spef $(SLICE)_func.sdc $(SLICE)_shift.sdc
+TOP_VIEWS_OUT := $(TOP).gds $(TOP).lef $(TOP)_ss.lib $(TOP)_tt.lib $(TOP)_ff.lib \
+    $(TOP).v $(TOP).spef $(TOP)_func.sdc $(TOP)_shift.sdc
 FLAT_REPORTS := $(foreach mode,func shift,$(mode)_setup_ss.rpt $(mode)_hold_ff.rpt $(mode)_summary.txt \
     $(mode)_bus_paths.txt $(mode)_bus_paths.rpt)
-HANDOFF_SPARES := $(BUILD)/spares/ssm_slice.csv $(BUILD)/spares/icefall_ssm.csv
+HANDOFF_SPARES := $(BUILD)/spares/$(SLICE).csv $(BUILD)/spares/$(TOP).csv
 
 .PHONY: handoff
 handoff: handoff-slice handoff-top flat-timing-routed pin-orders spare-tables
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/ssm_slice $(HANDOFF)/icefall_ssm $(HANDOFF)/flat $(HANDOFF)/spares
-	cp $(addprefix $(SLICE_BUILD)/handoff/,$(SLICE_VIEWS_OUT)) $(HANDOFF)/ssm_slice/
-	cp $(addprefix $(TOP_BUILD)/handoff/,$(TOP_VIEWS_OUT)) $(HANDOFF)/icefall_ssm/
+	mkdir -p $(HANDOFF)/$(SLICE) $(HANDOFF)/$(TOP) $(HANDOFF)/flat $(HANDOFF)/spares
+	cp $(addprefix $(SLICE_BUILD)/handoff/,$(SLICE_VIEWS_OUT)) $(HANDOFF)/$(SLICE)/
+	cp $(addprefix $(TOP_BUILD)/handoff/,$(TOP_VIEWS_OUT)) $(HANDOFF)/$(TOP)/
 	cp $(addprefix $(TOP_BUILD)/flat/route/,$(FLAT_REPORTS)) $(HANDOFF)/flat/
 	cp -r $(PIN_ORDERS) $(HANDOFF)/pin_orders
 	cp $(HANDOFF_SPARES) $(HANDOFF)/spares/

@@ -31,8 +31,8 @@ check_failed = grep -m 10 ERROR $(1) || true; grep -E '^(fourstate|scan):|^(FOUR
 .PHONY: fourstate-rtl fourstate-gates scan-shift fourstate-bad-case scan-bad-case
 
 # Four-state runs
-FOURSTATE_SLICE_NETLIST ?= $(BUILD)/ssm_slice/synth/ssm_slice.v
-FOURSTATE_TOP_NETLIST ?= $(BUILD)/icefall_ssm/synth/icefall_ssm.v
+FOURSTATE_SLICE_NETLIST ?= $(BUILD)/$(SLICE)/synth/$(SLICE).v
+FOURSTATE_TOP_NETLIST ?= $(BUILD)/$(TOP)/synth/$(TOP).v
 
 fourstate-rtl:
 	mkdir -p $(CHECKS)/fourstate
@@ -68,8 +68,8 @@ fourstate-bad-case:
 # The netlists are those the placement writes beside its database, with
 # every chain stitched. The lengths that the layout reports are compared
 # with the measured ones when the reports are there.
-SCAN_SLICE_DB ?= $(BUILD)/ssm_slice/place/ssm_slice.odb
-SCAN_TOP_DB ?= $(BUILD)/icefall_ssm/place/icefall_ssm.odb
+SCAN_SLICE_DB ?= $(BUILD)/$(SLICE)/place/$(SLICE).odb
+SCAN_TOP_DB ?= $(BUILD)/$(TOP)/place/$(TOP).odb
 SCAN_SLICE_NETLIST = $(SCAN_SLICE_DB:.odb=.v)
 SCAN_TOP_NETLIST = $(SCAN_TOP_DB:.odb=.v)
 SCAN_SLICE_REPORT = $(dir $(SCAN_SLICE_DB))figures.txt
@@ -83,13 +83,13 @@ top_lengths = $$(awk '$$1 == "chain" { printf "%s,", $$3 }' $(SCAN_TOP_REPORT) 2
 scan-shift: $(SCAN_SLICE_DB) $(SCAN_TOP_DB)
 	mkdir -p $(CHECKS)/scan
 	$(call cell_models,$(CHECKS)/scan/cells.v,$(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST))
-	$(PYTHON) scripts/scan/scan_bench.py --top ssm_slice -o $(CHECKS)/scan/slice_tb.sv $(SCAN_SLICE_NETLIST)
+	$(PYTHON) scripts/scan/scan_bench.py --top $(SLICE) -o $(CHECKS)/scan/slice_tb.sv $(SCAN_SLICE_NETLIST)
 	slice=$(slice_lengths); status=0; \
 	$(call GATE_RUN,scan_shift_tb,$(CHECK_MODELS) $(CHECKS)/scan/cells.v $(SCAN_SLICE_NETLIST) \
 	    scripts/scan/scan_checker.sv $(CHECKS)/scan/slice_tb.sv,$(CHECKS)/scan/slice.log,\
 	    $${slice:++scan_lengths=$$slice}) || status=$$?; \
 	$(call check_passed,$(CHECKS)/scan/slice.log,SCAN)
-	$(PYTHON) scripts/scan/scan_bench.py --top icefall_ssm $(SCAN_BLOCKS) -o $(CHECKS)/scan/top_tb.sv \
+	$(PYTHON) scripts/scan/scan_bench.py --top $(TOP) $(SCAN_BLOCKS) -o $(CHECKS)/scan/top_tb.sv \
 	    $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)
 	slice=$(slice_lengths); lengths=$(top_lengths); status=0; \
 	if [ -n "$$slice" ] && [ -n "$$lengths" ]; then \
@@ -145,7 +145,7 @@ assertions-bad:
 
 # Latency per slice
 # Read from the top's bench and gate runs in its sign-off folder.
-LATENCY_RUNS ?= $(BUILD)/signoff/icefall_ssm
+LATENCY_RUNS ?= $(BUILD)/signoff/$(TOP)
 
 .PHONY: latency-table latency-bad
 latency-table:

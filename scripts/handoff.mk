@@ -1,12 +1,12 @@
 # Clock-tree slew, pin orders, bus-plan tables and release comparisons on the finished layouts
 
 BUILD ?= build
-SLICE_BUILD ?= $(BUILD)/ssm_slice
-TOP_BUILD ?= $(BUILD)/icefall_ssm
+SLICE_BUILD ?= $(BUILD)/$(SLICE)
+TOP_BUILD ?= $(BUILD)/$(TOP)
 PYTHON ?= python3
 
-SLICE_FINISH_DEF ?= $(SLICE_BUILD)/finish/ssm_slice.def
-TOP_FINISH_DEF ?= $(TOP_BUILD)/finish/icefall_ssm.def
+SLICE_FINISH_DEF ?= $(SLICE_BUILD)/finish/$(SLICE).def
+TOP_FINISH_DEF ?= $(TOP_BUILD)/finish/$(TOP).def
 SLICE_HANDOFF_VIEWS ?= $(SLICE_BUILD)/handoff
 
 # Clock-tree slew
@@ -17,8 +17,8 @@ SLICE_HANDOFF_VIEWS ?= $(SLICE_BUILD)/handoff
 CLOCK_SLEW_OUT ?= $(BUILD)/clock_slew
 CLOCK_SLEW_MODES ?= func shift
 CLOCK_SLEW_CORNERS ?= ss tt ff
-SLICE_FINISH_SPEF ?= $(SLICE_BUILD)/finish/ssm_slice.spef
-TOP_FINISH_SPEF ?= $(TOP_BUILD)/finish/views/icefall_ssm.spef
+SLICE_FINISH_SPEF ?= $(SLICE_BUILD)/finish/$(SLICE).spef
+TOP_FINISH_SPEF ?= $(TOP_BUILD)/finish/views/$(TOP).spef
 
 # $(call clock_slew_sessions,LEVEL,LAYOUT,SPEF,FOLDER,EXTRA ENVIRONMENT)
 define clock_slew_sessions
@@ -44,14 +44,14 @@ endef
 clock-slew: clock-slew-slice clock-slew-top
 
 clock-slew-slice:
-	$(call clock_slew_sessions,slice,$(SLICE_FINISH_DEF),$(SLICE_FINISH_SPEF),$(CLOCK_SLEW_OUT)/ssm_slice)
+	$(call clock_slew_sessions,slice,$(SLICE_FINISH_DEF),$(SLICE_FINISH_SPEF),$(CLOCK_SLEW_OUT)/$(SLICE))
 
 # The slices are read as their hand-off abstract and the Liberty of the corner.
-CLOCK_SLEW_SLICE_VIEWS = CLOCK_BLOCK_LEFS=$(SLICE_HANDOFF_VIEWS)/ssm_slice.lef \
-    CLOCK_BLOCK_LIBS=$(SLICE_HANDOFF_VIEWS)/ssm_slice_$$corner.lib
+CLOCK_SLEW_SLICE_VIEWS = CLOCK_BLOCK_LEFS=$(SLICE_HANDOFF_VIEWS)/$(SLICE).lef \
+    CLOCK_BLOCK_LIBS=$(SLICE_HANDOFF_VIEWS)/$(SLICE)_$$corner.lib
 
 clock-slew-top:
-	$(call clock_slew_sessions,top,$(TOP_FINISH_DEF),$(TOP_FINISH_SPEF),$(CLOCK_SLEW_OUT)/icefall_ssm,$(CLOCK_SLEW_SLICE_VIEWS))
+	$(call clock_slew_sessions,top,$(TOP_FINISH_DEF),$(TOP_FINISH_SPEF),$(CLOCK_SLEW_OUT)/$(TOP),$(CLOCK_SLEW_SLICE_VIEWS))
 
 # The measurement must be seen to fail on the finished slice under a limit
 # that its tree misses, under no limit, and with a clock that reaches no
@@ -81,8 +81,8 @@ clock-slew-bad:
 # to its layout's.
 PIN_ORDERS ?= $(BUILD)/pin_orders
 TOP_HANDOFF_VIEWS ?= $(TOP_BUILD)/handoff
-PIN_ORDER_INPUTS = --slice-def $(SLICE_FINISH_DEF) --slice-lef $(SLICE_HANDOFF_VIEWS)/ssm_slice.lef \
-    --top-def $(TOP_FINISH_DEF) --top-lef $(TOP_HANDOFF_VIEWS)/icefall_ssm.lef
+PIN_ORDER_INPUTS = --slice-def $(SLICE_FINISH_DEF) --slice-lef $(SLICE_HANDOFF_VIEWS)/$(SLICE).lef \
+    --top-def $(TOP_FINISH_DEF) --top-lef $(TOP_HANDOFF_VIEWS)/$(TOP).lef
 
 .PHONY: pin-orders pin-order-bad pin-orders-kept pin-orders-kept-bad
 
@@ -146,7 +146,7 @@ BUS_PLAN_RUN ?=
 bus-plan-tables:
 	$(PYTHON) scripts/bus_plan_tables.py --flat $(BUS_PLAN_FLAT) --output $(BUS_PLAN_TABLES) \
 	    $(if $(BUS_PLAN_RUN),--run $(BUS_PLAN_RUN)) \
-	    --layout $(TOP_BUILD)/finish/icefall_ssm.odb --layout $(SLICE_BUILD)/finish/ssm_slice.odb
+	    --layout $(TOP_BUILD)/finish/$(TOP).odb --layout $(SLICE_BUILD)/finish/$(SLICE).odb
 
 # A flat run that lost the figures of one slice must be refused.
 BUS_PLAN_CASE := tests/cases/bus_plan_gap
@@ -200,9 +200,9 @@ release-sums-bad:
 # largest moves.
 LIBERTY_KEPT ?= signoff/liberty_1.3
 LIBERTY_COMPARE ?= $(BUILD)/liberty_compare
-LIBERTY_LEVELS := ssm_slice icefall_ssm
+LIBERTY_LEVELS := $(SLICE) $(TOP)
 LIBERTY_CORNERS := ss tt ff
-liberty_views_of = $(if $(filter ssm_slice,$(1)),$(SLICE_HANDOFF_VIEWS),$(TOP_HANDOFF_VIEWS))
+liberty_views_of = $(if $(filter $(SLICE),$(1)),$(SLICE_HANDOFF_VIEWS),$(TOP_HANDOFF_VIEWS))
 LIBERTY_VIEWS = $(foreach level,$(LIBERTY_LEVELS),$(foreach corner,$(LIBERTY_CORNERS),--view '$(level) $(corner)' \
     $(LIBERTY_KEPT)/$(level)_$(corner).txt $(call liberty_views_of,$(level))/$(level)_$(corner).lib))
 

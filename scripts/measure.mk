@@ -2,9 +2,9 @@
 
 BUILD ?= build
 OPENROAD ?= openroad
-SLICE_BUILD ?= $(BUILD)/ssm_slice
-TOP_BUILD ?= $(BUILD)/icefall_ssm
-SLICE_LEF ?= $(SLICE_BUILD)/handoff/ssm_slice.lef
+SLICE_BUILD ?= $(BUILD)/$(SLICE)
+TOP_BUILD ?= $(BUILD)/$(TOP)
+SLICE_LEF ?= $(SLICE_BUILD)/handoff/$(SLICE).lef
 MEASURE_THREADS ?= 2
 MEASURE_ROOT ?= $(BUILD)
 
@@ -13,8 +13,8 @@ MEASURE_ROOT ?= $(BUILD)
 # $(call measure_stage,FOLDER,DESIGN,ROUTED STAGES LATEST FIRST)
 measure_stage = $(or $(STAGE),$(firstword $(foreach stage,$(3),$(if $(wildcard $(1)/$(stage)/$(2).def),$(stage)))),place)
 
-MEASURE_SLICE_STAGE = $(call measure_stage,$(SLICE_BUILD),ssm_slice,finish eco route)
-MEASURE_TOP_STAGE = $(call measure_stage,$(TOP_BUILD),icefall_ssm,finish route)
+MEASURE_SLICE_STAGE = $(call measure_stage,$(SLICE_BUILD),$(SLICE),finish eco route)
+MEASURE_TOP_STAGE = $(call measure_stage,$(TOP_BUILD),$(TOP),finish route)
 
 # $(call measure_run,DEF,FOLDER,EXTRA ENVIRONMENT) writes FOLDER/targets.txt,
 # one session log for each corner beside it, and its own output to
@@ -31,12 +31,12 @@ endef
 .PHONY: measure-slice measure-top measure-bad
 
 measure-slice:
-	$(call measure_run,$(SLICE_BUILD)/$(MEASURE_SLICE_STAGE)/ssm_slice.def,$(MEASURE_ROOT)/ssm_slice/$(MEASURE_SLICE_STAGE))
+	$(call measure_run,$(SLICE_BUILD)/$(MEASURE_SLICE_STAGE)/$(SLICE).def,$(MEASURE_ROOT)/$(SLICE)/$(MEASURE_SLICE_STAGE))
 
 # The slices are read as their abstract, and timed by the slice Liberty that
 # the top's layout takes (SLICE_LIB_SS, SLICE_LIB_TT, SLICE_LIB_FF).
 measure-top:
-	$(call measure_run,$(TOP_BUILD)/$(MEASURE_TOP_STAGE)/icefall_ssm.def,$(MEASURE_ROOT)/icefall_ssm/$(MEASURE_TOP_STAGE),CHECK_LEFS=$(SLICE_LEF))
+	$(call measure_run,$(TOP_BUILD)/$(MEASURE_TOP_STAGE)/$(TOP).def,$(MEASURE_ROOT)/$(TOP)/$(MEASURE_TOP_STAGE),CHECK_LEFS=$(SLICE_LEF))
 
 # The script must be seen to fail on a slice whose SLVT share is over the
 # limit, with that target alone failed.

@@ -1,14 +1,14 @@
 # Where the power goes at both levels, read from their sign-off folders and final layouts
 
 BUILD ?= build
-SLICE_BUILD ?= $(BUILD)/ssm_slice
-TOP_BUILD ?= $(BUILD)/icefall_ssm
+SLICE_BUILD ?= $(BUILD)/$(SLICE)
+TOP_BUILD ?= $(BUILD)/$(TOP)
 PYTHON ?= python3
 
 POWER_STUDY_OUT ?= $(BUILD)/power_study
 POWER_STUDY_THREADS ?= 2
-POWER_SLICE_SIGNOFF ?= $(BUILD)/signoff/ssm_slice
-POWER_TOP_SIGNOFF ?= $(BUILD)/signoff/icefall_ssm
+POWER_SLICE_SIGNOFF ?= $(BUILD)/signoff/$(SLICE)
+POWER_TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 POWER_SLICE_LAYOUT ?= $(SLICE_BUILD)/finish
 POWER_TOP_LAYOUT ?= $(TOP_BUILD)/finish
 POWER_SLICE_SPEF ?= $(POWER_SLICE_SIGNOFF)/parasitics/SS.spef
@@ -38,16 +38,16 @@ grep -q '^power_slack .* PASS ' $(POWER_STUDY_OUT)/$(2)_slack.log \
 endef
 
 # The top reads each slice as its abstract and its slow Liberty.
-POWER_TOP_SESSION = SLACK_BLOCK_LEFS=$(POWER_SLICE_VIEWS)/ssm_slice.lef SLACK_BLOCK_LIBS=$(POWER_SLICE_VIEWS)/ssm_slice_ss.lib
-POWER_TOP_OPTIONS = --lef $(POWER_SLICE_VIEWS)/ssm_slice.lef --block-report ssm_slice=$(POWER_SLICE_SIGNOFF)/report.json
+POWER_TOP_SESSION = SLACK_BLOCK_LEFS=$(POWER_SLICE_VIEWS)/$(SLICE).lef SLACK_BLOCK_LIBS=$(POWER_SLICE_VIEWS)/$(SLICE)_ss.lib
+POWER_TOP_OPTIONS = --lef $(POWER_SLICE_VIEWS)/$(SLICE).lef --block-report $(SLICE)=$(POWER_SLICE_SIGNOFF)/report.json
 
 .PHONY: power-study power-study-bad
 
 # Both levels run, and the target fails after the second if either failed.
 power-study:
 	status=0; \
-	$(call power_study,slice,ssm_slice,SLICE) || status=1; \
-	$(call power_study,top,icefall_ssm,TOP) || status=1; \
+	$(call power_study,slice,$(SLICE),SLICE) || status=1; \
+	$(call power_study,top,$(TOP),TOP) || status=1; \
 	exit $$status
 
 # A small slice in tests/cases/power_study passes, and copies of it with one
@@ -58,9 +58,9 @@ POWER_CASE := tests/cases/power_study
 POWER_BAD := $(BUILD)/power_study_bad
 
 # $(call power_case,CASE) runs the study on POWER_BAD/CASE and leaves its exit code in status.
-power_case = status=0; $(PYTHON) scripts/power_study.py --level ssm_slice --signoff $(POWER_BAD)/$(1)/signoff \
+power_case = status=0; $(PYTHON) scripts/power_study.py --level $(SLICE) --signoff $(POWER_BAD)/$(1)/signoff \
     --layout $(POWER_CASE)/layout --slack $(POWER_CASE)/slack.tsv $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS)) \
-    --out $(POWER_BAD)/$(1)/ssm_slice.txt > $(POWER_BAD)/$(1).log 2>&1 || status=$$?; cat $(POWER_BAD)/$(1).log
+    --out $(POWER_BAD)/$(1)/$(SLICE).txt > $(POWER_BAD)/$(1).log 2>&1 || status=$$?; cat $(POWER_BAD)/$(1).log
 
 # $(call power_fault,CASE,EXPECTED TEXT)
 define power_fault
@@ -96,7 +96,7 @@ power-study-bad:
 	$(call power_fault,section,no figure clock_power_mw in the power check)
 	$(call power_fault,window,no FIGURE window_start_ns)
 	$(call power_fault,disagree,FIGURE window_data_words is 1020.0 in $(POWER_BAD)/disagree/signoff/activity/run.log)
-	status=0; SLACK_LEVEL=slice SLACK_LAYOUT=$(POWER_CASE)/layout/ssm_slice.def SLACK_SPEF=$(POWER_BAD)/none.spef \
+	status=0; SLACK_LEVEL=slice SLACK_LAYOUT=$(POWER_CASE)/layout/$(SLICE).def SLACK_SPEF=$(POWER_BAD)/none.spef \
 	    SLACK_OUT=$(POWER_BAD)/slack.tsv $(PNR) scripts/power_slack.tcl > $(POWER_BAD)/slack.log 2>&1 || status=$$?; \
 	grep '^power_slack ' $(POWER_BAD)/slack.log || true; \
 	if [ $$status -eq 0 ] || ! grep -qF 'power_slack ssm_slice FAIL no spef' $(POWER_BAD)/slack.log \

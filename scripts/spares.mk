@@ -1,13 +1,13 @@
 # Spare-cell islands of both levels and their hand-off tables
 
 BUILD ?= build
-SLICE_BUILD ?= $(BUILD)/ssm_slice
-TOP_BUILD ?= $(BUILD)/icefall_ssm
+SLICE_BUILD ?= $(BUILD)/$(SLICE)
+TOP_BUILD ?= $(BUILD)/$(TOP)
 OPENROAD ?= openroad
 PYTHON ?= python3
 
-SLICE_FINISH_DEF ?= $(SLICE_BUILD)/finish/ssm_slice.def
-TOP_FINISH_DEF ?= $(TOP_BUILD)/finish/icefall_ssm.def
+SLICE_FINISH_DEF ?= $(SLICE_BUILD)/finish/$(SLICE).def
+TOP_FINISH_DEF ?= $(TOP_BUILD)/finish/$(TOP).def
 SLICE_SPARE_ISLANDS ?= 32
 TOP_SPARE_ISLANDS ?= 10
 SLICE_SPARE_PLAN ?= $(SLICE_BUILD)/place/spare_plan.csv
@@ -39,20 +39,20 @@ spare-check:
 	mkdir -p $(SPARES)
 	status=0; \
 	$(call spare_check,$(SPARE_SLICE_DEF),$(SLICE_SPARE_PLAN),$(SLICE_SPARE_ISLANDS),\
-	    $(addprefix --used ,$(SLICE_USED_SPARES))) > $(SPARES)/ssm_slice_$(spare_stage).log 2>&1 || status=1; \
-	cat $(SPARES)/ssm_slice_$(spare_stage).log; \
+	    $(addprefix --used ,$(SLICE_USED_SPARES))) > $(SPARES)/$(SLICE)_$(spare_stage).log 2>&1 || status=1; \
+	cat $(SPARES)/$(SLICE)_$(spare_stage).log; \
 	$(call spare_check,$(SPARE_TOP_DEF),$(TOP_SPARE_PLAN),$(TOP_SPARE_ISLANDS),\
-	    --lef $(SLICE_LEF) $(addprefix --used ,$(TOP_USED_SPARES))) > $(SPARES)/icefall_ssm_$(spare_stage).log 2>&1 || status=1; \
-	cat $(SPARES)/icefall_ssm_$(spare_stage).log; \
+	    --lef $(SLICE_LEF) $(addprefix --used ,$(TOP_USED_SPARES))) > $(SPARES)/$(TOP)_$(spare_stage).log 2>&1 || status=1; \
+	cat $(SPARES)/$(TOP)_$(spare_stage).log; \
 	exit $$status
 
 # Tables come from the final layouts alone, and only from a passing check.
 spare-tables:
 	mkdir -p $(SPARES)
-	$(call spare_check,$(SLICE_FINISH_DEF),$(SLICE_SPARE_PLAN),$(SLICE_SPARE_ISLANDS),--table $(SPARES)/ssm_slice.csv)
-	$(call spare_check,$(TOP_FINISH_DEF),$(TOP_SPARE_PLAN),$(TOP_SPARE_ISLANDS),--table $(SPARES)/icefall_ssm.csv)
-	@echo "spare_tables: $$(awk 'END { print NR - 1 }' $(SPARES)/ssm_slice.csv) cells in $(SPARES)/ssm_slice.csv," \
-	    "$$(awk 'END { print NR - 1 }' $(SPARES)/icefall_ssm.csv) cells in $(SPARES)/icefall_ssm.csv"
+	$(call spare_check,$(SLICE_FINISH_DEF),$(SLICE_SPARE_PLAN),$(SLICE_SPARE_ISLANDS),--table $(SPARES)/$(SLICE).csv)
+	$(call spare_check,$(TOP_FINISH_DEF),$(TOP_SPARE_PLAN),$(TOP_SPARE_ISLANDS),--table $(SPARES)/$(TOP).csv)
+	@echo "spare_tables: $$(awk 'END { print NR - 1 }' $(SPARES)/$(SLICE).csv) cells in $(SPARES)/$(SLICE).csv," \
+	    "$$(awk 'END { print NR - 1 }' $(SPARES)/$(TOP).csv) cells in $(SPARES)/$(TOP).csv"
 
 # Bad copies of the slice's layout and plan, each with one fault that the
 # check must report in exactly this line. The used-spare cases wire island

@@ -10,7 +10,7 @@ proc kit_setting {name default} {
 set ::kit_platform [kit_setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set ::kit_site asap7sc7p5t
 set ::kit_tap_cell TAPCELL_ASAP7_75t_L
-set ::kit_macros {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
+set ::kit_macros [kit_setting MACROS {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}]
 
 # LEF
 proc kit_read_lefs {} {

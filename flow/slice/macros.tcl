@@ -1,4 +1,4 @@
-# Macro row along the outer (north) edge
+# Macro row along the outer (north) edge, with columns of stacked macros
 
 proc macro_instances {master} {
     set found {}
@@ -8,6 +8,17 @@ proc macro_instances {master} {
         }
     }
     return [lmap item [lsort -dictionary -index 0 $found] { lindex $item 1 }]
+}
+
+# The instance of a row item {kind index ...}
+proc macro_of {item} {
+    global macro_list macro_master
+    lassign $item kind index
+    set inst [lindex $macro_list($kind) $index]
+    if {$inst eq ""} {
+        error "macros: no $kind $index among [llength $macro_list($kind)] $macro_master($kind)"
+    }
+    return $inst
 }
 
 set block [ord::get_db_block]
@@ -28,12 +39,17 @@ foreach item $macro_row {
     switch [lindex $item 0] {
         channel { incr channel_count }
         back { incr back_count }
-        default {
-            lassign $item kind index
-            set inst [lindex $macro_list($kind) $index]
-            if {$inst eq ""} {
-                error "macros: no $kind $index among [llength $macro_list($kind)] $macro_master($kind)"
+        column {
+            set column_width 0
+            foreach part [lrange $item 1 end] {
+                set inst [macro_of $part]
+                set column_width [expr {max($column_width, [[$inst getMaster] getWidth])}]
+                lappend macro_used $inst
             }
+            incr macro_width $column_width
+        }
+        default {
+            set inst [macro_of $item]
             incr macro_width [[$inst getMaster] getWidth]
             lappend macro_used $inst
         }
@@ -73,9 +89,30 @@ foreach item $macro_row {
         back {
             incr x $back_gap
         }
+        column {
+            # A column stands from the core's top edge down, each macro
+            # aligned to the column's west edge, with macro_stack_gap between
+            # them.
+            set top [$core yMax]
+            set stack_gap [expr {round($macro_stack_gap * $dbu)}]
+            set column_width 0
+            foreach part [lrange $item 1 end] {
+                lassign $part kind index orient
+                set inst [macro_of $part]
+                set master [$inst getMaster]
+                set y [expr {($top - [$master getHeight]) / $track_step * $track_step}]
+                place_macro -macro_name [$inst getName] \
+                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                    -orientation $orient -exact
+                $inst setPlacementStatus FIRM
+                set top [expr {$y - $stack_gap}]
+                set column_width [expr {max($column_width, [$master getWidth])}]
+            }
+            incr x $column_width
+        }
         default {
             lassign $item kind index orient
-            set inst [lindex $macro_list($kind) $index]
+            set inst [macro_of $item]
             set master [$inst getMaster]
             set y [expr {([$core yMax] - [$master getHeight]) / $track_step * $track_step}]
             place_macro -macro_name [$inst getName] \

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] .. common spares.tcl]
 source [file join [file dirname [info script]] .. common hold_recovery.tcl]
 
-set design ssm_slice
+set design [kit_setting SLICE ssm_slice]
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 set out [kit_setting SLICE_OUT $root/build/$design]
 
@@ -164,3 +164,9 @@ set finish(physical_cells) {FILLER* TAPCELL*}
 # register more than 30 ps from the mean arrival.
 set views(clock_slew_limit) 60
 set views(port_skew_limit) 30
+
+# Settings of the 64-service build, which replace some of the above
+set variant [kit_setting VARIANT ""]
+if {$variant ne ""} {
+    source [file join [file dirname [info script]] settings_$variant.tcl]
+}

@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Die
-set slice_master [$db findMaster ssm_slice]
+set slice_master [$db findMaster $slice_design]
 set slice_w [um [$slice_master getWidth]]
 set slice_h [um [$slice_master getHeight]]
 set die_h [snap [expr {2 * $slice_h + $middle_channel + 2 * $edge_margin}] 0.27]

@@ -71,7 +71,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch(M8-M9)
 
 # Slices
 # The top's M7 straps cross each slice and drop onto its M6 supply pins.
-define_pdn_grid -macro -name slices -cells ssm_slice -voltage_domains CORE
+define_pdn_grid -macro -name slices -cells $slice_design -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $cut_pitch(M6-M7)
 
 pdngen

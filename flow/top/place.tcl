@@ -163,6 +163,16 @@ global_placement -timing_driven -incremental -density $place_density -overflow $
 # Spare islands
 # Placed on the globally placed cells and legalized with them, inside the
 # regions of the cells that they serve, and fixed from then on.
+# A build may give the region's points as fractions of the top region.
+if {[info exists spare(region_points)]} {
+    lassign $keepout region_x1 - - keepout_top
+    set region_y1 [expr {$keepout_top + $top_region_halo}]
+    lassign [lrange $core 2 3] region_x2 region_y2
+    set spare(points) [lmap point $spare(region_points) {
+        lassign $point u v
+        list [expr {$region_x1 + $u * ($region_x2 - $region_x1)}] [expr {$region_y1 + $v * ($region_y2 - $region_y1)}]
+    }]
+}
 set spare_centres $spare(points)
 foreach {patterns parts} $spare(groups) {
     lappend spare_centres {*}[spare_group_centres $patterns $parts]

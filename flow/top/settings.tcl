@@ -24,17 +24,18 @@ proc bits {name first count} {
     return $names
 }
 
-set design icefall_ssm
+set design [kit_setting TOP icefall_ssm]
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 set out [kit_setting TOP_OUT $root/build/$design]
 
 # Inputs
 set netlist [kit_setting TOP_NETLIST $out/synth/$design.v]
-set slice_abstract [kit_setting SLICE_ABSTRACT $root/build/ssm_slice/handoff]
-set slice_lef [kit_setting SLICE_LEF $slice_abstract/ssm_slice.lef]
-set slice_lib(ss) [kit_setting SLICE_LIB_SS $slice_abstract/ssm_slice_ss.lib]
-set slice_lib(ff) [kit_setting SLICE_LIB_FF $slice_abstract/ssm_slice_ff.lib]
-set slice_lib(tt) [kit_setting SLICE_LIB_TT $slice_abstract/ssm_slice_tt.lib]
+set slice_design [kit_setting SLICE ssm_slice]
+set slice_abstract [kit_setting SLICE_ABSTRACT $root/build/$slice_design/handoff]
+set slice_lef [kit_setting SLICE_LEF $slice_abstract/$slice_design.lef]
+set slice_lib(ss) [kit_setting SLICE_LIB_SS $slice_abstract/${slice_design}_ss.lib]
+set slice_lib(ff) [kit_setting SLICE_LIB_FF $slice_abstract/${slice_design}_ff.lib]
+set slice_lib(tt) [kit_setting SLICE_LIB_TT $slice_abstract/${slice_design}_tt.lib]
 set sdc(func) [kit_setting TOP_SDC_FUNC $root/constraints/top/func.sdc]
 set sdc(shift) [kit_setting TOP_SDC_SHIFT $root/constraints/top/shift.sdc]
 
@@ -286,3 +287,9 @@ proc report_tree_offsets {dir tag {corners {ss ff}}} {
 set route_adjustment 0.25
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set extraction_rules $kit_platform/rcx_patterns.rules
+
+# Settings of the 64-service build, which replace some of the above
+set variant [kit_setting VARIANT ""]
+if {$variant ne ""} {
+    source [file join [file dirname [info script]] settings_$variant.tcl]
+}
