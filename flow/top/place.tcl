@@ -194,6 +194,20 @@ estimate_parasitics -placement
 stage_clear_figures $stage_dir
 stage_figure $stage_dir spare_islands $spare_islands
 stage_report_area $stage_dir
+
+# Density of each region: the area of its member cells over its own
+foreach region [$block getRegions] {
+    set region_area 0.0
+    foreach box [$region getBoundaries] {
+        set region_area [expr {$region_area + double([$box getDX]) * [$box getDY] / ($dbu * $dbu)}]
+    }
+    set member_area 0.0
+    foreach inst [$region getRegionInsts] {
+        set master [$inst getMaster]
+        set member_area [expr {$member_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    }
+    stage_figure $stage_dir [$region getName]_density_pct [format %.1f [expr {100.0 * $member_area / $region_area}]]
+}
 stage_report_timing $stage_dir func ss
 stage_report_timing $stage_dir func ff
 
