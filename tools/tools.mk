@@ -85,3 +85,8 @@ TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
 .PHONY: print-tools
 print-tools:
 	@echo $(TOOL_COMMANDS)
+
+# Elaboration of a level with the given defines, for the size checks. The
+# exit code is the elaborator's.
+# $(call ELABORATE,TOP,DEFINES,FILES,OUTPUT,LOG)
+ELABORATE = gatesyn elab --top $(1) $(addprefix -D ,$(2)) $(addprefix --lib ,$(ELABORATE_LIBS)) -o $(4) $(3) > $(5) 2>&1
