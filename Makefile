@@ -140,6 +140,9 @@ include scripts/gates_closed.mk
 # Spare cells: their check and hand-off tables
 include scripts/spares.mk
 
+# Accepted sizes and memory choices of the slice
+include scripts/sizes.mk
+
 # Where the power goes at both levels, from their sign-off folders
 include scripts/power_study.mk
 
