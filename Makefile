@@ -38,7 +38,7 @@ BUILD_DEFINES :=
 MACROS := fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
 else ifeq ($(VARIANT),s64)
 SERVICES := 64
-BUILD_DEFINES := SSM_SERVICES=64,SSM_SMALL_MEMORIES=1,SSM_SLICE=$(SLICE),SSM_TOP=$(TOP)
+BUILD_DEFINES := SSM_SERVICES=64,SSM_SMALL_MEMORIES=1,SSM_NAMES_S64=1
 MACROS := fakeram7_128x64 fakeram7_256x32 fakeregfile_64x64
 else
 $(error VARIANT=$(VARIANT): the builds are the default (128 services) and s64)

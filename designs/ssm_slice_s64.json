@@ -18,7 +18,7 @@
   "defines": {
     "SSM_SERVICES": 64,
     "SSM_SMALL_MEMORIES": 1,
-    "SSM_SLICE": "ssm_slice_s64"
+    "SSM_NAMES_S64": 1
   },
   "clocks": [
     {
