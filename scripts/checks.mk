@@ -1,7 +1,7 @@
 # Four-state start-up and scan shift checks
 
 BUILD ?= build
-CHECKS := $(BUILD)/checks
+CHECKS := $(BUILD)/checks$(VARIANT_SUFFIX)
 PYTHON ?= python3
 
 CHECK_MODELS := $(sort $(wildcard macros/models/*.v))
@@ -16,6 +16,16 @@ CHECK_LIBERTY = $(SLOW_LIBS)
 CHECK_CELL_LEFS = $(CELL_LEFS)
 cell_models = $(PYTHON) scripts/fourstate/liberty_models.py $(addprefix --liberty ,$(CHECK_LIBERTY)) \
     $(addprefix --lef ,$(CHECK_CELL_LEFS)) $(addprefix --skip ,$(CHECK_MODELS)) -o $(1) $(2)
+
+# The build's defines, which name the levels and give their size, as a
+# source file that goes before the RTL and the benches. The default build
+# has none.
+CHECK_DEFINES := $(if $(BUILD_DEFINES),$(CHECKS)/build_defines.sv)
+define_pairs = $(subst =, ,$(subst $(comma), ,$(BUILD_DEFINES)))
+
+$(CHECKS)/build_defines.sv: FORCE
+	@mkdir -p $(@D)
+	@printf '`define %s %s\n' $(define_pairs) | cmp -s - $@ || printf '`define %s %s\n' $(define_pairs) > $@
 
 # $(call check_passed,LOG,WORD) follows a run that left its exit code in
 # status. It prints the summary and needs exit code 0 and the line WORD PASS,
@@ -34,32 +44,33 @@ check_failed = grep -m 10 ERROR $(1) || true; grep -E '^(fourstate|scan):|^(FOUR
 FOURSTATE_SLICE_NETLIST ?= $(BUILD)/$(SLICE)/synth/$(SLICE).v
 FOURSTATE_TOP_NETLIST ?= $(BUILD)/$(TOP)/synth/$(TOP).v
 
-fourstate-rtl:
+fourstate-rtl: $(CHECK_DEFINES)
 	mkdir -p $(CHECKS)/fourstate
-	status=0; $(call FOURSTATE_RUN,fourstate_slice_tb,$(CHECK_MODELS) $(CHECK_SLICE_RTL) \
+	status=0; $(call FOURSTATE_RUN,fourstate_slice_tb,$(CHECK_DEFINES) $(CHECK_MODELS) $(CHECK_SLICE_RTL) \
 	    scripts/fourstate/slice_tb.sv,$(CHECKS)/fourstate/rtl_slice.log) || status=$$?; \
 	$(call check_passed,$(CHECKS)/fourstate/rtl_slice.log,FOURSTATE)
-	status=0; $(call FOURSTATE_RUN,fourstate_top_tb,$(CHECK_MODELS) $(CHECK_TOP_RTL) \
+	status=0; $(call FOURSTATE_RUN,fourstate_top_tb,$(CHECK_DEFINES) $(CHECK_MODELS) $(CHECK_TOP_RTL) \
 	    scripts/fourstate/top_tb.sv,$(CHECKS)/fourstate/rtl_top.log) || status=$$?; \
 	$(call check_passed,$(CHECKS)/fourstate/rtl_top.log,FOURSTATE)
 
 # The top's netlist keeps the slice as a module, and the slice's netlist fills it.
-fourstate-gates: $(FOURSTATE_SLICE_NETLIST) $(FOURSTATE_TOP_NETLIST)
+fourstate-gates: $(FOURSTATE_SLICE_NETLIST) $(FOURSTATE_TOP_NETLIST) $(CHECK_DEFINES)
 	mkdir -p $(CHECKS)/fourstate
-	$(call cell_models,$(CHECKS)/fourstate/cells.v,$^)
-	status=0; $(call GATE_RUN,fourstate_slice_tb,$(CHECK_MODELS) $(CHECKS)/fourstate/cells.v \
+	$(call cell_models,$(CHECKS)/fourstate/cells.v,$(FOURSTATE_SLICE_NETLIST) $(FOURSTATE_TOP_NETLIST))
+	status=0; $(call GATE_RUN,fourstate_slice_tb,$(CHECK_DEFINES) $(CHECK_MODELS) $(CHECKS)/fourstate/cells.v \
 	    $(FOURSTATE_SLICE_NETLIST) scripts/fourstate/slice_tb.sv,$(CHECKS)/fourstate/gates_slice.log) || status=$$?; \
 	$(call check_passed,$(CHECKS)/fourstate/gates_slice.log,FOURSTATE)
-	status=0; $(call GATE_RUN,fourstate_top_tb,$(CHECK_MODELS) $(CHECKS)/fourstate/cells.v $^ \
-	    scripts/fourstate/top_tb.sv,$(CHECKS)/fourstate/gates_top.log) || status=$$?; \
+	status=0; $(call GATE_RUN,fourstate_top_tb,$(CHECK_DEFINES) $(CHECK_MODELS) $(CHECKS)/fourstate/cells.v \
+	    $(FOURSTATE_SLICE_NETLIST) $(FOURSTATE_TOP_NETLIST) scripts/fourstate/top_tb.sv,\
+	    $(CHECKS)/fourstate/gates_top.log) || status=$$?; \
 	$(call check_passed,$(CHECKS)/fourstate/gates_top.log,FOURSTATE)
 
 # The top without the reset of ports_open must fail.
 FOURSTATE_CASE := tests/cases/fourstate_missing_reset/ssm_reset_sync.sv
 
-fourstate-bad-case:
+fourstate-bad-case: $(CHECK_DEFINES)
 	mkdir -p $(CHECKS)/cases
-	status=0; $(call FOURSTATE_RUN,fourstate_top_tb,$(CHECK_MODELS) \
+	status=0; $(call FOURSTATE_RUN,fourstate_top_tb,$(CHECK_DEFINES) $(CHECK_MODELS) \
 	    $(filter-out rtl/top/ssm_reset_sync.sv,$(CHECK_TOP_RTL)) $(FOURSTATE_CASE) scripts/fourstate/top_tb.sv,\
 	    $(CHECKS)/cases/fourstate_missing_reset.log) || status=$$?; \
 	$(call check_failed,$(CHECKS)/cases/fourstate_missing_reset.log,FOURSTATE)
@@ -128,8 +139,9 @@ ASSERTION_BENCH := model/ssm_slice_model.sv tb/slice_tb.sv
 
 # $(call assertion_case,CASE,MODULE,PLUSARGS)
 define assertion_case
-status=0; $(call BENCH_RUN,slice_tb,$(CHECK_MODELS) $(filter-out rtl/slice/$(2).sv,$(CHECK_SLICE_RTL)) \
-    tests/cases/$(1)/$(2).sv $(ASSERTION_BENCH),$(CHECKS)/cases/$(1).log,+period_ns=0.941 $(3)) || status=$$?; \
+status=0; $(call BENCH_RUN,slice_tb,$(CHECK_DEFINES) $(CHECK_MODELS) \
+    $(filter-out rtl/slice/$(2).sv,$(CHECK_SLICE_RTL)) tests/cases/$(1)/$(2).sv $(ASSERTION_BENCH),\
+    $(CHECKS)/cases/$(1).log,+period_ns=0.941 $(3)) || status=$$?; \
 if [ $$status -eq 0 ] || ! grep -q '$(SIM_ASSERTION_FAILED)' $(CHECKS)/cases/$(1).log; then \
     echo "assertions-bad: $(1) did not stop the bench on an assertion"; exit 1; \
 fi; \
@@ -137,7 +149,7 @@ grep -m 1 '$(SIM_ASSERTION_FAILED)' $(CHECKS)/cases/$(1).log
 endef
 
 .PHONY: assertions-bad
-assertions-bad:
+assertions-bad: $(CHECK_DEFINES)
 	mkdir -p $(CHECKS)/cases
 	$(call assertion_case,ingress_ready_unguarded,ssm_ingress,+test=services +seed=10)
 	$(call assertion_case,ingress_no_drop_check,ssm_ingress,+test=overflow +seed=2)
@@ -147,14 +159,18 @@ assertions-bad:
 # Read from the top's bench and gate runs in its sign-off folder.
 LATENCY_RUNS ?= $(BUILD)/signoff/$(TOP)
 
+LATENCY_LIMITS := signoff/$(TOP).limits.toml
+
 .PHONY: latency-table latency-bad
 latency-table:
-	$(PYTHON) scripts/latency_table.py $(LATENCY_RUNS)/bench $(LATENCY_RUNS)/gatesim
+	$(PYTHON) scripts/latency_table.py --limits $(LATENCY_LIMITS) $(LATENCY_RUNS)/bench $(LATENCY_RUNS)/gatesim
 
 # Slices that differ, and a slice without figures, must each be refused.
 latency-bad:
 	mkdir -p $(CHECKS)/cases
-	! $(PYTHON) scripts/latency_table.py tests/cases/latency_unequal.log > $(CHECKS)/cases/latency_unequal.log
+	! $(PYTHON) scripts/latency_table.py --limits $(LATENCY_LIMITS) tests/cases/latency_unequal.log \
+	    > $(CHECKS)/cases/latency_unequal.log
 	grep -q 'the word latency differs between slices' $(CHECKS)/cases/latency_unequal.log
-	! $(PYTHON) scripts/latency_table.py tests/cases/latency_slice_missing.log > $(CHECKS)/cases/latency_slice_missing.log
+	! $(PYTHON) scripts/latency_table.py --limits $(LATENCY_LIMITS) tests/cases/latency_slice_missing.log \
+	    > $(CHECKS)/cases/latency_slice_missing.log
 	grep -q 'no latency for slice 4' $(CHECKS)/cases/latency_slice_missing.log

@@ -16,7 +16,7 @@ source $root/flow/common/kit.tcl
 set level [env_or CLOCK_LEVEL slice]
 set mode [env_or CLOCK_MODE func]
 set corner [env_or CLOCK_CORNER ss]
-set design [dict get {slice ssm_slice top icefall_ssm} $level]
+set design [dict get [list slice [env_or SLICE ssm_slice] top [env_or TOP icefall_ssm]] $level]
 set layout [env_or CLOCK_LAYOUT $root/build/$design/finish/$design.def]
 set spef [env_or CLOCK_SPEF ""]
 set sdc [env_or CLOCK_SDC $root/constraints/$level/$mode.sdc]

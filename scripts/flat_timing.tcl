@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] .. flow top bus_paths.tcl]
 
 set corners {ss ff}
 set slices [concat $north_row $south_row]
-set slice_out [kit_setting SLICE_OUT $root/build/ssm_slice]
+set slice_out [kit_setting SLICE_OUT $root/build/$slice_design]
 
 # Estimate of one level
 # A run with FLAT_ESTIMATE set to a placed database only writes that level's
@@ -26,7 +26,7 @@ set mode [kit_setting FLAT_MODE func]
 set flat_dir [kit_setting FLAT_OUT $out/flat/$stage]
 file mkdir $flat_dir
 set top_netlist [kit_setting FLAT_TOP_NETLIST $out/$stage/$design.v]
-set slice_netlist [kit_setting FLAT_SLICE_NETLIST $slice_out/$slice_stage/ssm_slice.v]
+set slice_netlist [kit_setting FLAT_SLICE_NETLIST $slice_out/$slice_stage/$slice_design.v]
 
 # Parasitics
 # Each level's file comes from the same stage as its netlist: extracted
@@ -78,7 +78,7 @@ foreach corner $corners {
     set file [level_spef TOP_SPEF $out $stage $design $corner]
     puts "parasitics: top $corner $file"
     read_spef -corner $corner $file
-    set file [level_spef SLICE_SPEF $slice_out $slice_stage ssm_slice $corner]
+    set file [level_spef SLICE_SPEF $slice_out $slice_stage $slice_design $corner]
     puts "parasitics: slices $corner $file"
     foreach slice $slices {
         read_spef -corner $corner -path $slice $file

@@ -39,13 +39,15 @@ measure-top:
 	$(call measure_run,$(TOP_BUILD)/$(MEASURE_TOP_STAGE)/$(TOP).def,$(MEASURE_ROOT)/$(TOP)/$(MEASURE_TOP_STAGE),CHECK_LEFS=$(SLICE_LEF))
 
 # The script must be seen to fail on a slice whose SLVT share is over the
-# limit, with that target alone failed.
+# limit, with that target alone failed. The case takes the name of the
+# build's slice, so that the script reads that build's settings.
 MEASURE_CASE := tests/cases/measure_slvt_slice.def
 MEASURE_BAD := $(BUILD)/measure_bad
 
 measure-bad:
 	mkdir -p $(MEASURE_BAD)
-	status=0; CHECK_DEF=$(MEASURE_CASE) MEASURE_OUT=$(MEASURE_BAD)/targets.txt \
+	sed 's/^DESIGN ssm_slice ;/DESIGN $(SLICE) ;/' $(MEASURE_CASE) > $(MEASURE_BAD)/$(SLICE).def
+	status=0; CHECK_DEF=$(MEASURE_BAD)/$(SLICE).def MEASURE_OUT=$(MEASURE_BAD)/targets.txt \
 	    $(OPENROAD) -threads $(MEASURE_THREADS) -no_init -no_splash -exit scripts/measure_targets.tcl \
 	    > $(MEASURE_BAD)/measure.log 2>&1 || status=$$?; \
 	grep -E '^(PASS|FAIL|NOT MEASURED) ' $(MEASURE_BAD)/measure.log || true; \

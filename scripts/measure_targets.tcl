@@ -42,14 +42,22 @@ foreach lef [env_or CHECK_LEFS {}] {
     read_lef $lef
 }
 
-# The level is read from the DEF's text, because at the top the slice's
-# Liberty must be read before the DEF.
+# The level and the build are read from the DEF's text, because at the top
+# the slice's Liberty must be read before the DEF. A suffix of the design's
+# name names the build (ssm_slice_s64 is the slice of VARIANT=s64).
 set design [exec awk {$1 == "DESIGN" { print $2; exit }} $def]
-set level [dict get {ssm_slice slice icefall_ssm top} $design]
+if {![regexp {^(ssm_slice|icefall_ssm)(?:_([a-z0-9]+))?$} $design -> base variant]} {
+    error "$def holds $design, neither a slice nor a top of any build"
+}
+set level [dict get {ssm_slice slice icefall_ssm top} $base]
+set suffix [expr {$variant eq "" ? "" : "_$variant"}]
 
-# The flow's settings, read in an interpreter of their own
+# The flow's settings of that build, read in an interpreter of their own
 set reader [interp create]
 $reader eval [list set ::env(FLOW_HOME) $::env(FLOW_HOME)]
+$reader eval [list set ::env(VARIANT) $variant]
+$reader eval [list set ::env(SLICE) ssm_slice$suffix]
+$reader eval [list set ::env(TOP) icefall_ssm$suffix]
 $reader eval [list source [env_or CHECK_SETTINGS $root/flow/$level/settings.tcl]]
 proc setting {name} {
     if {[$::reader eval [list info exists $name]]} {

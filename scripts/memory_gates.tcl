@@ -14,9 +14,10 @@ if {![info exists ::env(FLOW_HOME)]} {
 source $root/flow/common/kit.tcl
 source $root/flow/common/clock.tcl
 
-set layout [env_or GATES_LAYOUT $root/build/ssm_slice/finish/ssm_slice.odb]
-set spef [env_or GATES_SPEF $root/build/signoff/ssm_slice/parasitics/SS.spef]
-set out [env_or GATES_OUT $root/build/ssm_slice/finish/memory_gates.txt]
+set design [env_or SLICE ssm_slice]
+set layout [env_or GATES_LAYOUT $root/build/$design/finish/$design.odb]
+set spef [env_or GATES_SPEF $root/build/signoff/$design/parasitics/SS.spef]
+set out [env_or GATES_OUT $root/build/$design/finish/memory_gates.txt]
 file delete -force $out
 foreach file [list $layout $spef] {
     if {![file exists $file]} {

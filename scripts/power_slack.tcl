@@ -14,7 +14,7 @@ if {![info exists ::env(FLOW_HOME)]} {
 source $root/flow/common/kit.tcl
 
 set level [env_or SLACK_LEVEL slice]
-set design [dict get {slice ssm_slice top icefall_ssm} $level]
+set design [dict get [list slice [env_or SLICE ssm_slice] top [env_or TOP icefall_ssm]] $level]
 set layout [env_or SLACK_LAYOUT $root/build/$design/finish/$design.def]
 set spef [env_or SLACK_SPEF $root/build/signoff/$design/parasitics/SS.spef]
 set sdc [env_or SLACK_SDC $root/constraints/$level/func.sdc]

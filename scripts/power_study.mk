@@ -5,7 +5,7 @@ SLICE_BUILD ?= $(BUILD)/$(SLICE)
 TOP_BUILD ?= $(BUILD)/$(TOP)
 PYTHON ?= python3
 
-POWER_STUDY_OUT ?= $(BUILD)/power_study
+POWER_STUDY_OUT ?= $(BUILD)/power_study$(VARIANT_SUFFIX)
 POWER_STUDY_THREADS ?= 2
 POWER_SLICE_SIGNOFF ?= $(BUILD)/signoff/$(SLICE)
 POWER_TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
@@ -53,14 +53,15 @@ power-study:
 # A small slice in tests/cases/power_study passes, and copies of it with one
 # fault each must fail for that fault: a missing file, a line that does not
 # parse, a report without its power figures, a run without its window, two
-# logs of the run that disagree, and a slack session without parasitics.
+# logs of the run that disagree, and a slack session without parasitics. The
+# case is a slice of the default build, ssm_slice, in every build.
 POWER_CASE := tests/cases/power_study
 POWER_BAD := $(BUILD)/power_study_bad
 
 # $(call power_case,CASE) runs the study on POWER_BAD/CASE and leaves its exit code in status.
-power_case = status=0; $(PYTHON) scripts/power_study.py --level $(SLICE) --signoff $(POWER_BAD)/$(1)/signoff \
+power_case = status=0; $(PYTHON) scripts/power_study.py --level ssm_slice --signoff $(POWER_BAD)/$(1)/signoff \
     --layout $(POWER_CASE)/layout --slack $(POWER_CASE)/slack.tsv $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS)) \
-    --out $(POWER_BAD)/$(1)/$(SLICE).txt > $(POWER_BAD)/$(1).log 2>&1 || status=$$?; cat $(POWER_BAD)/$(1).log
+    --out $(POWER_BAD)/$(1)/ssm_slice.txt > $(POWER_BAD)/$(1).log 2>&1 || status=$$?; cat $(POWER_BAD)/$(1).log
 
 # $(call power_fault,CASE,EXPECTED TEXT)
 define power_fault
@@ -96,8 +97,9 @@ power-study-bad:
 	$(call power_fault,section,no figure clock_power_mw in the power check)
 	$(call power_fault,window,no FIGURE window_start_ns)
 	$(call power_fault,disagree,FIGURE window_data_words is 1020.0 in $(POWER_BAD)/disagree/signoff/activity/run.log)
-	status=0; SLACK_LEVEL=slice SLACK_LAYOUT=$(POWER_CASE)/layout/$(SLICE).def SLACK_SPEF=$(POWER_BAD)/none.spef \
-	    SLACK_OUT=$(POWER_BAD)/slack.tsv $(PNR) scripts/power_slack.tcl > $(POWER_BAD)/slack.log 2>&1 || status=$$?; \
+	status=0; SLICE=ssm_slice SLACK_LEVEL=slice SLACK_LAYOUT=$(POWER_CASE)/layout/ssm_slice.def \
+	    SLACK_SPEF=$(POWER_BAD)/none.spef SLACK_OUT=$(POWER_BAD)/slack.tsv $(PNR) scripts/power_slack.tcl \
+	    > $(POWER_BAD)/slack.log 2>&1 || status=$$?; \
 	grep '^power_slack ' $(POWER_BAD)/slack.log || true; \
 	if [ $$status -eq 0 ] || ! grep -qF 'power_slack ssm_slice FAIL no spef' $(POWER_BAD)/slack.log \
 	        || [ -e $(POWER_BAD)/slack.tsv ]; then \

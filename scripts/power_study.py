@@ -11,7 +11,9 @@ import sys
 import tomllib
 from collections import defaultdict
 
-# Units of each level by instance name, and the units that own its ports
+# Units of each level by instance name, and the units that own its ports.
+# Every build has the same units, and a suffix of the level's name names the
+# build (ssm_slice_s64 is the slice of the 64-service build).
 LEVELS = {
     'ssm_slice': {
         'units': {
@@ -28,7 +30,6 @@ LEVELS = {
             (r'^sub_', 'ssm_return_feed'),
             (r'^(creq|crsp)_', 'ssm_slice_cfg'),
         ],
-        'own': 'ssm_slice (own)',
         'data_words': 'window_data_words',
         'slices': 1,
     },
@@ -41,7 +42,6 @@ LEVELS = {
             **{f'u_client{k}': 'ssm_client_port' for k in range(8)},
         },
         'ports': [],
-        'own': 'icefall_ssm (own)',
         'data_words': 'window_words',
         'slices': 8,
     },
@@ -49,10 +49,6 @@ LEVELS = {
 
 SPARE = 'spare cells'
 UNATTRIBUTED = 'unattributed'
-
-# The specification's macro budget (section Power grid and IR drop)
-MACRO_BUDGET_MW = {'fakeram_256x64': 3.0, 'fakeram7_256x32': 2.0, 'fakeregfile_128x64': 2.5}
-SLICE_MACRO_BUDGET_MW = 18.5
 
 # The specification's average: 1,024 words per slice in a multiframe of 3,400 cycles
 SPEC_WORDS_PER_CYCLE = 1024 / 3400
@@ -414,6 +410,15 @@ class Netlist:
         return tree, nets
 
 
+LEVEL_NAME = re.compile(r'(ssm_slice|icefall_ssm)(?:_[a-z0-9]+)?')
+
+
+def level_name(name):
+    if not LEVEL_NAME.fullmatch(name):
+        raise argparse.ArgumentTypeError(f'{name} is neither a slice nor a top of any build')
+    return name
+
+
 def unit_of(name, level):
     if name.startswith('spare_'):
         return SPARE
@@ -562,7 +567,7 @@ def drive_value(token):
 # Study
 
 def study(args):
-    level = LEVELS[args.level]
+    level = dict(LEVELS[LEVEL_NAME.fullmatch(args.level)[1]], own=f'{args.level} (own)')
     report = read_report(os.path.join(args.signoff, 'report.json'))
     figures = report['figures']
     instances = read_instances(os.path.join(args.signoff, 'power', 'instances.tsv'))
@@ -1108,7 +1113,7 @@ def study(args):
             continue
         access = ', '.join(f'{pin} {duty:.3f}' for pin, duty in sorted(macro_access.get(name, {}).items()))
         adder = limits.get(cell, 0.0)
-        budget = MACRO_BUDGET_MW.get(cell, 0.0)
+        budget = limits.get(cell, 0.0)
         idle = macro_idle.get(name)
         rows.append([name, cell, f3(internal), f3(switching), f3(leakage), f3(mw(macro_clock.get(name, 0.0))),
                      f3(mw(idle)) if idle is not None else '-', access or '-', f3(budget), f3(adder),
@@ -1143,9 +1148,10 @@ def study(args):
                   'paid while the enable',
                   'of that clock pin is low (ce_in for clk, ren_in for rclk, wen_in for wclk), which gating the '
                   'macro\'s clock with its enable would save.',
-                  'The budget is the specification\'s (section Power grid and IR drop),',
-                  f'{SLICE_MACRO_BUDGET_MW} mW a slice, and the sign-off adds the level\'s power.macro_mw to the '
-                  'Liberty power of each macro, so "counted" holds both.']
+                  'The budget is the level\'s power.macro_mw, which holds the specification\'s figures (section '
+                  'Power grid and IR drop),',
+                  f'{sum(limits.get(cell, 0.0) * count for cell, count in macro_cells.items()):g} mW a slice, and '
+                  'the sign-off adds it to the Liberty power of each macro, so "counted" holds both.']
     if hardened:
         notes.append('A hardened block counts with the power of its own sign-off run, which holds its own macros. '
                      'Its own line in power/instances.tsv is zero.')
@@ -1160,7 +1166,8 @@ def study(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('--level', required=True, choices=sorted(LEVELS))
+    parser.add_argument('--level', required=True, type=level_name,
+                        help='ssm_slice or icefall_ssm, with the suffix of its build')
     parser.add_argument('--signoff', required=True, help='the level\'s sign-off folder')
     parser.add_argument('--layout', required=True, help='folder with the final LEVEL.def')
     parser.add_argument('--slack', required=True, help='table from power_slack.tcl')

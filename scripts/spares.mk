@@ -8,8 +8,16 @@ PYTHON ?= python3
 
 SLICE_FINISH_DEF ?= $(SLICE_BUILD)/finish/$(SLICE).def
 TOP_FINISH_DEF ?= $(TOP_BUILD)/finish/$(TOP).def
+# Islands of each build: the 128-service slice has 8 by 4, the 64-service
+# slice 5 by 4, and the tops six or four over the top region and four in the
+# west strip.
+ifeq ($(VARIANT),s64)
+SLICE_SPARE_ISLANDS ?= 20
+TOP_SPARE_ISLANDS ?= 8
+else
 SLICE_SPARE_ISLANDS ?= 32
 TOP_SPARE_ISLANDS ?= 10
+endif
 SLICE_SPARE_PLAN ?= $(SLICE_BUILD)/place/spare_plan.csv
 TOP_SPARE_PLAN ?= $(TOP_BUILD)/place/spare_plan.csv
 SPARES ?= $(BUILD)/spares
@@ -76,7 +84,7 @@ define spare_case
 status=0; $(call spare_check,$(2),$(3),$(SLICE_SPARE_ISLANDS),$(5)) > $(SPARE_BAD)/$(1).log 2>&1 || status=$$?; \
 cat $(SPARE_BAD)/$(1).log; \
 if [ $$status -ne 1 ] || ! grep -qxF '$(4)' $(SPARE_BAD)/$(1).log \
-        || ! tail -n 1 $(SPARE_BAD)/$(1).log | grep -q '^spare_check: FAIL, ssm_slice: '; then \
+        || ! tail -n 1 $(SPARE_BAD)/$(1).log | grep -q '^spare_check: FAIL, $(SLICE): '; then \
     echo "spare-check-bad: the case $(1) was not rejected with '$(4)'"; exit 1; \
 fi
 endef

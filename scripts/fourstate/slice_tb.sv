@@ -1,5 +1,11 @@
 `timescale 1ps/1ps
-// Four-state start-up run of ssm_slice, on RTL or a netlist
+// Four-state start-up run of the slice, on RTL or a netlist
+
+// The build's defines name the slice, ssm_slice unless they say otherwise.
+`ifndef SSM_SLICE
+`define SSM_SLICE ssm_slice
+`endif
+`define FOURSTATE_TEXT(name) `"name`"
 
 module fourstate_slice_tb;
 
@@ -64,7 +70,7 @@ module fourstate_slice_tb;
   wire          crsp_out_valid;
   wire  [31:0]  crsp_out_data;
 
-  ssm_slice dut (.*);
+  `SSM_SLICE dut (.*);
 
   // Clock and sampling
   // Outputs are sampled 1 ps before each rising edge and inputs change at the
@@ -268,8 +274,8 @@ module fourstate_slice_tb;
     if (responses != 2 || passed_requests != 2 || words < 8) begin
       fail($sformatf("%0d responses, %0d requests passed on and %0d words", responses, passed_requests, words));
     end
-    $display("fourstate: ssm_slice, reset for %0d edges, release s = %0d, run to edge %0d",
-             RESET_EDGES, START, LAST);
+    $display("fourstate: %s, reset for %0d edges, release s = %0d, run to edge %0d",
+             `FOURSTATE_TEXT(`SSM_SLICE), RESET_EDGES, START, LAST);
     $display("fourstate: %26s %12s %14s", "output", "checked from", "last unknown");
     foreach (names[i]) begin
       $display("fourstate: %26s %12d %14d", names[i], checked_from[names[i]], last_unknown[names[i]]);

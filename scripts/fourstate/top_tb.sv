@@ -1,5 +1,14 @@
 `timescale 1ps/1ps
-// Four-state start-up run of icefall_ssm, on RTL or a netlist
+// Four-state start-up run of the top, on RTL or a netlist
+
+// The build's defines name the top and give the services of each slice.
+`ifndef SSM_TOP
+`define SSM_TOP icefall_ssm
+`endif
+`ifndef SSM_SERVICES
+`define SSM_SERVICES 128
+`endif
+`define FOURSTATE_TEXT(name) `"name`"
 
 module fourstate_top_tb;
 
@@ -38,7 +47,7 @@ module fourstate_top_tb;
   wire  [15:0]  cfg_out_data;
   wire          cfg_out_last;
 
-  icefall_ssm dut (.*);
+  `SSM_TOP dut (.*);
 
   // Clock and sampling
   // Outputs are sampled 1 ps before each rising edge and inputs change at the
@@ -219,7 +228,7 @@ module fourstate_top_tb;
     expect_response(1, {1'b0, 16'h0000});
     expect_response(2, {1'b1, 16'h0000});
     expect_response(3, {1'b0, 4'd5, 3'd0, 1'b0, 8'ha5});
-    expect_response(4, {1'b0, 16'd128});
+    expect_response(4, {1'b0, 16'(`SSM_SERVICES)});
     expect_response(5, {1'b1, 16'h0000});
     if (responses.size() != 6) begin
       fail($sformatf("%0d response words, not 6", responses.size()));
@@ -228,8 +237,8 @@ module fourstate_top_tb;
       fail($sformatf("%0d valid ODU4 words with %0d multiframe starts", valid_words, mfs_words));
     end
 
-    $display("fourstate: icefall_ssm, reset for %0d edges, release r = %0d, run to edge %0d",
-             RESET_EDGES, RELEASE, LAST);
+    $display("fourstate: %s, reset for %0d edges, release r = %0d, run to edge %0d",
+             `FOURSTATE_TEXT(`SSM_TOP), RESET_EDGES, RELEASE, LAST);
     $display("fourstate: %26s %12s %14s", "output", "checked from", "last unknown");
     foreach (names[i]) begin
       $display("fourstate: %26s %12d %14d", names[i], checked_from[names[i]], last_unknown[names[i]]);
