@@ -15,7 +15,8 @@ read_lef [env_or TECH_LEF $platform/lef/asap7_tech_1x_201209.lef]
 foreach lef [env_or CELL_LEFS [glob $platform/lef/asap7sc7p5t_28_{L,SL}_1x_220121a.lef]] {
     read_lef $lef
 }
-foreach lef [env_or MACRO_LEFS [glob $platform/lef/{fakeram_256x64,fakeram7_256x32,fakeregfile_128x64}.lef]] {
+set macro_names [env_or MACROS {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}]
+foreach lef [env_or MACRO_LEFS [lmap name $macro_names { string cat $platform/lef/$name.lef }]] {
     read_lef $lef
 }
 # The slice abstract, at the top
@@ -27,7 +28,6 @@ read_def $def
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set design [$block getName]
-set level [dict get {ssm_slice slice icefall_ssm top} $design]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set failures 0
@@ -63,10 +63,22 @@ set target(keepout_share) 0.10
 set target(keepout_tolerance) 0.005
 set target(min_pin_channel_um) 4.0
 
-# The flow's settings, read in an interpreter of their own
+# Level and build
+# The design's name gives both: ssm_slice and icefall_ssm are the default
+# build, and a suffix names another (ssm_slice_s64 is the slice of VARIANT=s64).
+if {![regexp {^(ssm_slice|icefall_ssm)(?:_([a-z0-9]+))?$} $design -> base variant]} {
+    puts "FAIL design: $design is neither a slice nor a top of any build"
+    puts "check_floorplan: $design, 1 rules failed"
+    exit 1
+}
+set level [dict get {ssm_slice slice icefall_ssm top} $base]
+set slice_design ssm_slice[expr {$variant eq "" ? "" : "_$variant"}]
+
+# The flow's settings of that build, read in an interpreter of their own
 set settings [env_or CHECK_SETTINGS $root/flow/$level/settings.tcl]
 set reader [interp create]
 $reader eval [list set ::env(FLOW_HOME) [env_or FLOW_HOME /opt/orfs/flow]]
+$reader eval [list set ::env(VARIANT) $variant]
 if {[catch {$reader eval [list source $settings]} message]} {
     verdict settings 0 "$settings does not read: $message"
 }
@@ -149,7 +161,7 @@ set used_spares {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
-    if {$name eq "ssm_slice"} {
+    if {$name eq $slice_design} {
         lappend blocks $inst
     } elseif {[$master isBlock]} {
         lappend macros $inst
@@ -427,6 +439,29 @@ proc check_scan_enable {} {
         "$reached of [llength $::flops] scan enables reached over $buffers buffered nets"
 }
 
+# Facing pairs that the settings' macro row asks for: a macro or column
+# turned MY, a pin channel and one turned R0
+proc facing_pairs {row} {
+    if {$row eq ""} {
+        return ""
+    }
+    set units {}
+    foreach item $row {
+        switch [lindex $item 0] {
+            channel - back { lappend units [lindex $item 0] }
+            column { lappend units [lindex $item 1 2] }
+            default { lappend units [lindex $item 2] }
+        }
+    }
+    set pairs 0
+    foreach first [lrange $units 0 end-2] middle [lrange $units 1 end-1] last [lrange $units 2 end] {
+        if {$first eq "MY" && $middle eq "channel" && $last eq "R0"} {
+            incr pairs
+        }
+    }
+    return $pairs
+}
+
 # Slice
 proc check_slice {} {
     set die $::die
@@ -499,13 +534,35 @@ proc check_slice {} {
         "$matched pin pairs across the slice, [llength $off] at different heights [lrange $off 0 5]"
 
     # Macros
+    # Every macro stands at the outer edge, or in a column below one that
+    # does, the settings' stacking gap under it. The channel that a macro's
+    # pins face is measured to the next macro beside it at its height.
     set wrong {}
-    set outer 0
     set placed [lsort -integer -index 0 [lmap inst $::macros { list [[$inst getBBox] xMin] $inst }]]
     set placed [lmap item $placed { lindex $item 1 }]
+    set stack_gap [setting macro_stack_gap]
+    set stack_limit [expr {(($stack_gap eq "" ? 0.0 : $stack_gap) + 0.1) * $::dbu}]
+    set band [lmap inst $placed { expr {[$core yMax] - [[$inst getBBox] yMax] <= 0.1 * $::dbu ? $inst : [continue]} }]
+    set outer [llength $band]
+    set grown 1
+    while {$grown} {
+        set grown 0
+        foreach inst $placed {
+            set box [$inst getBBox]
+            foreach upper [expr {$inst in $band ? {} : $band}] {
+                set above [$upper getBBox]
+                set gap [expr {[$above yMin] - [$box yMax]}]
+                if {[$box xMax] > [$above xMin] && [$above xMax] > [$box xMin] && $gap >= 0 && $gap <= $stack_limit} {
+                    lappend band $inst
+                    set grown 1
+                    break
+                }
+            }
+        }
+    }
+    set stacked [expr {[llength $band] - $outer}]
     set pairs 0
-    for {set i 0} {$i < [llength $placed]} {incr i} {
-        set inst [lindex $placed $i]
+    foreach inst $placed {
         set box [$inst getBBox]
         set orient [$inst getOrient]
         if {$orient ni {R0 MY}} {
@@ -517,35 +574,42 @@ proc check_slice {} {
         if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
             lappend wrong "[$inst getName] outside the core"
         }
-        if {[$core yMax] - [$box yMax] <= 0.1 * $::dbu} {
-            incr outer
+        set east ""
+        set west ""
+        foreach other $placed {
+            set side [$other getBBox]
+            if {$other eq $inst || [$side yMax] <= [$box yMin] || [$side yMin] >= [$box yMax]} {
+                continue
+            }
+            if {[$side xMin] >= [$box xMax] && ($east eq "" || [$side xMin] < [[$east getBBox] xMin])} {
+                set east $other
+            } elseif {[$side xMax] <= [$box xMin] && ($west eq "" || [$side xMax] > [[$west getBBox] xMax])} {
+                set west $other
+            }
         }
-        # The pin edge must face a channel: the next macro on that side, or
-        # the core edge, stands at least the channel width away.
         if {$orient eq "MY"} {
-            set next [lindex $placed [expr {$i + 1}]]
-            set limit [expr {$next eq "" ? [$core xMax] : [[$next getBBox] xMin]}]
-            set gap [expr {$limit - [$box xMax]}]
-            if {$next ne "" && [$next getOrient] eq "R0"} {
+            set gap [expr {($east eq "" ? [$core xMax] : [[$east getBBox] xMin]) - [$box xMax]}]
+            if {$east ne "" && [$east getOrient] eq "R0"} {
                 incr pairs
             }
         } else {
-            set last [lindex $placed [expr {$i - 1}]]
-            set limit [expr {$i == 0 ? [$core xMin] : [[$last getBBox] xMax]}]
-            set gap [expr {[$box xMin] - $limit}]
+            set gap [expr {[$box xMin] - ($west eq "" ? [$core xMin] : [[$west getBBox] xMax])}]
         }
         if {[um $gap] < $::target(min_pin_channel_um)} {
             lappend wrong [format "%s pins face %.2f um" [$inst getName] [um $gap]]
         }
-        for {set j [expr {$i + 1}]} {$j < [llength $placed]} {incr j} {
-            set other [[lindex $placed $j] getBBox]
-            if {[$box xMax] > [$other xMin] && [$other xMax] > [$box xMin] && [$box yMax] > [$other yMin] && [$other yMax] > [$box yMin]} {
-                lappend wrong "[$inst getName] overlaps [[lindex $placed $j] getName]"
+        foreach other [lrange $placed [expr {[lsearch -exact $placed $inst] + 1}] end] {
+            set side [$other getBBox]
+            if {[$box xMax] > [$side xMin] && [$side xMax] > [$box xMin] && [$box yMax] > [$side yMin] && [$side yMax] > [$box yMin]} {
+                lappend wrong "[$inst getName] overlaps [$other getName]"
             }
         }
     }
-    verdict macro_orientation [expr {![llength $wrong] && $outer == [llength $placed] && $pairs >= 3}] \
-        "[llength $placed] macros, $outer on the outer edge, $pairs facing pairs, [llength $wrong] faults [lrange $wrong 0 3]"
+    set wanted_pairs [facing_pairs [setting macro_row]]
+    set columns [expr {$stacked ? " and $stacked stacked below them" : ""}]
+    verdict macro_orientation [expr {![llength $wrong] && [llength $band] == [llength $placed]
+                                     && $wanted_pairs ne "" && $pairs >= $wanted_pairs}] \
+        "[llength $placed] macros, $outer on the outer edge$columns, $pairs facing pairs, [llength $wrong] faults [lrange $wrong 0 3]"
 
     # Chains
     set ports [lsort -dictionary [lmap bterm [$::block getBTerms] {

@@ -132,6 +132,26 @@ scan-bad-case:
 	    +scan_lengths=3$(comma)4) || status=$$?; \
 	$(call check_failed,$(CHECKS)/cases/scan_broken.log,SCAN)
 
+# Floorplan check of a 64-service slice
+# Its second bank hangs below its column and its second calendar is turned,
+# facing the core edge, so that the macro rule alone must fail, for those
+# three faults.
+FLOORPLAN_STACKED_CASE := tests/cases/check_floorplan_bad_slice_s64.def
+FLOORPLAN_STACKED_LINE := FAIL macro_orientation: 7 macros, 5 on the outer edge and 1 stacked below them, \
+    0 facing pairs, 1 faults {calendar1 pins face 0.01 um}
+
+.PHONY: check-floorplan-stacked-bad
+check-floorplan-stacked-bad:
+	mkdir -p $(CHECKS)/cases
+	status=0; CHECK_DEF=$(FLOORPLAN_STACKED_CASE) MACROS='fakeram7_128x64 fakeram7_256x32 fakeregfile_64x64' \
+	    MACRO_LEFS= $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	    > $(CHECKS)/cases/floorplan_stacked.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL) |^check_floorplan:' $(CHECKS)/cases/floorplan_stacked.log || true; \
+	if [ $$status -ne 1 ] || ! grep -qxF '$(FLOORPLAN_STACKED_LINE)' $(CHECKS)/cases/floorplan_stacked.log \
+	        || [ "$$(grep -c '^FAIL ' $(CHECKS)/cases/floorplan_stacked.log)" != 1 ]; then \
+	    echo "check-floorplan-stacked-bad: the slice was not refused on its macros alone"; exit 1; \
+	fi
+
 # Assertions of the slice RTL
 # Each case breaks the invariant that one assertion guards, and the slice
 # bench must then stop on an assertion.
