@@ -79,12 +79,18 @@ clock-slew-bad:
 # Every side of the slice as laid out (R0), as placed mirrored (MX), and of
 # the top, and every pin shape of both levels, with each abstract's pins held
 # to its layout's.
-PIN_ORDERS ?= $(BUILD)/pin_orders
+PIN_ORDERS ?= $(BUILD)/pin_orders$(VARIANT_SUFFIX)
 TOP_HANDOFF_VIEWS ?= $(TOP_BUILD)/handoff
-PIN_ORDER_INPUTS = --slice-def $(SLICE_FINISH_DEF) --slice-lef $(SLICE_HANDOFF_VIEWS)/$(SLICE).lef \
-    --top-def $(TOP_FINISH_DEF) --top-lef $(TOP_HANDOFF_VIEWS)/$(TOP).lef
+PIN_ORDER_INPUTS = --slice $(SLICE) --top $(TOP) --slice-def $(SLICE_FINISH_DEF) \
+    --slice-lef $(SLICE_HANDOFF_VIEWS)/$(SLICE).lef --top-def $(TOP_FINISH_DEF) --top-lef $(TOP_HANDOFF_VIEWS)/$(TOP).lef
 
-.PHONY: pin-orders pin-order-bad pin-orders-kept pin-orders-kept-bad
+.PHONY: pin-orders pin-order-bad pin-orders-kept pin-orders-kept-bad pin-orders-freeze pin-orders-derivative \
+    pin-orders-derivative-bad
+
+# $(call release_build_only,TARGET) stops a target that compares with the
+# records of the released 128-service build, where another build is given.
+release_build_only = $(if $(VARIANT),@echo "$(1): its records are those of the 128-service build and not of" \
+    "VARIANT=$(VARIANT)"; exit 1)
 
 pin-orders:
 	$(PYTHON) scripts/pin_order.py $(PIN_ORDER_INPUTS) --out $(PIN_ORDERS)
@@ -108,6 +114,7 @@ pin-order-bad:
 PIN_ORDERS_KEPT ?= signoff/pin_orders_1.1
 
 pin-orders-kept:
+	$(call release_build_only,pin-orders-kept)
 	$(PYTHON) scripts/pin_order.py $(PIN_ORDER_INPUTS) --out $(PIN_ORDERS) --kept $(PIN_ORDERS_KEPT) --release 1.1
 
 # The case's first layout stands in for release 1.1. Its second moves one
@@ -134,11 +141,70 @@ pin-orders-kept-bad:
 	    echo "pin-orders-kept-bad: the moved pin and the changed shape were not found"; exit 1; \
 	fi
 
+# Pins of a derivative build
+# The 64-service build keeps the pins of release 1.4 in order along every
+# edge, and is held to its own tables, written once at its freeze, for
+# offsets and shapes. The order is read from the 1.1 tables, which release
+# 1.4 equals.
+PIN_ORDERS_FROZEN ?= signoff/pin_orders_$(VARIANT)
+PIN_ORDERS_FROZEN_RELEASE := 1.5
+derivative_only = $(if $(VARIANT),,@echo "$(1): give the derivative build as VARIANT"; exit 1)
+
+PIN_ORDER_LAYOUTS = $(SLICE_FINISH_DEF) $(SLICE_HANDOFF_VIEWS)/$(SLICE).lef $(TOP_FINISH_DEF) \
+    $(TOP_HANDOFF_VIEWS)/$(TOP).lef
+
+pin-orders-freeze:
+	$(call derivative_only,pin-orders-freeze)
+	rm -rf $(PIN_ORDERS_FROZEN)
+	$(PYTHON) scripts/pin_order.py $(PIN_ORDER_INPUTS) --out $(PIN_ORDERS_FROZEN)
+	title='Pin orders of the $(SERVICES)-service build at its freeze'; \
+	{ printf '%s\n' "$$title" "$$title" '' \
+	    'Generated files: scripts/pin_order.py wrote them (make pin-orders-freeze' \
+	    'VARIANT=$(VARIANT)) from the finished layouts and hand-off LEFs of both levels,' \
+	    'given below with their SHA-256 and their place in the build folder. Later' \
+	    'runs of this build must write them again byte for byte (make' \
+	    'pin-orders-derivative VARIANT=$(VARIANT)).' '' '::' ''; \
+	  cd $(BUILD) && sha256sum $(patsubst $(BUILD)/%,%,$(PIN_ORDER_LAYOUTS)) | sed 's/^/    /'; } \
+	    | sed '2s/./=/g' > $(PIN_ORDERS_FROZEN)/README.rst
+
+pin-orders-derivative:
+	$(call derivative_only,pin-orders-derivative)
+	$(PYTHON) scripts/pin_order.py $(PIN_ORDER_INPUTS) --out $(PIN_ORDERS) --edge-order $(PIN_ORDERS_KEPT) \
+	    --edge-release 1.4 --kept $(PIN_ORDERS_FROZEN) --release $(PIN_ORDERS_FROZEN_RELEASE)
+
+# The case's first layout stands in for release 1.4 and its second for a
+# derivative with a smaller die and a finer pin pitch, which keeps the order.
+# The third swaps two pins of the slice's east edge, which both slice tables
+# must show.
+PIN_EDGE_CASE := tests/cases/pin_edge_swapped
+PIN_EDGE_BAD := $(BUILD)/pin_edge_bad
+PIN_EDGE_VERDICT := pin_edge_order: FAIL, 2 of 3 tables differ from release 1.4 in the order of pins along an \
+    edge: ssm_slice_s64_R0.csv (east 2: cli_out_ready[0] where 1.4 has cli_out_data[1]); \
+    ssm_slice_s64_MX.csv (east 1: cli_out_data[1] where 1.4 has cli_out_ready[0])
+
+# $(call pin_edge_case,LAYOUT,SLICE,TOP,FOLDER,EXTRA OPTIONS)
+pin_edge_case = $(PYTHON) scripts/pin_order.py --slice $(2) --top $(3) --slice-def $(PIN_EDGE_CASE)/$(1)/slice.def \
+    --slice-lef $(PIN_EDGE_CASE)/$(1)/slice.lef --top-def $(PIN_EDGE_CASE)/$(1)/top.def --out $(4) $(5)
+
+pin-orders-derivative-bad:
+	rm -rf $(PIN_EDGE_BAD)
+	mkdir -p $(PIN_EDGE_BAD)
+	$(call pin_edge_case,release,ssm_slice,icefall_ssm,$(PIN_EDGE_BAD)/release) > $(PIN_EDGE_BAD)/release.log
+	$(call pin_edge_case,smaller,ssm_slice_s64,icefall_ssm_s64,$(PIN_EDGE_BAD)/smaller,\
+	    --edge-order $(PIN_EDGE_BAD)/release) > $(PIN_EDGE_BAD)/smaller.log
+	grep '^pin_edge_order: ' $(PIN_EDGE_BAD)/smaller.log
+	status=0; $(call pin_edge_case,swapped,ssm_slice_s64,icefall_ssm_s64,$(PIN_EDGE_BAD)/swapped,\
+	    --edge-order $(PIN_EDGE_BAD)/release) > $(PIN_EDGE_BAD)/swapped.log 2>&1 || status=$$?; \
+	grep '^pin_edge_order: ' $(PIN_EDGE_BAD)/swapped.log; \
+	if [ $$status -eq 0 ] || [ "$$(tail -n 1 $(PIN_EDGE_BAD)/swapped.log)" != '$(PIN_EDGE_VERDICT)' ]; then \
+	    echo "pin-orders-derivative-bad: the swapped pins were not found"; exit 1; \
+	fi
+
 # Slack tables of the bus plan
 # Read from the flat run of both routed levels, which must be newer than
 # their layouts. BUS_PLAN_RUN names that run as the runs table does.
 BUS_PLAN_FLAT ?= $(TOP_BUILD)/flat/route
-BUS_PLAN_TABLES ?= $(BUILD)/bus_plan/slack_tables.rst
+BUS_PLAN_TABLES ?= $(BUILD)/bus_plan$(VARIANT_SUFFIX)/slack_tables.rst
 BUS_PLAN_RUN ?=
 
 .PHONY: bus-plan-tables bus-plan-tables-bad
@@ -171,9 +237,11 @@ RELEASE_SUMS ?= signoff/release_$(RELEASE).sha256
 .PHONY: release-sums release-sums-check release-sums-bad
 
 release-sums:
+	$(call release_build_only,release-sums)
 	$(PYTHON) scripts/release_sums.py write --build $(BUILD) --release $(RELEASE) --output $(RELEASE_SUMS)
 
 release-sums-check:
+	$(call release_build_only,release-sums-check)
 	$(PYTHON) scripts/release_sums.py check --build $(BUILD) --list $(RELEASE_SUMS)
 
 # The list of BUILD itself, with the last digit of the slice LEF's hash
@@ -209,6 +277,7 @@ LIBERTY_VIEWS = $(foreach level,$(LIBERTY_LEVELS),$(foreach corner,$(LIBERTY_COR
 .PHONY: liberty-compare liberty-compare-bad liberty-summaries
 
 liberty-compare:
+	$(call release_build_only,liberty-compare)
 	$(PYTHON) scripts/liberty_compare.py --out $(LIBERTY_COMPARE) $(LIBERTY_VIEWS)
 
 # Summaries of BUILD's views, as signoff/liberty_1.3 holds those of 1.3

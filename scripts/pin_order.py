@@ -20,13 +20,20 @@ class PinError(Exception):
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--slice-def", required=True, help="finished DEF of ssm_slice")
-    parser.add_argument("--slice-lef", required=True, help="hand-off LEF of ssm_slice")
-    parser.add_argument("--top-def", required=True, help="finished DEF of icefall_ssm")
-    parser.add_argument("--top-lef", help="hand-off LEF of icefall_ssm, held to its DEF as the slice's is")
+    parser.add_argument("--slice", default="ssm_slice", help="the slice's name in its build")
+    parser.add_argument("--top", default="icefall_ssm", help="the top's name in its build")
+    parser.add_argument("--slice-def", required=True, help="finished DEF of the slice")
+    parser.add_argument("--slice-lef", required=True, help="hand-off LEF of the slice")
+    parser.add_argument("--top-def", required=True, help="finished DEF of the top")
+    parser.add_argument("--top-lef", help="hand-off LEF of the top, held to its DEF as the slice's is")
     parser.add_argument("--out", required=True, help="folder for the pin order files")
     parser.add_argument("--kept", metavar="FOLDER", help="tables of an earlier release that every table must equal")
     parser.add_argument("--release", default="1.1", help="name of that release in the verdict")
+    parser.add_argument("--edge-order", metavar="FOLDER",
+                        help="tables of a release whose order of pins along every edge the tables must keep")
+    parser.add_argument("--edge-release", default="1.4", help="name of that release in the verdict")
+    parser.add_argument("--edge-names", default="ssm_slice,icefall_ssm",
+                        help="the slice's and the top's names in those tables")
     return parser.parse_args()
 
 
@@ -65,8 +72,8 @@ def bus_of(name):
 
 
 # DEF
-def read_def(path):
-    """Die, pins and hardened-block placements of a DEF, in microns."""
+def read_def(path, block):
+    """Die, pins and placements of the hardened block, in microns."""
     units = None
     die = None
     pins = []
@@ -97,7 +104,7 @@ def read_def(path):
                 continue
             if section == "PINS":
                 pins.append(def_pin(statement, units))
-            elif len(statement) > 2 and statement[2] == "ssm_slice":
+            elif len(statement) > 2 and statement[2] == block:
                 blocks.append(def_block(statement, units))
             statement = []
     if units is None or die is None:
@@ -505,57 +512,99 @@ def compare_kept(reference, out, release):
     return 0
 
 
+# Edge order kept from a release
+def edge_sequences(path):
+    """Pins of each side in their order along it"""
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle))
+    if not rows or "side" not in rows[0] or "order" not in rows[0]:
+        raise csv.Error(f"{path}: not a pin order table")
+    sides = {side: [] for side in SIDES}
+    for row in sorted(rows, key=lambda row: int(row["order"])):
+        sides[row["side"]].append(row["pin"])
+    return sides
+
+
+def compare_edges(reference, out, pairs, release):
+    """Every side of every table must hold the release's pins in the release's order."""
+    differing = []
+    for own, theirs in pairs:
+        before = edge_sequences(os.path.join(reference, theirs))
+        after = edge_sequences(os.path.join(out, own))
+        faults = []
+        for side in SIDES:
+            old, new = before[side], after[side]
+            for index, (was, now) in enumerate(zip(old, new), 1):
+                if was != now:
+                    faults.append(f"{side} {index}: {now} where {release} has {was}")
+                    break
+            else:
+                if len(old) != len(new):
+                    faults.append(f"{side}: {len(new)} pins where {release} has {len(old)}")
+        for fault in faults:
+            print(f"pin_edge_order: {own} {fault}")
+        if faults:
+            differing.append(f"{own} ({'; '.join(faults[:2])}{' and more' if len(faults) > 2 else ''})")
+    if differing:
+        print(f"pin_edge_order: FAIL, {len(differing)} of {len(pairs)} tables differ from release {release} "
+              "in the order of pins along an edge: " + "; ".join(differing))
+        return 1
+    print(f"pin_edge_order: PASS, {len(pairs)} tables keep the order of release {release} along every edge")
+    return 0
+
+
 def main():
     arguments = parse_arguments()
+    slice_name, top_name = arguments.slice, arguments.top
     os.makedirs(arguments.out, exist_ok=True)
     report = []
     try:
-        design, die, pins, _ = read_def(arguments.slice_def)
-        if design != "ssm_slice":
-            raise PinError(f"{arguments.slice_def}: design {design}, not ssm_slice")
+        design, die, pins, _ = read_def(arguments.slice_def, slice_name)
+        if design != slice_name:
+            raise PinError(f"{arguments.slice_def}: design {design}, not {slice_name}")
         width, height = die[2] - die[0], die[3] - die[1]
         signals = [pin for pin in pins if not pin["special"]]
         supplies = sorted(pin["name"] for pin in pins if pin["special"])
 
-        check_abstract(arguments.slice_lef, "ssm_slice", "slice", die, pins)
-        write_shapes(os.path.join(arguments.out, "ssm_slice_shapes.csv"), shape_rows(pins, die))
+        check_abstract(arguments.slice_lef, slice_name, "slice", die, pins)
+        write_shapes(os.path.join(arguments.out, f"{slice_name}_shapes.csv"), shape_rows(pins, die))
 
         for pin in signals:
             pin["x"] -= die[0]
             pin["y"] -= die[1]
         laid_out = order_rows(signals, width, height)
         mirrored = order_rows(signals, width, height, mirror_x=True)
-        write_rows(os.path.join(arguments.out, "ssm_slice_R0.csv"), laid_out)
-        write_rows(os.path.join(arguments.out, "ssm_slice_MX.csv"), mirrored)
+        write_rows(os.path.join(arguments.out, f"{slice_name}_R0.csv"), laid_out)
+        write_rows(os.path.join(arguments.out, f"{slice_name}_MX.csv"), mirrored)
         straps = f", supplies {', '.join(supplies)} on straps across the area" if supplies else ""
-        titles = [f"ssm_slice as laid out and placed R0 ({width:.3f} x {height:.3f} um{straps})",
-                  "ssm_slice placed MX (north and south swapped, east and west counted from the "
+        titles = [f"{slice_name} as laid out and placed R0 ({width:.3f} x {height:.3f} um{straps})",
+                  f"{slice_name} placed MX (north and south swapped, east and west counted from the "
                   "north end of the slice as laid out)"]
         brief = outline(titles[0], laid_out) + outline(titles[1], mirrored)
         report += summary(titles[0], laid_out) + summary(titles[1], mirrored)
 
         # Top
-        design, die, pins, blocks = read_def(arguments.top_def)
-        if design != "icefall_ssm":
-            raise PinError(f"{arguments.top_def}: design {design}, not icefall_ssm")
+        design, die, pins, blocks = read_def(arguments.top_def, slice_name)
+        if design != top_name:
+            raise PinError(f"{arguments.top_def}: design {design}, not {top_name}")
         top_width, top_height = die[2] - die[0], die[3] - die[1]
         signals = [pin for pin in pins if not pin["special"]]
         if arguments.top_lef:
-            check_abstract(arguments.top_lef, "icefall_ssm", "top", die, pins)
-        write_shapes(os.path.join(arguments.out, "icefall_ssm_shapes.csv"), shape_rows(pins, die))
+            check_abstract(arguments.top_lef, top_name, "top", die, pins)
+        write_shapes(os.path.join(arguments.out, f"{top_name}_shapes.csv"), shape_rows(pins, die))
         for pin in signals:
             pin["x"] -= die[0]
             pin["y"] -= die[1]
         top = order_rows(signals, top_width, top_height)
-        write_rows(os.path.join(arguments.out, "icefall_ssm.csv"), top)
-        title = f"icefall_ssm ({top_width:.3f} x {top_height:.3f} um)"
+        write_rows(os.path.join(arguments.out, f"{top_name}.csv"), top)
+        title = f"{top_name} ({top_width:.3f} x {top_height:.3f} um)"
         brief += outline(title, top)
         report += summary(title, top)
 
         # Placements of the slice
         if not blocks:
-            raise PinError(f"{arguments.top_def}: no ssm_slice placed")
-        views = {"N": "ssm_slice_R0.csv", "FS": "ssm_slice_MX.csv"}
+            raise PinError(f"{arguments.top_def}: no {slice_name} placed")
+        views = {"N": f"{slice_name}_R0.csv", "FS": f"{slice_name}_MX.csv"}
         with open(os.path.join(arguments.out, "slice_placements.csv"), "w", newline="") as handle:
             writer = csv.writer(handle)
             writer.writerow(["instance", "orientation", "x_um", "y_um", "pin_order"])
@@ -573,19 +622,31 @@ def main():
         print(f"pin_order: FAIL {error}")
         if arguments.kept:
             print(f"pin_orders_kept: FAIL, no tables to compare with release {arguments.release}")
+        if arguments.edge_order:
+            print(f"pin_edge_order: FAIL, no tables to compare with release {arguments.edge_release}")
         return 1
 
     with open(os.path.join(arguments.out, "summary.txt"), "w") as handle:
         handle.write("\n".join(brief + [""] + report) + "\n")
     print("\n".join(brief))
     print(f"pin_order: PASS, files in {arguments.out}")
+    status = 0
+    if arguments.edge_order:
+        theirs = arguments.edge_names.split(",")
+        pairs = [(f"{slice_name}_R0.csv", f"{theirs[0]}_R0.csv"), (f"{slice_name}_MX.csv", f"{theirs[0]}_MX.csv"),
+                 (f"{top_name}.csv", f"{theirs[1]}.csv")]
+        try:
+            status |= compare_edges(arguments.edge_order, arguments.out, pairs, arguments.edge_release)
+        except (OSError, csv.Error, KeyError, ValueError, IndexError) as error:
+            print(f"pin_edge_order: FAIL, {error}")
+            status = 1
     if arguments.kept:
         try:
-            return compare_kept(arguments.kept, arguments.out, arguments.release)
+            status |= compare_kept(arguments.kept, arguments.out, arguments.release)
         except (OSError, csv.Error) as error:
             print(f"pin_orders_kept: FAIL, {error}")
-            return 1
-    return 0
+            status = 1
+    return status
 
 
 if __name__ == "__main__":
