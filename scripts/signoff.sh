@@ -1,9 +1,22 @@
 #!/usr/bin/env bash
-# Builds both levels to GDS, runs the sign-off command on each and the
-# project's own checks, and ends with one line a check. Exits 1 when a check
-# fails or can't run.
+# Builds each build's levels to GDS, runs the sign-off command on each and
+# the project's own checks, and ends with one line a check, one verdict for
+# each build and one for all. With no argument both builds are signed off in
+# turn, the 128-service build first; "default" or "s64" names one of them.
+# Exits 1 when a check fails or can't run.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+
+builds=("$@")
+if [[ ${#builds[@]} -eq 0 ]]; then
+    builds=(default s64)
+fi
+for build in "${builds[@]}"; do
+    if [[ $build != default && $build != s64 ]]; then
+        echo "signoff: no build $build (the builds are default and s64)"
+        exit 2
+    fi
+done
 
 # Thread counts
 # The layout runs alone. After it, one sign-off run at a time goes beside
@@ -20,12 +33,6 @@ check_threads=${CHECK_THREADS:-2}
 # Extra options of the sign-off command for each level, such as --record
 slice_flags=${SIGNOFF_SLICE_FLAGS:-}
 top_flags=${SIGNOFF_TOP_FLAGS:-}
-
-out=build/make_signoff
-rm -rf "$out"
-mkdir -p "$out"
-summary=$out/summary.txt
-: > "$summary"
 start=$SECONDS
 
 # $1 name, $2 pattern of the log line that gives the figure, $3 pattern of
@@ -115,8 +122,8 @@ scan_shift() {
         echo "scan_shift: no chain lengths in $1 or $2"
         return 1
     fi
-    make scan-shift SCAN_SLICE_DB=build/ssm_slice/finish/ssm_slice.odb \
-        SCAN_TOP_DB=build/icefall_ssm/finish/icefall_ssm.odb SCAN_SLICE_REPORT="$PWD/$1" SCAN_TOP_REPORT="$PWD/$2"
+    make scan-shift SCAN_SLICE_DB="build/$slice/finish/$slice.odb" SCAN_TOP_DB="build/$top/finish/$top.odb" \
+        SCAN_SLICE_REPORT="$PWD/$1" SCAN_TOP_REPORT="$PWD/$2"
 }
 
 verdicts='^(PASS|FAIL|NOT MEASURED) [a-z_0-9]+:'
@@ -125,12 +132,12 @@ verdicts='^(PASS|FAIL|NOT MEASURED) [a-z_0-9]+:'
 own_checks() {
     step flat_func '^flat ' '' make flat-timing-routed-func
     step flat_shift '^flat ' '' make flat-timing-routed-shift
-    step scan_shift '^scan: [0-9]+ chains' '' scan_shift build/ssm_slice/place/figures.txt \
-        build/icefall_ssm/place/scan_chains.txt
+    step scan_shift '^scan: [0-9]+ chains' '' scan_shift "build/$slice/place/figures.txt" \
+        "build/$top/place/scan_chains.txt"
     step fourstate_rtl '^FOURSTATE ' '' make fourstate-rtl
     step fourstate_gates '^FOURSTATE ' '' make fourstate-gates \
-        FOURSTATE_SLICE_NETLIST=build/ssm_slice/finish/ssm_slice.v \
-        FOURSTATE_TOP_NETLIST=build/icefall_ssm/finish/views/icefall_ssm.v
+        FOURSTATE_SLICE_NETLIST="build/$slice/finish/$slice.v" \
+        FOURSTATE_TOP_NETLIST="build/$top/finish/views/$top.v"
     step floorplan_slice 'check_floorplan: ' "$verdicts" make check-floorplan-slice-finish
     step floorplan_top 'check_floorplan: ' "$verdicts" make check-floorplan-top-finish
     step measure_slice '^measure_targets: ' "$verdicts" make measure-slice STAGE=finish
@@ -139,61 +146,40 @@ own_checks() {
     step clock_slew_top '^clock_slew .* (PASS|FAIL)' '^clock_slew ' make clock-slew-top
     step pin_orders '^pin_order: ' '' make pin-orders
     step bus_plan '^bus_plan_tables: ' '' make bus-plan-tables
-    # Every pin order and shape of both levels stays that of 1.1.
-    step pin_orders_kept '^pin_orders_kept: ' '' make pin-orders-kept
+    if [[ -z $VARIANT ]]; then
+        # Every pin order and shape of both levels stays that of 1.1.
+        step pin_orders_kept '^pin_orders_kept: ' '' make pin-orders-kept
+    else
+        # The pins keep the order of 1.4 along every edge, and the orders
+        # and shapes of the build's own freeze.
+        step pin_orders_kept '^pin_(orders_kept|edge_order): ' '^pin_(orders_kept|edge_order): ' \
+            make pin-orders-derivative
+    fi
 }
 
-# The layout, in order the slice to GDS and views and then the top on them
-if ! step layout '^gds_merge: wrote' '' make handoff-slice handoff-top picture-top-routed; then
-    cat "$summary.layout"
-    echo "signoff: FAIL, the layout failed and nothing else was run"
-    exit 1
-fi
-
-# The sign-off command on the slice and then the top, which needs the
-# slice's report. The latency comes from the top's bench and gate runs.
-(
-    step signoff_slice '^SIGNOFF ' '^(FAIL|ERROR) ' signoff_level ssm_slice $slice_flags
-    step signoff_top '^SIGNOFF ' '^(FAIL|ERROR) ' signoff_level icefall_ssm $top_flags
-    step latency '^latency ' '^(PASS|FAIL) ' make latency-table
-) &
-levels=$!
-
-# Power over the whole workload run at both levels, as releases 1.2 and 1.3
-# were measured, beside the window that sign-off takes. The top counts
-# each slice at the slice's own whole-run figure.
-(
-    step power_whole_slice '^power_whole: ' '' power_whole ssm_slice
-    step power_whole_top '^power_whole: ' '' power_whole icefall_ssm
-) &
-whole=$!
-
-# Own checks beside the sign-off runs, at small thread counts
-export PNR_THREADS=$check_threads SYNTH_THREADS=$check_threads SIM_THREADS=$check_threads
-export EQUIVALENCE_THREADS=$check_threads MEASURE_THREADS=1
-
-# Own checks on the final layouts, the spare cells, every one free, and the
-# Liberty views against the committed 1.3 summaries
-own_checks
-step spare_check '^spare_check: ' '^spare_check: ' make spare-check
-step spare_tables '^spare_tables: ' '' make spare-tables
-step liberty_moves '^liberty_compare: ' '' make liberty-compare
-
-# Each own check must also reject its bad input.
-bad_targets="flow-guard-bad check-floorplan-bad measure-bad scan-bad-case fourstate-bad-case flat-timing-bad
-    clock-slew-bad pin-order-bad bus-plan-tables-bad latency-bad assertions-bad release-sums-bad
+# Each own check must also reject its bad input. The derivative runs those
+# of the checks that it runs, with its own layouts where a case is made from
+# them, and the cases of its own checks. The assertion cases stay with the
+# default build: at 64 services the run of ingress_ready_unguarded passes,
+# so its assertion is never reached there.
+bad_targets_default="flow-guard-bad check-floorplan-bad measure-bad scan-bad-case fourstate-bad-case
+    flat-timing-bad clock-slew-bad pin-order-bad bus-plan-tables-bad latency-bad assertions-bad release-sums-bad
     liberty-compare-bad spare-check-bad spare-scan-bad pin-orders-kept-bad power-study-bad"
+bad_targets_s64="flow-guard-bad check-floorplan-bad check-floorplan-stacked-bad measure-bad scan-bad-case
+    fourstate-bad-case flat-timing-bad clock-slew-bad pin-order-bad pin-orders-kept-bad pin-orders-derivative-bad
+    bus-plan-tables-bad latency-bad spare-check-bad spare-scan-bad power-study-bad"
+
 bad_inputs() {
-    local target failed=()
-    for target in $bad_targets; do
+    local target failed=() targets=$1
+    for target in $targets; do
         make "$target" || failed+=("$target")
     done
     # The verdict check itself must refuse the other verdicts.
     local line
-    for line in "SIGNOFF OPEN icefall_ssm: 28 passed" "SIGNOFF PARTIAL icefall_ssm: 5 passed" \
-        "SIGNOFF PASS icefall_ssm_whole: 29 passed" "SIGNOFF PASS ssm_slice: 31 passed" \
-        "SIGNOFF FAIL icefall_ssm (not signed off)"; do
-        if verdict_passes icefall_ssm "$line"; then
+    for line in "SIGNOFF OPEN $top: 28 passed" "SIGNOFF PARTIAL $top: 5 passed" \
+        "SIGNOFF PASS ${top}_whole: 29 passed" "SIGNOFF PASS $slice: 31 passed" \
+        "SIGNOFF FAIL $top (not signed off)"; do
+        if verdict_passes "$top" "$line"; then
             failed+=("verdict_passes on '$line'")
         fi
     done
@@ -201,31 +187,123 @@ bad_inputs() {
         echo "bad_inputs: FAIL, not rejected or not run: ${failed[*]}"
         return 1
     fi
-    echo "bad_inputs: PASS, $(wc -w <<< "$bad_targets") checks and the verdict check rejected their bad inputs"
+    echo "bad_inputs: PASS, $(wc -w <<< "$targets") checks and the verdict check rejected their bad inputs"
 }
-step bad_inputs '^bad_inputs: ' '' bad_inputs
 
-wait "$levels"
-wait "$whole"
+# $1 the build: default (VARIANT empty, 128 services) or s64. Each build has
+# its own level names, build folders and summary, and ends on one line.
+sign_off_build() {
+    export VARIANT=${1#default}
+    # Names that make exported for the calling build, which each make call
+    # sets again from VARIANT
+    unset SLICE TOP MACROS SERVICES
+    local suffix=${VARIANT:+_$VARIANT}
+    slice=ssm_slice$suffix
+    top=icefall_ssm$suffix
+    out=build/make_signoff$suffix
+    summary=$out/summary.txt
+    rm -rf "$out"
+    mkdir -p "$out"
+    : > "$summary"
+    local begin=$SECONDS
 
-# Where the power goes in the window, from both levels' sign-off folders
-step power_study '^power_study: ' '^power_study: ' make power-study
+    # The layout, in order the slice to GDS and views and then the top on them
+    if ! step layout '^gds_merge: wrote' '' make handoff-slice handoff-top picture-top-routed; then
+        tee "$summary" < "$summary.layout"
+        echo "signoff $1: FAIL, the layout failed and nothing else was run" | tee -a "$summary"
+        return 1
+    fi
 
-# Summary, one line a check
-own="flat_func flat_shift scan_shift fourstate_rtl fourstate_gates floorplan_slice floorplan_top measure_slice
-    measure_top clock_slew_slice clock_slew_top pin_orders bus_plan pin_orders_kept"
-steps="layout signoff_slice signoff_top latency power_whole_slice power_whole_top power_study $own spare_check
-    spare_tables liberty_moves bad_inputs"
-for name in $steps; do
-    cat "$summary.$name" 2>/dev/null || echo "FAIL $name: did not run"
-done > "$summary"
+    # The sign-off command on the slice and then the top, which needs the
+    # slice's report. The latency comes from the top's bench and gate runs.
+    (
+        step signoff_slice '^SIGNOFF ' '^(FAIL|ERROR) ' signoff_level "$slice" $slice_flags
+        step signoff_top '^SIGNOFF ' '^(FAIL|ERROR) ' signoff_level "$top" $top_flags
+        step latency '^latency ' '^(PASS|FAIL) ' make latency-table
+    ) &
+    local levels=$! whole=
+
+    # Power over the whole workload run at both levels, as releases 1.2 and
+    # 1.3 were measured, beside the window that sign-off takes. The top
+    # counts each slice at the slice's own whole-run figure. Only the
+    # 128-service build has these configurations.
+    if [[ -z $VARIANT ]]; then
+        (
+            step power_whole_slice '^power_whole: ' '' power_whole ssm_slice
+            step power_whole_top '^power_whole: ' '' power_whole icefall_ssm
+        ) &
+        whole=$!
+    fi
+
+    # Own checks beside the sign-off runs, at small thread counts
+    (
+        export PNR_THREADS=$check_threads SYNTH_THREADS=$check_threads SIM_THREADS=$check_threads
+        export EQUIVALENCE_THREADS=$check_threads MEASURE_THREADS=1
+
+        # Own checks on the final layouts and the spare cells, every one free.
+        # The released build also holds its views to the release's hash list
+        # and its Liberty to the committed 1.3 summaries.
+        own_checks
+        step spare_check '^spare_check: ' '^spare_check: ' make spare-check
+        step spare_tables '^spare_tables: ' '' make spare-tables
+        if [[ -z $VARIANT ]]; then
+            step release_sums '^release_sums: ' '' make release-sums-check
+            step liberty_moves '^liberty_compare: ' '' make liberty-compare
+            step bad_inputs '^bad_inputs: ' '' bad_inputs "$bad_targets_default"
+        else
+            step bad_inputs '^bad_inputs: ' '' bad_inputs "$bad_targets_s64"
+        fi
+    )
+
+    wait "$levels"
+    if [[ -n $whole ]]; then
+        wait "$whole"
+    fi
+
+    # Where the power goes in the window, from both levels' sign-off folders
+    step power_study '^power_study: ' '^power_study: ' make power-study
+
+    # Summary, one line a check
+    local own="flat_func flat_shift scan_shift fourstate_rtl fourstate_gates floorplan_slice floorplan_top
+        measure_slice measure_top clock_slew_slice clock_slew_top pin_orders bus_plan pin_orders_kept"
+    local steps="layout signoff_slice signoff_top latency power_study $own spare_check spare_tables bad_inputs"
+    if [[ -z $VARIANT ]]; then
+        steps="layout signoff_slice signoff_top latency power_whole_slice power_whole_top power_study $own
+            spare_check spare_tables release_sums liberty_moves bad_inputs"
+    fi
+    local name
+    for name in $steps; do
+        cat "$summary.$name" 2>/dev/null || echo "FAIL $name: did not run"
+    done > "$summary"
+    echo
+    cat "$summary"
+    local checks failed verdict
+    checks=$(grep -c -E '^ *(PASS|FAIL)' "$summary")
+    failed=$(grep -c -E '^ *FAIL' "$summary")
+    if [[ $failed -ne 0 ]]; then
+        verdict="signoff $1: FAIL, $failed of $checks checks failed"
+    else
+        verdict="signoff $1: PASS, $checks checks"
+    fi
+    echo "$verdict ($slice and $top, $(( (SECONDS - begin) / 60 )) min)" | tee -a "$summary"
+    [[ $failed -eq 0 ]]
+}
+
+# Builds in turn, each in a shell of its own
+verdicts_of_builds=()
+failed_builds=()
+for build in "${builds[@]}"; do
+    ( sign_off_build "$build" ) || failed_builds+=("$build")
+    suffix=${build#default}
+    verdicts_of_builds+=("$(tail -n 1 "build/make_signoff${suffix:+_$suffix}/summary.txt" 2>/dev/null \
+        || echo "signoff $build: FAIL, no summary")")
+done
+
 echo
-cat "$summary"
-checks=$(grep -c -E '^ *(PASS|FAIL)' "$summary")
-failed=$(grep -c -E '^ *FAIL' "$summary")
+printf '%s\n' "${verdicts_of_builds[@]}"
 echo "signoff: wall time $(( (SECONDS - start) / 60 )) min, at commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD || echo ' with changes')"
-if [[ $failed -ne 0 ]]; then
-    echo "signoff: FAIL, $failed of $checks checks failed"
+if [[ ${#failed_builds[@]} -ne 0 ]]; then
+    echo "signoff: FAIL, ${#failed_builds[@]} of ${#builds[@]} builds failed (${failed_builds[*]})"
     exit 1
 fi
-echo "signoff: PASS, $checks checks"
+echo "signoff: PASS, ${#builds[@]} builds (${builds[*]})"
