@@ -201,11 +201,12 @@ handoff: handoff-slice handoff-top flat-timing-routed pin-orders spare-tables
 	@echo "handoff: $(HANDOFF_NAME), $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF)"
 
 # Sign-off
-# Both levels from synthesis to GDS, the sign-off command on each and the
-# project's own checks. It stays out of CI.
+# Both levels of both builds from synthesis to GDS, the 128-service build
+# first, the sign-off command on each and the project's own checks. VARIANT
+# given on the command line signs off that build alone. It stays out of CI.
 .PHONY: signoff
 signoff:
-	scripts/signoff.sh
+	scripts/signoff.sh $(if $(filter command line,$(origin VARIANT)),$(or $(VARIANT),default))
 
 clean:
 	rm -rf $(SLICE_BUILD) $(TOP_BUILD)
