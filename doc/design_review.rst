@@ -16,7 +16,9 @@ function into the sources and lays out a power baseline, and rows U1 to U5
 give the mutants of that step's extra draws that no bench run can see.
 Rows 1.4-R1 to 1.4-R3 are the serious faults that a reading of the release
 1.4 plan found, and rows 1.4-U1 to 1.4-U3 the survivors and misses of its
-verification that the locked benches cannot see. The minor
+verification that the locked benches cannot see. Rows D1 to D5 are the
+serious faults that a reading of the plan for the 64-service build found.
+The minor
 points of the release 1.3 plan are taken up in the specification, section Release 1.3: a used tie
 cell has no input, so the spare check asks only that it drive a load; the
 error read is a header-only status read sent after a good read of register
@@ -541,3 +543,60 @@ A bench run is named as ``bench:run`` (``ssm_tb`` is the top bench,
        the block sees the request. Listed.
      - The command's draw on the 1.4 RTL (run gates_closed_1): 19 of 20 in
        control logic
+   * - D1
+     - The plan checked the slice's side pins against the length of its
+       edges. The 1.4 pin step stacks every side pin below the macro row
+       on M4 at 0.144 µm, 403 slots a side, from 1.07 to 68.56 µm, and
+       stops when the stack passes the macro floor. In a slice of about
+       100 µm two stacked banks put that floor near 56 µm.
+     - high
+     - The pins stand on every second M4 track (0.096 µm) with the 1.4
+       gap between buses, checked before the outline was fixed: the stack
+       ends at 49.37 µm, 3.48 µm under the floor of 52.854 µm at the bank
+       columns. The pin step still stops the floorplan if the stack
+       passes the floor.
+     - Run s64_pass_1: the slice floorplan's ``pins: 729 side pins from
+       1.08 to 49.37 um``; its routed slice has no router violation
+   * - D2
+     - Every own script of 1.4 on the derivative holds its pins to the
+       tables of 1.1, with offsets up to 68.556 µm and supply shapes
+       124.416 µm wide, which no slice of about 100 µm can equal.
+     - high
+     - The derivative writes its own pin-order and pin-shape tables at its
+       freeze (``signoff/pin_orders_s64``), later runs are held to them,
+       and the order of the pins along each edge is held to that of 1.4.
+       The 1.1 tables stay for the 128-service build.
+     - ``make pin-orders-derivative VARIANT=s64`` and its bad input
+       ``make pin-orders-derivative-bad`` (an edge order swapped); run
+       s64_pass_1
+   * - D3
+     - A generate branch that picks the macro from ``SERVICES`` adds a
+       scope to every macro's instance name, which the flow, the spare
+       lists and the hash list name, so the 128-service netlist would no
+       longer equal ``release_1.4.sha256``.
+     - high
+     - The build picks the wrappers' macros by a define
+       (``SSM_SMALL_MEMORIES``), so the instance names stay
+       ``u_macro``. The 128-service build was synthesized again before any
+       derivative layout and compared with the 1.4 hash list.
+     - Run s64_pass_1: both 128-service netlists equal the list, and the
+       laid-out views too (8 of 8 files)
+   * - D4
+     - The plan stopped elaboration at every value but 64 and 128, against
+       its own accepted range of 64 to 128 services.
+     - medium
+     - The 1.4 memories serve 65 to 128 services and the small ones
+       exactly 64. Only a value outside 64 to 128, or the small memories
+       at any value but 64, stops elaboration, with a message.
+     - ``make elaboration-sizes``: 63, 64, 96, 128 and 129 services with
+       each memory choice, 9 of 9 cases; ``make elaboration-sizes-bad``
+   * - D5
+     - The plan put the derivative's outline into the project's own
+       sign-off files, where a later edit can grow it.
+     - high
+     - The outline is fixed at the end of the derivative's first full pass
+       (its RTL freeze) and goes into the specification's limits of both
+       derivative levels as ``die_area_um2`` goals: 113,660 µm² for the
+       die and 9,776 µm² for the slice.
+     - Run s64_pass_1 gives the outline. The goals are not yet in the
+       limits, which the project does not edit. Listed as pending

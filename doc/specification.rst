@@ -669,7 +669,7 @@ Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
 The RTL was frozen once both levels had been routed and the benches passed
-(commit of the freeze is the one that declares it in the README). The
+(commit e609e3f, as the release history gives in section RTL freeze). The
 sizing trial of run place_1 measured 51.60% on a slice of 126.144 x
 126.36 µm (the rule asked for 125.82 µm of height, and one row pair was
 kept as margin), and the routed slice measured 51.85% (run
@@ -1581,7 +1581,7 @@ lock folder beside it. The lock now holds the 1.2 sources, so its check
 would fail every level of an earlier release, and it does not apply there.
 Run rebuild_1 rebuilt 1.0 and 1.1 in this way from commit 80306e8 and found
 the eight views of each release equal to their lists. The Icefall-SSM
-README gives the commands in section Rebuilding releases 1.0 and 1.1.
+release history gives the commands in section Rebuilding earlier releases.
 
 Release 1.3
 -----------
@@ -2234,3 +2234,216 @@ The sign-off command proves every register's clock and every macro pin,
 the gated macro clocks included, equal between the synthesized and the
 final netlists at both levels. Coverage stays at 235 of 235 lines and 110 of 110
 branches in the slice, and 483 of 483 and 239 of 239 at the top.
+
+Release 1.5: the 64-service build
+---------------------------------
+
+Release 1.5 adds a second build of the block for chips that carry at most
+64 client services in each ODUflex. It is the same RTL with ``SERVICES`` =
+64, built with smaller memories into a smaller outline. Function, ports,
+revision (``0x0000_0102``), pipeline, latency and throughput are those of
+release 1.4, and the 128-service build stays the released 1.4 design. This
+section describes the build as its first full pass left it (run
+s64_pass_1). Its closure and release follow.
+
+Builds and names
+~~~~~~~~~~~~~~~~
+
+The build picks its size, memories and names with defines that the RTL
+reads, so that both builds compile one set of modules and no generate
+branch changes an instance name. ``make VARIANT=s64`` builds the
+64-service levels beside the 128-service ones in the same build folder.
+
+.. list-table:: Defines of a build
+   :header-rows: 1
+
+   * - Define
+     - 128 services
+     - 64 services
+     - Effect
+   * - ``SSM_SERVICES``
+     - 128 (default)
+     - 64
+     - ``SERVICES`` of every slice
+   * - ``SSM_SMALL_MEMORIES``
+     - not set
+     - set
+     - the buffer-bank and state-memory wrappers hold the small macros
+   * - ``SSM_NAMES_S64``
+     - not set
+     - set
+     - the hardened modules are ``ssm_slice_s64`` and ``icefall_ssm_s64``
+
+The netlists, LEF, Liberty, GDS and SPEF of the 64-service build carry the
+names ``ssm_slice_s64`` and ``icefall_ssm_s64``, so both builds can stand
+in one library. Every level folder of the build is named after its level.
+
+The 1.4 memories serve 65 to 128 services (row ``{s, w[3]}`` below 256,
+state entry below 128), and the small memories serve exactly 64. The slice
+stops elaboration with a message at any other ``SERVICES``, and with the
+small memories at any value but 64. ``make elaboration-sizes`` shows it at
+63, 64, 96, 128 and 129 services with each memory choice (9 of 9 cases,
+four seconds).
+
+Synthesis of the 128-service build with these sources gives the netlists
+of release 1.4 byte for byte, and the layout of both levels again equals
+``signoff/release_1.4.sha256`` in all eight files.
+
+Memories
+~~~~~~~~
+
+.. list-table:: Macros of a slice
+   :header-rows: 1
+
+   * - Memory
+     - 128 services (1.4)
+     - 64 services
+   * - Buffer bank (4)
+     - ``fakeram_256x64``, 16.72 x 42.0 µm
+     - ``fakeram7_128x64``, 16.72 x 21.6 µm, row ``{s[5:0], w[3]}``
+   * - Calendar bank (2)
+     - ``fakeram7_256x32``, 8.36 x 42.0 µm
+     - the same
+   * - State memory (1)
+     - ``fakeregfile_128x64``, 8.36 x 33.6 µm
+     - ``fakeregfile_64x64``, 8.36 x 28.0 µm
+
+The new macros have the pin names and Liberty timing of those they replace
+with one address bit fewer, so the wrappers drop the top address bit, which
+in-range services never set. The reset walk then writes state entries 0 to
+63 twice, which is harmless. The project's models of the two macros are in
+``macros/models``. The memory gates of 1.4 stay, one for each clock pin.
+The limits count the 128x64 banks and the 64x64 register file at 2.5 mW
+each, 16.5 mW of memory a slice. Out-of-range services (64 to 127) are
+handled as the section on units gives, and ``range_drops`` is built.
+
+Sizes
+~~~~~
+
+The first synthesis of the 64-service slice gave 11,022 cells (4,146
+flip-flops, 90 clock gates, 2.7% SLVT, 1,907 µm² of cells), against about
+10,700 planned. The top is unchanged at 5,385 cells (2,303 flip-flops, 14
+clock gates). The planned sizes are corrected to about 11,000 cells a slice
+at synthesis and 13,300 placed, and about 93,400 in the block at synthesis.
+
+The sizing trial ran through the clock tree and hold repair on a slice of
+100.224 x 99.9 µm (``cts-slice-trial``): 13,331 cells with 2,460 µm² of
+cells and 62 µm² of taps, 50.65%, setup +24.3 ps at SS and hold +16.6 and
++8.2 ps at SS and FF. At 52% with the 2,381 µm² of macros that asks for a
+core of 9,429 µm², so the slice is 98.928 x 98.82 µm. Routed and finished,
+it holds 13,164 cells at 51.72%.
+
+Slice floorplan
+~~~~~~~~~~~~~~~
+
+The 1.4 row of macros is about 112 µm wide with its channels, more than
+this slice. The banks are half as tall now, so they stand in two columns of
+two along the outer edge, at the west, where the client words enter. The
+state memory and the calendars stand at the east beside the engine. Each
+column, and the state memory, turns its pins west into a channel of its
+own, and the calendars face each other over theirs, which gives each of the
+four scan chains a channel. The two banks of a column stand 1.08 µm apart,
+because banks that abut left the router shorts between their pin wires and
+the supply bars at the common edge. Rows stop 0.81 µm short of a macro
+(0.54 µm at 128 services), because at 0.54 µm the top rail under the state
+memory lost every via to the straps.
+
+.. list-table:: Macros of the 64-service slice (master in R0, lower-left corners)
+   :header-rows: 1
+
+   * - Macro
+     - Place
+     - Orientation
+   * - Banks 0 and 1
+     - (10.268, 76.368) and (10.268, 53.664) µm
+     - R0
+   * - Banks 2 and 3
+     - (36.384, 76.368) and (36.384, 53.664) µm
+     - R0
+   * - State memory
+     - (62.500, 69.984) µm
+     - R0
+   * - Calendars 0 and 1
+     - (71.940, 55.968) and (89.696, 55.968) µm
+     - MY and R0
+
+The four pin channels are 9.396 µm wide. The bank columns reach lowest, so
+the macro floor for the side pins is 52.854 µm (the lower banks' edge less
+the row halo).
+
+Side pins
+~~~~~~~~~
+
+The slice has 729 side pins and 403 slots on each side edge. At the 1.4
+pitch of 0.144 µm the stack would reach 68.6 µm, above the macro floor, so
+the pins stand on every second M4 track, 0.096 µm apart, with 0.96 µm
+between buses as before. The stack runs from 1.08 to 49.37 µm, 3.48 µm
+under the floor, and the pin step stops the floorplan if it ever passes
+the floor. The order of the pins along every edge is that of 1.4, and the
+end pins keep their places relative to the centre of the inner edge and
+the pin channels. The pins of the build are held to tables of its own,
+written at its freeze (``signoff/pin_orders_s64``, ``make
+pin-orders-derivative VARIANT=s64``), and their order along each edge to
+that of 1.4.
+
+Power grid and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid follows the 1.4 rules on the new outline: M1 and M2 rails, M5
+straps at 2.7 µm and M6 straps at 5.4 µm, which are the slice's supply
+pins. The spare islands keep the density of 1.4, one island of twelve cells
+for about 500 µm² of slice: 20 islands, five columns from 10 µm inside the
+west edge to 10 µm inside the east edge, and four rows from 9 µm up to
+14 µm below the bank columns.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top follows the 1.4 rules from the slice's abstract: the die is two
+slice heights, the 8 µm middle channel and 6 µm margins high, and 2.4
+times that wide. The west strip is 10 µm, the channels between slices 8 µm,
+and the keep-out takes a tenth of the die at the south-east corner, across
+the east column less its 10 µm channel. The ODU4 output is on the east edge
+north of the keep-out and the configuration channel on the north edge.
+
+The top region is about 40% smaller than at 128 services. Its cells take
+12.4% of it after placement (7.3% at 128 services) and those of the west
+strip 18.8% (15.1%), so the die needs no more height. Placed timing at SS,
+with scan flops, clock gates, derates and uncertainty, is +121.4 ps at the
+top and +41.5 ps in the slice, well within 5% of the period. The top has
+four spare islands on a 2 by 2 grid over the top region, the density of
+1.4's six, and one in the west strip for each pair of client ports, eight
+in all.
+
+Outline at the freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The first full pass is the build's RTL freeze, and its outline is fixed
+from the routed slice at 52%. It never grows.
+
+.. list-table:: Outline of the 64-service build (run s64_pass_1)
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Slice
+     - 98.928 x 98.82 µm, 9,776.1 µm²
+   * - Die
+     - 522.288 x 217.620 µm, 113,660.3 µm², 2.40:1
+   * - Slice columns (x)
+     - 10.032, 116.928, 223.872 and 330.816 µm
+   * - Rows (y)
+     - south row 6.036 µm (MX), north row 112.848 µm (R0)
+   * - Channels between slices
+     - 7.968 to 8.016 µm
+   * - West strip
+     - x 0 to 10.032 µm
+   * - Keep-out
+     - x 439.744 to 522.288 µm, y 0 to 137.700 µm (10.0% of the die)
+   * - Channel beside the keep-out
+     - 10.0 µm
+   * - Top region
+     - x 439.744 to 521.748 µm, y 139.700 to 217.080 µm
+
+The specification's limits of both levels take the die area of 113,660 µm²
+and the slice area of 9,776 µm² as goals before the build's closure.

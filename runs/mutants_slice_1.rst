@@ -2,8 +2,8 @@ Mutant draws on the slice beyond the sign-off draw (mutants_slice_1)
 ====================================================================
 
 The sign-off command's own draw kills every mutant in the slice, but draws
-with other seeds had left survivors on the 1.3 slice (README, section
-Release 1.3). We repeated those draws on the folded sources, with
+with other seeds had left survivors on the 1.3 slice (Icefall-SSM release
+history, section Release 1.3). We repeated those draws on the folded sources, with
 ``signoff run signoff/ssm_slice.toml --only mutants --seed N -j 3`` for
 seeds 2, 3, 4 and 5, first with the slice bench as folded and then with the
 bench changed as below. The RTL and the reference model are the folded

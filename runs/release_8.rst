@@ -72,4 +72,5 @@ spare tables mark 13 slice spares and 6 top spares used.
 Not run here: DRC outside the windows that the sign-off command draws, and
 the hand mutants of the alarm and revision logic (run once by hand, section
 Release 1.3 of the specification). The extra mutant draws with other seeds
-left survivors in logic that 1.3 does not change, listed in the README.
+left survivors in logic that 1.3 does not change, listed in the Icefall-SSM
+release history.
