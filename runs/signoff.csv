@@ -38,9 +38,12 @@ icefall_ssm,synth_cells,5385
 icefall_ssm,timed_endpoints,11734
 icefall_ssm,top_logic_power_mw,4.03758
 icefall_ssm,wire_length_um,126478
+ssm_slice,bench_block_payload_gbps,81.92
+ssm_slice,bench_cycles,5723
 ssm_slice,bench_primed_words,914
 ssm_slice,bench_run_end_ns,5391.07
 ssm_slice,bench_run_start_ns,0
+ssm_slice,bench_slice_payload_gbps,10.24
 ssm_slice,bench_window_client_frames,388
 ssm_slice,bench_window_client_words,975
 ssm_slice,bench_window_cycles,3400
@@ -67,3 +70,34 @@ ssm_slice,setup_slack_ns,0.050113
 ssm_slice,synth_cells,18688
 ssm_slice,timed_endpoints,31178
 ssm_slice,wire_length_um,192965
+ssm_slice_s64,bench_block_payload_gbps,81.92
+ssm_slice_s64,bench_cycles,5657
+ssm_slice_s64,bench_primed_words,501
+ssm_slice_s64,bench_run_end_ns,5328.89
+ssm_slice_s64,bench_run_start_ns,0
+ssm_slice_s64,bench_slice_payload_gbps,10.24
+ssm_slice_s64,bench_window_client_frames,420
+ssm_slice_s64,bench_window_client_words,1034
+ssm_slice_s64,bench_window_cycles,3400
+ssm_slice_s64,bench_window_cycles_per_word,3.32
+ssm_slice_s64,bench_window_data_words,1024
+ssm_slice_s64,bench_window_end_ns,5207.85
+ssm_slice_s64,bench_window_just_words,0
+ssm_slice_s64,bench_window_multiframes,1
+ssm_slice_s64,bench_window_positions,1024
+ssm_slice_s64,bench_window_requests,0
+ssm_slice_s64,bench_window_services,64
+ssm_slice_s64,bench_window_start_ns,2005.05
+ssm_slice_s64,bench_window_words_per_cycle,0.3012
+ssm_slice_s64,cell_area_um2,2444.21
+ssm_slice_s64,core_area_um2,9447.84
+ssm_slice_s64,die_area_um2,9776.06
+ssm_slice_s64,excepted_endpoints,0
+ssm_slice_s64,exceptions,2
+ssm_slice_s64,hold_slack_ns,0.008567
+ssm_slice_s64,period_ns,0.941
+ssm_slice_s64,power_mw,25.0394
+ssm_slice_s64,setup_slack_ns,0.054836
+ssm_slice_s64,synth_cells,11032
+ssm_slice_s64,timed_endpoints,18286
+ssm_slice_s64,wire_length_um,119252
