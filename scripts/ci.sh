@@ -39,8 +39,16 @@ signoff_step() {
 # the slice, and the flow with the checks that need its results. Function:
 # lock, design description, benches, coverage and mutants. The top's
 # mutant runs take longest, so the top gets 7 jobs and the slice 3.
-step slice_function signoff_step "$out/slice_function.out" signoff/ssm_slice.toml \
-    --only lock,design,bench,coverage,mutants -j 3 --out "$out/signoff/slice_function" &
+(
+    step slice_function signoff_step "$out/slice_function.out" signoff/ssm_slice.toml \
+        --only lock,design,bench,coverage,mutants -j 3 --out "$out/signoff/slice_function"
+
+    # Benches of the 64-service build at both levels
+    step slice_bench_s64 signoff_step "$out/slice_bench_s64.out" signoff/ssm_slice_s64.toml \
+        --only design,bench -j 3 --out "$out/signoff/slice_bench_s64"
+    step top_bench_s64 signoff_step "$out/top_bench_s64.out" signoff/icefall_ssm_s64.toml \
+        --only design,bench -j 3 --out "$out/signoff/top_bench_s64"
+) &
 step top_function signoff_step "$out/top_function.out" signoff/icefall_ssm.toml \
     --only lock,design,bench,coverage,mutants -j 7 --out "$out/signoff/top_function" &
 (
@@ -65,12 +73,21 @@ step top_function signoff_step "$out/top_function.out" signoff/icefall_ssm.toml 
     # Floorplan and scan targets, and the check's own bad input
     step floorplan make check-floorplan-slice check-floorplan-top
     step floorplan_bad make check-floorplan-bad
+
+    # Accepted sizes and memory choices, and the check's bad input
+    step sizes make elaboration-sizes
+    step sizes_bad make elaboration-sizes-bad
+
+    # The 64-service build placed at both levels, with its floorplan checks
+    step place_s64 make place-slice abstract-slice place-top VARIANT=s64
+    step floorplan_s64 make check-floorplan-slice check-floorplan-top VARIANT=s64
 ) &
 wait
 
 # Results in order, with the last lines of each failed log
-steps="slice_function top_function place flow_guard flow_guard_bad spare_check_place equivalence slice_early
-    top_early floorplan floorplan_bad"
+steps="slice_function slice_bench_s64 top_bench_s64 top_function place flow_guard flow_guard_bad
+    spare_check_place equivalence slice_early top_early floorplan floorplan_bad sizes sizes_bad place_s64
+    floorplan_s64"
 passed=0
 failures=()
 for name in $steps; do
