@@ -1,9 +1,14 @@
 `timescale 1ps/1ps
 // Four-state start-up run of the slice, on RTL or a netlist
 
-// The build's defines name the slice, ssm_slice unless they say otherwise.
+// The build's defines name the slice: ssm_slice_s64 under SSM_NAMES_S64,
+// else ssm_slice.
 `ifndef SSM_SLICE
+`ifdef SSM_NAMES_S64
+`define SSM_SLICE ssm_slice_s64
+`else
 `define SSM_SLICE ssm_slice
+`endif
 `endif
 `define FOURSTATE_TEXT(name) `"name`"
 

@@ -1,9 +1,14 @@
 `timescale 1ps/1ps
 // Four-state start-up run of the top, on RTL or a netlist
 
-// The build's defines name the top and give the services of each slice.
+// The build's defines name the top (icefall_ssm_s64 under SSM_NAMES_S64)
+// and give the services of each slice.
 `ifndef SSM_TOP
+`ifdef SSM_NAMES_S64
+`define SSM_TOP icefall_ssm_s64
+`else
 `define SSM_TOP icefall_ssm
+`endif
 `endif
 `ifndef SSM_SERVICES
 `define SSM_SERVICES 128
