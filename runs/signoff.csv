@@ -38,6 +38,45 @@ icefall_ssm,synth_cells,5385
 icefall_ssm,timed_endpoints,11734
 icefall_ssm,top_logic_power_mw,4.03758
 icefall_ssm,wire_length_um,126478
+icefall_ssm_s64,bench_cycles,59793
+icefall_ssm_s64,bench_latency_max_cycles,11
+icefall_ssm_s64,bench_latency_spread_cycles,0
+icefall_ssm_s64,bench_latency_upper_max_cycles,10
+icefall_ssm_s64,bench_latency_upper_spread_cycles,0
+icefall_ssm_s64,bench_payload_gbps,81.92
+icefall_ssm_s64,bench_run_end_ns,56265.2
+icefall_ssm_s64,bench_run_start_ns,0
+icefall_ssm_s64,bench_window_client_words,8192
+icefall_ssm_s64,bench_window_cycles,3400
+icefall_ssm_s64,bench_window_end_ns,51450.6
+icefall_ssm_s64,bench_window_just_words,0
+icefall_ssm_s64,bench_window_multiframes,1
+icefall_ssm_s64,bench_window_positions,8192
+icefall_ssm_s64,bench_window_services,512
+icefall_ssm_s64,bench_window_start_ns,48251.2
+icefall_ssm_s64,bench_window_words,8192
+icefall_ssm_s64,bench_window_words_per_cycle_slice,0.3012
+icefall_ssm_s64,bench_window_words_slice0,1024
+icefall_ssm_s64,bench_window_words_slice1,1024
+icefall_ssm_s64,bench_window_words_slice2,1024
+icefall_ssm_s64,bench_window_words_slice3,1024
+icefall_ssm_s64,bench_window_words_slice4,1024
+icefall_ssm_s64,bench_window_words_slice5,1024
+icefall_ssm_s64,bench_window_words_slice6,1024
+icefall_ssm_s64,bench_window_words_slice7,1024
+icefall_ssm_s64,cell_area_um2,1817.66
+icefall_ssm_s64,core_area_um2,112862
+icefall_ssm_s64,die_area_um2,113660
+icefall_ssm_s64,excepted_endpoints,4
+icefall_ssm_s64,exceptions,6
+icefall_ssm_s64,hold_slack_ns,0.00858
+icefall_ssm_s64,max_delays_ns,0.941
+icefall_ssm_s64,period_ns,0.941
+icefall_ssm_s64,power_mw,204.236
+icefall_ssm_s64,setup_slack_ns,0.086118
+icefall_ssm_s64,synth_cells,5385
+icefall_ssm_s64,timed_endpoints,11752
+icefall_ssm_s64,wire_length_um,110931
 ssm_slice,bench_block_payload_gbps,81.92
 ssm_slice,bench_cycles,5723
 ssm_slice,bench_primed_words,914
