@@ -7,14 +7,14 @@ SIGNOFF ?= signoff
 # Each case is a patch in tests/cases/gates_closed that holds one clock gate
 # closed. A closed gate stops the unit behind it, so the bench of the level
 # that holds the gate must fail on its own verdict or on an assertion. The
-# levels default to the 128-service build; the 64-service build is
+# levels follow VARIANT; the 64-service build may also be given as
 # GATES_CLOSED_SLICE_LEVEL=ssm_slice_s64 GATES_CLOSED_TOP_LEVEL=icefall_ssm_s64.
 GATES_CLOSED := $(CHECKS)/gates_closed
 GATES_CLOSED_CASES := tests/cases/gates_closed
 GATES_CLOSED_SLICE := buffer_bank1 state_write ingress_group3
 GATES_CLOSED_TOP := decoder_hold $(foreach k,0 1 2 3 4 5 6 7,client$(k)_skid)
-GATES_CLOSED_SLICE_LEVEL ?= ssm_slice
-GATES_CLOSED_TOP_LEVEL ?= icefall_ssm
+GATES_CLOSED_SLICE_LEVEL ?= $(SLICE)
+GATES_CLOSED_TOP_LEVEL ?= $(TOP)
 GATES_CLOSED_JOBS ?= 2
 
 gates_closed_names := $(GATES_CLOSED_SLICE) $(GATES_CLOSED_TOP)
