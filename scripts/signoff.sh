@@ -164,7 +164,7 @@ own_checks() {
 # so its assertion is never reached there.
 bad_targets_default="flow-guard-bad check-floorplan-bad measure-bad scan-bad-case fourstate-bad-case
     flat-timing-bad clock-slew-bad pin-order-bad bus-plan-tables-bad latency-bad assertions-bad release-sums-bad
-    liberty-compare-bad spare-check-bad spare-scan-bad pin-orders-kept-bad power-study-bad"
+    liberty-compare-bad spare-check-bad spare-scan-bad pin-orders-kept-bad power-study-bad elaboration-sizes-bad"
 bad_targets_s64="flow-guard-bad check-floorplan-bad check-floorplan-stacked-bad measure-bad scan-bad-case
     fourstate-bad-case flat-timing-bad clock-slew-bad pin-order-bad pin-orders-kept-bad pin-orders-derivative-bad
     bus-plan-tables-bad latency-bad spare-check-bad spare-scan-bad power-study-bad"
@@ -249,10 +249,15 @@ sign_off_build() {
         if [[ -z $VARIANT ]]; then
             step release_sums '^release_sums: ' '' make release-sums-check
             step liberty_moves '^liberty_compare: ' '' make liberty-compare
+            step sizes '^elaboration_sizes: ' '' make elaboration-sizes
             step bad_inputs '^bad_inputs: ' '' bad_inputs "$bad_targets_default"
         else
             step bad_inputs '^bad_inputs: ' '' bad_inputs "$bad_targets_s64"
         fi
+
+        # Each clock gate held closed in a patched copy of the RTL fails a
+        # run of the bench of its level.
+        step gates_closed '^gates-closed: ' '^[a-z0-9_]+: (caught|MISSED|NOT RUN)' make gates-closed
     )
 
     wait "$levels"
@@ -266,10 +271,11 @@ sign_off_build() {
     # Summary, one line a check
     local own="flat_func flat_shift scan_shift fourstate_rtl fourstate_gates floorplan_slice floorplan_top
         measure_slice measure_top clock_slew_slice clock_slew_top pin_orders bus_plan pin_orders_kept"
-    local steps="layout signoff_slice signoff_top latency power_study $own spare_check spare_tables bad_inputs"
+    local steps="layout signoff_slice signoff_top latency power_study $own spare_check spare_tables bad_inputs
+        gates_closed"
     if [[ -z $VARIANT ]]; then
         steps="layout signoff_slice signoff_top latency power_whole_slice power_whole_top power_study $own
-            spare_check spare_tables release_sums liberty_moves bad_inputs"
+            spare_check spare_tables release_sums liberty_moves sizes bad_inputs gates_closed"
     fi
     local name
     for name in $steps; do
