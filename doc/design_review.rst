@@ -523,8 +523,13 @@ A bench run is named as ``bench:run`` (``ssm_tb`` is the top bench,
        53 times). For the step after the release: flood client 5 until
        slice 5's ingress fills, as the workload run floods service 5 of
        slice 3, so that port 5 takes a word into its skid register. The
-       bench already checks every accepted word. Listed as a miss.
-     - ``make gates-closed`` (run gates_closed_1): 5 of 6 cases caught
+       bench already checks every accepted word. Listed as a miss in 1.4.
+       Closed in release 1.5: once the workload's window has ended, every
+       client offers a word at every edge, and the run fails if a lane
+       never stalls, so every port loads its skid word.
+     - ``make gates-closed`` (run gates_closed_1): 5 of 6 cases caught in
+       1.4; run s64_pass_1: 12 of 12 at 128 services, the skid gates of
+       all eight ports among them, and it joins ``make signoff``
    * - 1.4-U2
      - The calendar gate enables' request term stuck at 1 (``ssm_calendar``
        line 51, banks 0 and 1), and every slice run passes.
@@ -534,15 +539,29 @@ A bench run is named as ``bench:run`` (``ssm_tb`` is the top bench,
        did not replace these two mutants by proof, because its proof
        compares the gated macro clock pin, which does differ. The slice's
        control draw catches 18 of 20 (at least 14 are needed). Listed.
-     - The command's draw on the 1.4 RTL (run gates_closed_1)
+       Looked at again in release 1.5, when the benches opened: the only
+       change is extra edges at the calendar's clock pin while its chip
+       enable is low, the macro's model acts on nothing then, and no port
+       carries the macro clock. A bench that reaches the clock pin, binds
+       a checker into the wrapper or replaces the locked macro model is
+       refused by the sign-off command's bench rules or breaks the lock,
+       and a check on the macro's own pins is wrong by the specification,
+       since the gate enable is wider than the chip enable on purpose (it
+       failed the unmutated configuration run). Still listed, at both
+       sizes.
+     - The command's draw on the 1.4 RTL (run gates_closed_1); run
+       s64_pass_1: the same two survivors at 128 and at 64 services
    * - 1.4-U3
      - The swap opcode sent down the request chain (``to_slice`` stuck at
        1 in ``ssm_cfg_decoder``), and every top run passes.
      - none
      - Known since 1.3: every slice ignores the swap opcode, so no port of
-       the block sees the request. Listed.
+       the block sees the request. Listed. In release 1.5 the swap word
+       was traced again: every node takes it into its request registers,
+       none claims it, and nothing reads those registers while valid is
+       low, so it stays listed.
      - The command's draw on the 1.4 RTL (run gates_closed_1): 19 of 20 in
-       control logic
+       control logic; run s64_pass_1: the same survivor at both sizes
    * - D1
      - The plan checked the slice's side pins against the length of its
        edges. The 1.4 pin step stacks every side pin below the macro row

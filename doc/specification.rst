@@ -2410,10 +2410,99 @@ The top region is about 40% smaller than at 128 services. Its cells take
 12.4% of it after placement (7.3% at 128 services) and those of the west
 strip 18.8% (15.1%), so the die needs no more height. Placed timing at SS,
 with scan flops, clock gates, derates and uncertainty, is +121.4 ps at the
-top and +41.5 ps in the slice, well within 5% of the period. The top has
+top and +42.7 ps in the slice, well within 5% of the period. The top has
 four spare islands on a 2 by 2 grid over the top region, the density of
 1.4's six, and one in the west strip for each pair of client ports, eight
 in all.
+
+Timing and power of the first pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels were laid out from synthesis to GDS on the 1.4 flow with the
+settings above, and the sign-off command passed whole at both (run
+s64_pass_1). Power is read at TT in the window of steady traffic of each
+level's workload run. The 64-service top's window (48,251.2 to 51,450.6 ns)
+is earlier than 1.4's, because its bench now stalls every client lane
+after the window.
+
+.. list-table:: The 64-service build beside release 1.4 (runs s64_pass_1 and release_10)
+   :header-rows: 1
+
+   * - Figure
+     - 64 services
+     - 1.4 (128 services)
+   * - Slice setup and hold, sign-off
+     - +54.8 ps, +8.6 ps
+     - +50.1 ps, +7.9 ps
+   * - Top setup and hold, sign-off
+     - +86.1 ps, +8.6 ps
+     - +58.3 ps, +8.6 ps
+   * - Flat, functional (SS setup, FF hold)
+     - +71.4 ps, +8.5 ps
+     - +43.5 ps, +8.1 ps
+   * - Flat, shift
+     - +290.2 ps, +8.5 ps
+     - +287.9 ps, +8.1 ps
+   * - Static IR drop, slice and top
+     - 0.364% and 0.912%
+     - 0.206% and 0.790%
+   * - Slice power in the window
+     - 25.04 mW (8.54 mW without the 16.5 mW memory budget)
+     - 27.86 mW (9.36 mW without the 18.5 mW budget)
+   * - Slice by class: clock tree, sequential, combinational, memory Liberty
+     - 0.77, 0.91, 1.63 and 5.24 mW
+     - 1.08, 1.07, 2.01 and 5.20 mW
+   * - Block power in the window
+     - 204.24 mW (top's own logic 3.92 mW)
+     - 226.94 mW (top's own logic 4.04 mW)
+   * - Clock slew, worst pin at SS (own check)
+     - 50.5 ps in the slice and at the top
+     - 48.6 ps and 49.1 ps
+   * - Slice cells placed, utilization
+     - 13,164, 51.72%
+     - 21,585, 51.97%
+   * - Scan chains
+     - slice 987 to 1,071 flops, top 340 to 812
+     - slice 1,789 to 1,880, top 340 to 812
+
+The power study's tables of both levels are in ``doc/power/s64_pass_1``.
+The memories' Liberty power hardly changes, since the kit gives the small
+macros the same energy an edge as the large ones. The saving is in the
+per-service registers and in the 2 mW of budget that the limits no longer
+add.
+
+Verification at both sizes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The benches and the reference model take ``SERVICES`` and the name of the
+design from the build's defines, which the design files give, and every
+run passes at 128 and at 64 services on the RTL and on the synthesized and
+final netlists of both builds. At 64 services each out-of-range case of
+the interface has a check: the slice's ``range`` test (run
+``overflow,range``) sends words of services 64 to 127, which must be
+dropped and counted in ``range_drops``, names them in calendar entries,
+which must send justification, writes thresholds at ``s + 64``,
+``s + 128`` and ``s + 192``, which must leave service ``s`` unchanged and
+read as zero, and runs ``range_drops`` to 65,535 and clears it with
+register 0, with drops one edge before, at and after the clearing edge.
+The top's lanes, random, clear and counters runs do the same at its ports,
+and in the counters run half of the odd slices' flood goes to service 127,
+so that ``range_drops`` saturates. Each of these checks was seen to fail on
+a copy of the RTL with the range check taken out of the ingress, the
+engine or a threshold path. At 64 services the workload carries 81.92 Gb/s
+with every service's buffer primed, in the same window as at 128.
+
+After the workload's window every client offers a word at every edge and
+the run fails if a lane never stalls, so every client port loads its skid
+word. ``make gates-closed`` then catches every case and runs in ``make
+signoff``.
+
+The top bench's eleven runs take 36.9 s of processor time together at 128
+services on a quiet machine (44.2 s before) and 27.4 s at 64. The counters
+run takes most of it: ``data_words`` and ``just_words`` need 64
+multiframes (217,600 cycles) to pass 65,535, and no shorter run can
+saturate them. In the sign-off command's own runs, beside other work, the
+same runs read up to 52 s.
 
 Outline at the freeze
 ~~~~~~~~~~~~~~~~~~~~~

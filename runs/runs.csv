@@ -74,3 +74,14 @@ signoff,release_10,f727b8d,0,0,7.9,0,0,4192.8,51.97,"make signoff of release 1.4
 ci,ci_trial13,e24b2ca,,,,,,,,".ci/run on a clean clone of the release 1.4 documents commit beside the lock with an empty HOME, alone on the machine: 11 steps passed in 871 s"
 rebuild,rebuild_4,3d6cdf8,,,,,,,,"release 1.4 rebuilt on a clean clone of main after the ECO hold repair moved into the tool set's hook, 8 threads, 6 min 53 s: 8 of 8 files equal signoff/release_1.4.sha256"
 ci,ci_trial14,3d6cdf8,,,,,,,,".ci/run on a clean clone of the last code commit beside the lock with an empty HOME, beside the rebuild_4 build for its first 7 minutes: 11 steps passed in 860 s"
+synth_slice,s64_pass_1,faafff1,,,,,,1907.4,,"ssm_slice_s64: 11,022 cells (7 macros), 4,146 flops, 90 clock gates, 2.7% SLVT; SERVICES 64, small memories"
+synth_top,s64_pass_1,faafff1,,,,,,942.1,,"icefall_ssm_s64: 5,385 cells besides the slices, 2,303 flops, 14 clock gates"
+rebuild,s64_pass_1,faafff1,,,,,,,,"128-service build laid out again in the working build with the build variants in the flow: 8 of 8 files equal signoff/release_1.4.sha256"
+cts_trial_slice,s64_pass_1,faafff1,0,0,8.2,0,,2460.3,50.65,"sizing trial on 100.224 x 99.9 um: setup +24.3 ps SS, hold +16.6 SS / +8.2 FF; 52% implies 98.928 x 98.82 um"
+place_slice,s64_pass_1,7b656ee,0,0,,,,,50.23,"98.928 x 98.82 um: 11,918 cells, setup +42.7 ps at SS before the tree"
+finish_slice,s64_pass_1,7b656ee,0,0,0.9,0,0,2444.2,51.72,"13,164 cells; banks of a column 1.08 um apart, rows 0.81 um from macros; side pins 1.08 to 49.37 um under the 52.854 um floor; setup +30.7 ps SS, hold +0.9 FF (feedthrough)"
+place_top,s64_pass_1,7b656ee,0,0,,,,1226.7,70.60,"die 522.288 x 217.62 um, keep-out 10.0%; setup +121.4 ps SS; top region 12.4% full, west strip 18.8%"
+finish_top,s64_pass_1,7b656ee,0,0,8.8,0,0,1817.7,71.13,"13,444 cells; func +83.1 / +8.8 ps, shift +301.8 / +8.8 ps; clock slew 50.5 ps SS"
+signoff_slice,s64_pass_1,3e8065d,0,0,8.6,0,0,2444.2,51.72,"whole sign-off of ssm_slice_s64 with --record: SIGNOFF PASS, 27 passed; setup +54.8 ps, IR 0.364%, 25.04 mW in the window, mutants 30/30 and 18/20"
+signoff_top,s64_pass_1,fa5c4da,0,0,8.6,0,0,1817.7,71.13,"whole sign-off of icefall_ssm_s64 with --record: SIGNOFF PASS, 29 passed; setup +86.1 ps, IR 0.912%, 204.24 mW (own logic 3.92), latency 11/10 spread 0, mutants 30/30 and 18/20"
+flat_route,s64_pass_1,7b656ee,0,0,8.5,,,,,"clean clone: func +71.4 / +8.5 ps, shift +290.2 / +8.5 ps; every own check of 1.4 passes on the 64-service build; views equal the working build's, 8 of 8"
