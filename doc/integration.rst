@@ -866,11 +866,26 @@ registers of both levels, which lies later than the top's own mean, so its
 functional setup slack is below the top's own. The slack of every bus into
 and out of each slice is in the Icefall-SSM bus plan.
 
+The 64-service build
+--------------------
+
+The same sources also build the block for at most 64 client services a
+slice (``make VARIANT=s64``). Its levels are ``ssm_slice_s64`` and
+``icefall_ssm_s64``, and every view carries those names, so both builds
+can stand in one library. Ports, pins, revision, latency, throughput and
+port budgets are those of release 1.4. The die is 522.288 x 217.62 µm,
+the keep-out x 439.744 to 522.288 µm and y 0 to 137.7 µm, and the ODU4
+output and the configuration channel sit on the same edges as in 1.4. The
+pins follow the order of 1.4 along each edge at their own offsets, which
+``signoff/pin_orders_s64`` gives. The build has had its first full pass
+(run s64_pass_1, 204.24 mW in the power window) and is not yet released.
+
 Open items
 ----------
 
 Nothing was on the sign-off pending list at any release, and nothing is
-on it for release 1.4. These weaknesses are listed and not waived:
+on it for release 1.4. The pending rows of the 64-service build are
+given in the README. These weaknesses are listed and not waived:
 
 .. list-table::
    :header-rows: 1
@@ -900,9 +915,10 @@ on it for release 1.4. These weaknesses are listed and not waived:
      - Two hold a calendar gate's request term at 1, which only opens the
        gate more often (design review, row 1.4-U2).
    * - A skid gate held closed
-     - Port 5's is missed by every top run
-     - No top run stalls lane 5, so port 5 never loads its skid word
-       (design review, row 1.4-U1). Port 4's gate held closed is caught.
+     - Port 5's was missed by every top run of 1.4
+     - No top run of 1.4 stalled lane 5 (design review, row 1.4-U1). The
+       benches of release 1.5 stall every lane, and every skid gate held
+       closed is caught (run s64_pass_1).
    * - Memory clock advance
      - 19.3 to 35.2 ps in 1.4 against an aim of 40 ps (calendars 19.4 and
        22.3 ps, aim 15 ps)
