@@ -6,16 +6,16 @@ SLICE_BUILD ?= $(BUILD)/$(SLICE)
 TOP_SYNTH ?= $(TOP_BUILD)/synth
 
 # The stage scripts take their folders from these.
-export TOP_OUT ?= $(abspath $(TOP_BUILD))
-export SLICE_OUT ?= $(abspath $(SLICE_BUILD))
-export TOP_NETLIST ?= $(abspath $(TOP_SYNTH))/$(TOP).v
+export TOP_OUT := $(abspath $(TOP_BUILD))
+export SLICE_OUT := $(abspath $(SLICE_BUILD))
+export TOP_NETLIST := $(abspath $(TOP_SYNTH))/$(TOP).v
 
 # The top is laid out on the slice's hand-off views.
 SLICE_ABSTRACT ?= $(SLICE_BUILD)/handoff
-export SLICE_LEF ?= $(SLICE_ABSTRACT)/$(SLICE).lef
-export SLICE_LIB_SS ?= $(SLICE_ABSTRACT)/$(SLICE)_ss.lib
-export SLICE_LIB_FF ?= $(SLICE_ABSTRACT)/$(SLICE)_ff.lib
-export SLICE_LIB_TT ?= $(SLICE_ABSTRACT)/$(SLICE)_tt.lib
+export SLICE_LEF := $(SLICE_ABSTRACT)/$(SLICE).lef
+export SLICE_LIB_SS := $(SLICE_ABSTRACT)/$(SLICE)_ss.lib
+export SLICE_LIB_FF := $(SLICE_ABSTRACT)/$(SLICE)_ff.lib
+export SLICE_LIB_TT := $(SLICE_ABSTRACT)/$(SLICE)_tt.lib
 
 TOP_FLOORPLAN := $(TOP_BUILD)/floorplan
 TOP_PLACE := $(TOP_BUILD)/place

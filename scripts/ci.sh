@@ -48,6 +48,11 @@ signoff_step() {
         --only design,bench -j 3 --out "$out/signoff/slice_bench_s64"
     step top_bench_s64 signoff_step "$out/top_bench_s64.out" signoff/icefall_ssm_s64.toml \
         --only design,bench -j 3 --out "$out/signoff/top_bench_s64"
+
+    # The 64-service build placed at both levels, with its floorplan checks
+    export PNR_THREADS=3 SYNTH_THREADS=3
+    step place_s64 make place-slice abstract-slice place-top VARIANT=s64
+    step floorplan_s64 make check-floorplan-slice check-floorplan-top VARIANT=s64
 ) &
 step top_function signoff_step "$out/top_function.out" signoff/icefall_ssm.toml \
     --only lock,design,bench,coverage,mutants -j 7 --out "$out/signoff/top_function" &
@@ -78,16 +83,12 @@ step top_function signoff_step "$out/top_function.out" signoff/icefall_ssm.toml 
     step sizes make elaboration-sizes
     step sizes_bad make elaboration-sizes-bad
 
-    # The 64-service build placed at both levels, with its floorplan checks
-    step place_s64 make place-slice abstract-slice place-top VARIANT=s64
-    step floorplan_s64 make check-floorplan-slice check-floorplan-top VARIANT=s64
 ) &
 wait
 
 # Results in order, with the last lines of each failed log
-steps="slice_function slice_bench_s64 top_bench_s64 top_function place flow_guard flow_guard_bad
-    spare_check_place equivalence slice_early top_early floorplan floorplan_bad sizes sizes_bad place_s64
-    floorplan_s64"
+steps="slice_function slice_bench_s64 top_bench_s64 place_s64 floorplan_s64 top_function place flow_guard
+    flow_guard_bad spare_check_place equivalence slice_early top_early floorplan floorplan_bad sizes sizes_bad"
 passed=0
 failures=()
 for name in $steps; do
