@@ -85,3 +85,9 @@ finish_top,s64_pass_1,7b656ee,0,0,8.8,0,0,1817.7,71.13,"13,444 cells; func +83.1
 signoff_slice,s64_pass_1,3e8065d,0,0,8.6,0,0,2444.2,51.72,"whole sign-off of ssm_slice_s64 with --record: SIGNOFF PASS, 27 passed; setup +54.8 ps, IR 0.364%, 25.04 mW in the window, mutants 30/30 and 18/20"
 signoff_top,s64_pass_1,fa5c4da,0,0,8.6,0,0,1817.7,71.13,"whole sign-off of icefall_ssm_s64 with --record: SIGNOFF PASS, 29 passed; setup +86.1 ps, IR 0.912%, 204.24 mW (own logic 3.92), latency 11/10 spread 0, mutants 30/30 and 18/20"
 flat_route,s64_pass_1,7b656ee,0,0,8.5,,,,,"clean clone: func +71.4 / +8.5 ps, shift +290.2 / +8.5 ps; every own check of 1.4 passes on the 64-service build; views equal the working build's, 8 of 8"
+gates_closed,s64_pass_1,7319ec4,,,,,,,,"make gates-closed at both builds on the working tree: 12 of 12 cases caught at 128 services and 12 of 12 at 64 (the skid gate of every client port by the workload run, which stalls every lane)"
+signoff_slice,s64_pass_1,6fbdd25,0,0,7.9,0,0,4192.8,51.97,"ssm_slice (128 services) signed off whole again with the benches of both sizes, records compared: SIGNOFF PASS, 29 passed; 27.86 mW in the window"
+ci,ci_trial15,df960d6,,,,,,,,".ci/run on a clean clone beside the lock with an empty HOME, at low priority beside a sign-off run: 15 of 17 steps passed in 967 s; the 64-service top placement read the 128-service paths that make ci exported (ORD-2010), fixed in 5163cff"
+ci,ci_trial16,5163cff,,,,,,,,".ci/run on a clean clone beside the lock with an empty HOME, at low priority beside a sign-off run: 17 of 17 steps passed in 880 s, the 64-service benches and placement among them"
+signoff_top,s64_pass_1,7319ec4,0,0,8.6,0,0,1667.5,72.97,"icefall_ssm (128 services) signed off whole again with the benches of both sizes, --record: SIGNOFF PASS, 29 passed; +58.3 / +8.6 ps, 226.94 mW in the same window as 1.4, mutants 30/30 and 19/20"
+rebuild,rebuild_5,5163cff,,,,,,,,"release 1.4 rebuilt on a clean clone of main with the sources of both builds, 6 threads, 6 min 30 s: release_sums PASS, 8 of 8 files equal signoff/release_1.4.sha256"

@@ -133,5 +133,24 @@ macro that only the RTL defines; the bench now follows the build's
 define. The slice's port registers stand within 28.7 ps of their mean at
 SS, against the 30 ps limit, which is the tightest margin of the pass.
 
+The 128-service build
+---------------------
+
+With the same sources the 128-service build is that of release 1.4. A
+clean clone of commit 5163cff, laid out with six threads in 6 minutes 30
+seconds, ended ``release_sums: PASS, 8 files equal`` against
+``signoff/release_1.4.sha256`` (run rebuild_5). Both levels were signed
+off whole again in the working build with the benches of both sizes:
+
+::
+
+    SIGNOFF PASS ssm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS icefall_ssm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures are those of release_10: slice +50.1 / +7.9 ps and 27.86 mW,
+top +58.3 / +8.6 ps and 226.94 mW in the same window. The top's run wrote
+its records, since its bench now runs longer (``bench_cycles`` 63,406).
+``make gates-closed`` caught 12 of 12 cases at each size.
+
 Not run in this pass: ``make signoff VARIANT=s64`` as one run, and the
 extra mutant draws with other seeds at both levels.

@@ -1,10 +1,11 @@
 name,figure,value
+icefall_ssm,bench_cycles,63406
 icefall_ssm,bench_latency_max_cycles,11
 icefall_ssm,bench_latency_spread_cycles,0
 icefall_ssm,bench_latency_upper_max_cycles,10
 icefall_ssm,bench_latency_upper_spread_cycles,0
 icefall_ssm,bench_payload_gbps,81.92
-icefall_ssm,bench_run_end_ns,59138.1
+icefall_ssm,bench_run_end_ns,59665
 icefall_ssm,bench_run_start_ns,0
 icefall_ssm,bench_window_client_words,8192
 icefall_ssm,bench_window_cycles,3400
@@ -35,7 +36,7 @@ icefall_ssm,period_ns,0.941
 icefall_ssm,power_mw,226.939
 icefall_ssm,setup_slack_ns,0.058312
 icefall_ssm,synth_cells,5385
-icefall_ssm,timed_endpoints,11734
+icefall_ssm,timed_endpoints,11752
 icefall_ssm,top_logic_power_mw,4.03758
 icefall_ssm,wire_length_um,126478
 icefall_ssm_s64,bench_cycles,59793
