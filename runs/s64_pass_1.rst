@@ -93,7 +93,13 @@ Both whole runs wrote their records (``--record``) into
 +86.1 ps, hold +8.6 ps, IR 0.912%, 204.24 mW in the window (the slices
 200.31 mW), latency 11 cycles with spread 0, 81.92 Gb/s, mutants 30 of 30
 and 18 of 20 (survivors: the known ``to_slice`` term and bit 10 of
-``range_drops`` in slice 5, a long counter). A first slice run had read
+``range_drops`` in slice 5, a long counter). The top bench then sent half
+of the odd slices' flood in the counters run to service 127, so that
+``range_drops`` saturates (commit 6fbdd25), and the function checks of the
+top, run again with ``--only lock,design,bench,coverage,mutants,gatesim,
+power,levels,goals --record``, passed with 19 of 20, only ``to_slice``
+left. The slice's two survivors are the calendar gate terms of design
+review row 1.4-U2. A first slice run had read
 0 of 30 mutants caught: the module header then was a macro that the
 command's renaming of the unmutated design could not find, so every
 mutant run simulated the unmutated slice. The headers now name both
