@@ -17,7 +17,8 @@ give the mutants of that step's extra draws that no bench run can see.
 Rows 1.4-R1 to 1.4-R3 are the serious faults that a reading of the release
 1.4 plan found, and rows 1.4-U1 to 1.4-U3 the survivors and misses of its
 verification that the locked benches cannot see. Rows D1 to D5 are the
-serious faults that a reading of the plan for the 64-service build found.
+serious faults that a reading of the plan for the 64-service build found,
+and rows 1.5-U1 and 1.5-U2 what its first pass left that no bench run sees.
 The minor
 points of the release 1.3 plan are taken up in the specification, section Release 1.3: a used tie
 cell has no input, so the spare check asks only that it drive a load; the
@@ -619,3 +620,24 @@ A bench run is named as ``bench:run`` (``ssm_tb`` is the top bench,
        die and 9,776 µm² for the slice.
      - Run s64_pass_1 gives the outline. The goals are not yet in the
        limits, which the project does not edit. Listed as pending
+   * - 1.5-U1
+     - An extra mutant draw of the 64-service slice (``--seed 2``): bit 6
+       of ``in_sid`` stuck at 0 where the ingress picks its store slot, and
+       every slice run passes.
+     - none
+     - At 64 services no output can change: every use of the store slot
+       is gated by the range check, which drops the word of any service
+       with bit 6 set. Listed as redundant logic of the smaller build.
+     - The draw with ``--seed 2`` on the slice bench of release 1.5, by
+       hand; the command's own draw passes at both sizes
+   * - 1.5-U2
+     - The assertion case ``ingress_ready_unguarded`` (the ingress ready
+       without its queue guard) at 64 services, and every slice run
+       passes.
+     - none
+     - The run that meets the guard at 128 services (``test=services``,
+       seed 10) does not fill the ingress queue at 64. ``make
+       assertions-bad`` therefore runs with the 128-service build only.
+       Listed in ``signoff/pending`` for a slice run that fills the queue
+       at 64 services.
+     - Run s64_pass_1 (the bad inputs of the 64-service build)
