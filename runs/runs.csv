@@ -91,3 +91,4 @@ ci,ci_trial15,df960d6,,,,,,,,".ci/run on a clean clone beside the lock with an e
 ci,ci_trial16,5163cff,,,,,,,,".ci/run on a clean clone beside the lock with an empty HOME, at low priority beside a sign-off run: 17 of 17 steps passed in 880 s, the 64-service benches and placement among them"
 signoff_top,s64_pass_1,7319ec4,0,0,8.6,0,0,1667.5,72.97,"icefall_ssm (128 services) signed off whole again with the benches of both sizes, --record: SIGNOFF PASS, 29 passed; +58.3 / +8.6 ps, 226.94 mW in the same window as 1.4, mutants 30/30 and 19/20"
 rebuild,rebuild_5,5163cff,,,,,,,,"release 1.4 rebuilt on a clean clone of main with the sources of both builds, 6 threads, 6 min 30 s: release_sums PASS, 8 of 8 files equal signoff/release_1.4.sha256"
+ci,ci_trial17,0c168f0,,,,,,,,".ci/run on a clean clone of main beside the lock with an empty HOME, alone on the machine: 17 of 17 steps passed in 872 s"
