@@ -44,7 +44,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=loop +seed=1",
-      "+test=overflow,range +seed=2",
+      "+test=overflow,range,full +seed=2",
       "+test=odd,pairs +seed=3",
       "+test=r1,stream +seed=4",
       "+test=config,clear,alarm +seed=5",
