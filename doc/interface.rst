@@ -233,7 +233,8 @@ Justification rule
 At a position of service ``s`` the engine takes ``fill = committed(s) -
 read(s)``, where ``committed(s)`` counts the stored words that have reached
 the bank. Each service has a 4-bit ``threshold`` and a ``primed`` flag (0
-after reset).
+after reset). The buffer is ``full`` when ``fill = 16 - (read(s) mod 2)``,
+since space is freed a row at a time.
 
 .. list-table::
    :header-rows: 1
@@ -244,10 +245,10 @@ after reset).
    * - position unassigned, or service ``SERVICES`` or more
      - justification
      - unchanged
-   * - ``primed = 0`` and ``fill > threshold``
+   * - ``primed = 0`` and (``fill > threshold`` or ``full``)
      - data
      - 1
-   * - ``primed = 0`` and ``fill <= threshold``
+   * - ``primed = 0``, ``fill <= threshold`` and not ``full``
      - justification
      - 0
    * - ``primed = 1`` and ``fill > 0``
@@ -258,7 +259,8 @@ after reset).
      - 0
 
 The threshold thus sets how many words a service collects before it starts,
-and again after each underrun.
+and again after each underrun. A full buffer starts a service whatever its
+threshold.
 
 The words that a position counts depend on when they reached the bank, which
 depends on the bank reads of other positions. The bounds below are what a

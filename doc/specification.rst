@@ -376,7 +376,10 @@ primed flag adds hysteresis. Without it a service whose fill hovers at the
 threshold would alternate between data and justification words. With it a
 running service keeps sending until the buffer runs dry, and only then
 collects its threshold again. A threshold of 0 starts a service with its
-first word, and the largest threshold, 15, waits for a full buffer.
+first word, and the largest threshold, 15, waits for a full buffer. A full
+buffer starts a service whatever its threshold: it holds 16 unsent words, or
+15 while the service's read count is odd, because space is freed two words
+at a time.
 
 ODU4 mapping
 ------------
