@@ -202,20 +202,23 @@ pin-orders-derivative-bad:
 
 # Slack tables of the bus plan
 # Read from the flat run of both routed levels, which must be newer than
-# their layouts. BUS_PLAN_RUN names that run as the runs table does.
+# their layouts, and compared with the tables that the bus plan includes.
+# After a new layout the written tables are copied over the committed ones.
 BUS_PLAN_FLAT ?= $(TOP_BUILD)/flat/route
 BUS_PLAN_TABLES ?= $(BUILD)/bus_plan$(VARIANT_SUFFIX)/slack_tables.rst
-BUS_PLAN_RUN ?=
+BUS_PLAN_COMMITTED ?= doc/bus_plan_slack$(VARIANT_SUFFIX).rst
 
 .PHONY: bus-plan-tables bus-plan-tables-bad
 
 bus-plan-tables:
 	$(PYTHON) scripts/bus_plan_tables.py --flat $(BUS_PLAN_FLAT) --output $(BUS_PLAN_TABLES) \
-	    $(if $(BUS_PLAN_RUN),--run $(BUS_PLAN_RUN)) \
+	    --compare $(BUS_PLAN_COMMITTED) \
 	    --layout $(TOP_BUILD)/finish/$(TOP).odb --layout $(SLICE_BUILD)/finish/$(SLICE).odb
 
-# A flat run that lost the figures of one slice must be refused.
+# A flat run that lost the figures of one slice must be refused, and so
+# must committed tables that differ in one figure from the flat run's.
 BUS_PLAN_CASE := tests/cases/bus_plan_gap
+BUS_PLAN_CHANGED := tests/cases/bus_plan_changed
 BUS_PLAN_BAD := $(BUILD)/bus_plan_bad
 
 bus-plan-tables-bad:
@@ -226,12 +229,47 @@ bus-plan-tables-bad:
 	if [ $$status -eq 0 ] || ! grep -q 'position u_slice7: no row' $(BUS_PLAN_BAD)/bus_plan_tables.log; then \
 	    echo "bus-plan-tables-bad: the missing slice was not found"; exit 1; \
 	fi
+	status=0; $(PYTHON) scripts/bus_plan_tables.py --flat $(BUS_PLAN_CHANGED) --modes func --buses position \
+	    --output $(BUS_PLAN_BAD)/changed.rst --compare $(BUS_PLAN_CHANGED)/committed.rst \
+	    > $(BUS_PLAN_BAD)/bus_plan_changed.log 2>&1 || status=$$?; \
+	cat $(BUS_PLAN_BAD)/bus_plan_changed.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^-     - 101.4' $(BUS_PLAN_BAD)/bus_plan_changed.log; then \
+	    echo "bus-plan-tables-bad: the changed figure was not found"; exit 1; \
+	fi
+
+# Abstracts
+# Each level's LEF obstructs its die on every routing layer it uses, the
+# top's less the keep-out, where no shape of the block may lie.
+ABSTRACT_LAYERS_SLICE := M1,M2,M3,M4,M5,M6
+ABSTRACT_LAYERS_TOP := M1,M2,M3,M4,M5,M6,M7,M8,M9
+
+.PHONY: abstract-check abstract-check-bad
+
+abstract-check:
+	$(PYTHON) scripts/abstract_check.py --lef $(SLICE_HANDOFF_VIEWS)/$(SLICE).lef --def $(SLICE_FINISH_DEF) \
+	    --macro $(SLICE) --layers $(ABSTRACT_LAYERS_SLICE)
+	$(PYTHON) scripts/abstract_check.py --lef $(TOP_HANDOFF_VIEWS)/$(TOP).lef --def $(TOP_FINISH_DEF) \
+	    --macro $(TOP) --layers $(ABSTRACT_LAYERS_TOP)
+
+# An abstract with an open strip on M2 and a pin in the keep-out must be
+# refused on both.
+ABSTRACT_CASE := tests/cases/abstract_open
+
+abstract-check-bad:
+	mkdir -p $(BUILD)/abstract_bad
+	status=0; $(PYTHON) scripts/abstract_check.py --lef $(ABSTRACT_CASE)/case.lef --def $(ABSTRACT_CASE)/case.def \
+	    --macro case_top --layers M1,M2 > $(BUILD)/abstract_bad/abstract_check.log 2>&1 || status=$$?; \
+	cat $(BUILD)/abstract_bad/abstract_check.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'M2 leaves 40.000 um2 open' $(BUILD)/abstract_bad/abstract_check.log || \
+	        ! grep -q '1 pin shapes reach into the keep-out' $(BUILD)/abstract_bad/abstract_check.log; then \
+	    echo "abstract-check-bad: the open strip or the pin in the keep-out was not found"; exit 1; \
+	fi
 
 # Release hashes
 # SHA-256 of both levels' netlists, LEF and GDS, with paths relative to the
 # build folder. release-sums writes the list from BUILD, and
 # release-sums-check compares BUILD with it.
-RELEASE ?= 1.4
+RELEASE ?= 1.5
 RELEASE_SUMS ?= signoff/release_$(RELEASE).sha256
 
 .PHONY: release-sums release-sums-check release-sums-bad
