@@ -130,9 +130,12 @@ $(SLICE_HANDOFF)/$(SLICE).spef $(SLICE_HANDOFF)/$(SLICE).v: $(SLICE_HANDOFF)/%: 
 	mkdir -p $(@D)
 	cp $(SLICE_BUILD)/finish/$* $@
 
-$(SLICE_HANDOFF)/$(SLICE)_%.sdc: $(call sums,constraints/slice/%.sdc)
-	mkdir -p $(@D)
-	cp constraints/slice/$*.sdc $@
+# Constraints of each mode as the timer resolves them on the finished slice
+$(SLICE_HANDOFF)/$(SLICE)_%.sdc: $(SLICE_BUILD)/finish/$(SLICE).odb \
+        $(call sums,constraints/slice/%.sdc $(SLICE_COMMON) flow/slice/sdc.tcl)
+	mkdir -p $(@D) $(SLICE_BUILD)/sdc
+	$(SLICE_ENV) SDC_MODE=$* VIEW_DIR=$(abspath $(SLICE_HANDOFF)) \
+	    $(PNR) flow/slice/sdc.tcl 2>&1 | tee $(SLICE_BUILD)/sdc/$*.log
 
 # GDS
 # The kit has no layout of the three memories, so they stay empty cells
