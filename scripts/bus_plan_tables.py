@@ -1,7 +1,7 @@
 """Slack tables of the bus plan, in reStructuredText, from the flat timing of the routed levels."""
 
 import argparse
-import datetime
+import difflib
 import os
 import re
 import sys
@@ -33,12 +33,12 @@ def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--flat", required=True, help="folder of the flat run (MODE_bus_paths.txt, MODE_summary.txt)")
     parser.add_argument("--output", required=True, help="reStructuredText file to write")
-    parser.add_argument("--run", default="", help="name of the flat run, as the runs table gives it")
     parser.add_argument("--modes", default="func,shift", help="modes to read, the first in full")
     parser.add_argument("--buses", default=",".join(BUSES), help="buses that must be in every mode")
     parser.add_argument("--checks", default=",".join(CHECKS), help="checks that every bus must have")
     parser.add_argument("--layout", action="append", default=[],
                         help="layout that the flat run read; the run must be newer (repeat)")
+    parser.add_argument("--compare", help="committed tables that the written ones must equal")
     return parser.parse_args()
 
 
@@ -144,11 +144,9 @@ def slack(value):
 def render(runs, buses, checks, detail_mode):
     lines = []
     first = runs[0]
-    label = first["run"] or f"in {first['folder']}"
-    lines += [f"The slacks below are written by ``scripts/bus_plan_tables.py`` from the flat run {label} "
-              f"(top stage {first['summary']['stage']}, slices {first['summary']['slice_stage']}, "
-              f"files of {first['written']}). Each figure is the worst path of that bus into or out of "
-              f"that slice, in ps.", ""]
+    lines += [f"The slacks below are written by ``scripts/bus_plan_tables.py`` from the flat run "
+              f"(top stage {first['summary']['stage']}, slices {first['summary']['slice_stage']}). Each "
+              f"figure is the worst path of that bus into or out of that slice, in ps.", ""]
 
     # Worst of every bus over the slices, for each mode
     for run in runs:
@@ -195,19 +193,34 @@ def main():
                     raise TableError(f"{layout} is missing")
                 if os.path.getmtime(layout) > written:
                     raise TableError(f"{paths} is older than {layout}: the flat run must be repeated")
-            stamp = datetime.datetime.fromtimestamp(written, datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
-            runs.append({"mode": mode, "table": table, "summary": summary, "written": stamp,
-                         "run": arguments.run, "folder": arguments.flat})
-        text = render(runs, buses, checks, modes[0])
+            runs.append({"mode": mode, "table": table, "summary": summary})
+        text = render(runs, buses, checks, modes[0]) + "\n"
     except (TableError, OSError) as error:
         print(f"bus_plan_tables: FAIL {error}")
         return 1
 
     os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
     with open(arguments.output, "w") as handle:
-        handle.write(text + "\n")
-    print(f"bus_plan_tables: PASS, {len(buses)} buses x {len(SLICES)} slices x {len(checks)} checks "
-          f"in {len(modes)} modes, written to {arguments.output}")
+        handle.write(text)
+    figures = f"{len(buses)} buses x {len(SLICES)} slices x {len(checks)} checks in {len(modes)} modes"
+
+    # Committed tables
+    if arguments.compare:
+        if not os.path.exists(arguments.compare):
+            print(f"bus_plan_tables: FAIL {arguments.compare} is missing")
+            return 1
+        with open(arguments.compare) as handle:
+            committed = handle.read()
+        if committed != text:
+            difference = difflib.unified_diff(committed.splitlines(), text.splitlines(), arguments.compare,
+                                              arguments.output, n=0, lineterm="")
+            print("\n".join(list(difference)[:40]))
+            print(f"bus_plan_tables: FAIL {arguments.compare} differs from the tables of this flat run "
+                  f"({arguments.output})")
+            return 1
+        print(f"bus_plan_tables: PASS, {figures}, equal to {arguments.compare}")
+        return 0
+    print(f"bus_plan_tables: PASS, {figures}, written to {arguments.output}")
     return 0
 
 
