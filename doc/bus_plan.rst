@@ -7,15 +7,17 @@ because the top may cross a slice only on M7, which runs north-south. The
 lanes shift by one place in every slice, so one master serves all four
 columns, and no bus has a station: each word passes exactly the registers
 named below, whatever its slice. The plan's lane-indexed stations were kept
-in reserve and are not needed, since every bus keeps more than 125 ps of
-setup slack at SS and 45 ps of hold slack at FF after routing (run
-release_1).
+in reserve and are not needed, since every bus keeps more than 140 ps of
+setup slack at SS and 39 ps of hold slack at FF after routing in release
+1.5 (run release_11).
 
 The slacks at the end are from the project's flat timing script
 (``scripts/flat_timing.tcl``) on the routed and extracted top with the
 routed and extracted slice read into each of its eight places, in both
-modes, with 5% derates and the clock uncertainty. They come from the flat
-run of the release run of ``make signoff`` (run release_1).
+modes, with 5% derates and the clock uncertainty. They are the tables of
+the layout of release 1.5, for each build. ``make signoff`` writes them
+again from its own flat run and fails when they differ from those below
+(run release_11).
 
 Buses
 -----
@@ -165,3 +167,11 @@ Slack by bus and slice
 ----------------------
 
 .. include:: bus_plan_slack.rst
+
+Slack by bus and slice, 64-service build
+----------------------------------------
+
+The 64-service build has the same buses, registers and routes in a
+smaller die (Icefall-SSM specification, section Release 1.5).
+
+.. include:: bus_plan_slack_s64.rst

@@ -1,4 +1,4 @@
-The slacks below are written by ``scripts/bus_plan_tables.py`` from the flat run release_1 (top stage route, slices finish, files of 2026-12-26 02:35 UTC). Each figure is the worst path of that bus into or out of that slice, in ps.
+The slacks below are written by ``scripts/bus_plan_tables.py`` from the flat run (top stage route, slices finish). Each figure is the worst path of that bus into or out of that slice, in ps.
 
 Worst slack by bus, functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -12,42 +12,42 @@ Worst slack by bus, functional mode
      - Hold at SS (ps, slice)
      - Hold at FF (ps, slice)
    * - Position
-     - 204.4 (4)
-     - 516.2 (4)
-     - 148.3 (3)
-     - 68.2 (3)
+     - 161.2 (4)
+     - 497.5 (4)
+     - 128.1 (3)
+     - 59.6 (3)
    * - Return
-     - 324.6 (4)
-     - 589.7 (4)
-     - 104.7 (3)
-     - 45.8 (3)
+     - 353.1 (4)
+     - 598.3 (4)
+     - 92.1 (3)
+     - 42.3 (3)
    * - Client
-     - 345.9 (7)
-     - 593.3 (7)
-     - 116.3 (4)
-     - 55.9 (4)
+     - 352.3 (7)
+     - 595.8 (7)
+     - 133.1 (4)
+     - 61.6 (4)
    * - Client ready
-     - 129.7 (7)
-     - 474.3 (7)
-     - 211.6 (4)
-     - 105.7 (4)
+     - 146.9 (7)
+     - 492.5 (3)
+     - 214.3 (4)
+     - 101.0 (4)
    * - Request
-     - 400.6 (5)
-     - 646.7 (5)
-     - 132.9 (3)
-     - 63.3 (3)
+     - 412.6 (5)
+     - 650.6 (5)
+     - 91.4 (3)
+     - 39.7 (3)
    * - Response
-     - 464.9 (7)
-     - 677.9 (7)
-     - 113.7 (3)
-     - 48.2 (3)
+     - 490.9 (7)
+     - 690.3 (7)
+     - 99.6 (3)
+     - 43.5 (3)
    * - Reset
-     - 227.8 (0)
-     - 508.8 (0)
-     - 142.0 (7)
-     - 84.1 (7)
+     - 226.9 (0)
+     - 504.5 (0)
+     - 132.6 (7)
+     - 76.3 (7)
 
-In this mode the whole block has 11.5 ps of setup slack at SS and 8.1 ps of hold slack at FF.
+In this mode the whole block has 50.3 ps of setup slack at SS and 8.1 ps of hold slack at FF.
 
 Worst slack by bus, scan shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -61,42 +61,42 @@ Worst slack by bus, scan shift mode
      - Hold at SS (ps, slice)
      - Hold at FF (ps, slice)
    * - Position
-     - 9263.4 (4)
-     - 9575.2 (4)
-     - 148.3 (3)
-     - 68.2 (3)
+     - 9220.2 (4)
+     - 9556.5 (4)
+     - 128.1 (3)
+     - 59.6 (3)
    * - Return
-     - 9383.6 (4)
-     - 9648.7 (4)
-     - 104.7 (3)
-     - 45.8 (3)
+     - 9412.1 (4)
+     - 9657.3 (4)
+     - 92.1 (3)
+     - 42.3 (3)
    * - Client
-     - 9404.9 (7)
-     - 9652.3 (7)
-     - 116.3 (4)
-     - 55.9 (4)
+     - 9411.3 (7)
+     - 9654.8 (7)
+     - 133.1 (4)
+     - 61.6 (4)
    * - Client ready
-     - 9188.6 (7)
-     - 9533.3 (7)
-     - 211.6 (4)
-     - 105.7 (4)
+     - 9205.9 (7)
+     - 9551.5 (3)
+     - 214.3 (4)
+     - 101.0 (4)
    * - Request
-     - 9459.6 (5)
-     - 9705.7 (5)
-     - 132.9 (3)
-     - 63.3 (3)
+     - 9471.6 (5)
+     - 9709.6 (5)
+     - 91.4 (3)
+     - 39.7 (3)
    * - Response
-     - 9523.9 (7)
-     - 9736.9 (7)
-     - 113.7 (3)
-     - 48.2 (3)
+     - 9549.9 (7)
+     - 9749.3 (7)
+     - 99.6 (3)
+     - 43.5 (3)
    * - Reset
-     - 9286.8 (0)
-     - 9567.8 (0)
-     - 142.0 (7)
-     - 84.1 (7)
+     - 9285.9 (0)
+     - 9563.5 (0)
+     - 132.6 (7)
+     - 76.3 (7)
 
-In this mode the whole block has 186.2 ps of setup slack at SS and 8.1 ps of hold slack at FF.
+In this mode the whole block has 297.9 ps of setup slack at SS and 8.1 ps of hold slack at FF.
 
 Position, functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -110,45 +110,45 @@ Position, functional mode
      - Hold at SS (ps)
      - Hold at FF (ps)
    * - 0
-     - 300.7
-     - 570.2
-     - 347.7
-     - 190.6
+     - 284.2
+     - 554.2
+     - 332.8
+     - 186.7
    * - 1
-     - 382.6
-     - 620.1
-     - 283.7
-     - 150.8
+     - 383.2
+     - 615.0
+     - 266.3
+     - 145.8
    * - 2
-     - 471.1
-     - 674.6
-     - 223.5
-     - 114.6
+     - 494.6
+     - 683.8
+     - 200.4
+     - 106.4
    * - 3
-     - 553.9
-     - 724.9
-     - 148.3
-     - 68.2
+     - 594.6
+     - 740.5
+     - 128.1
+     - 59.6
    * - 4
-     - 204.4
-     - 516.2
-     - 454.6
-     - 245.4
+     - 161.2
+     - 497.5
+     - 420.5
+     - 237.0
    * - 5
-     - 288.8
-     - 566.0
-     - 384.1
-     - 204.9
+     - 249.2
+     - 550.1
+     - 354.2
+     - 196.1
    * - 6
-     - 379.1
-     - 621.4
-     - 321.4
-     - 167.9
+     - 345.2
+     - 608.0
+     - 290.7
+     - 156.7
    * - 7
-     - 463.1
-     - 674.6
-     - 246.7
-     - 122.7
+     - 429.7
+     - 660.3
+     - 220.0
+     - 112.6
 
 Return, functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -162,45 +162,45 @@ Return, functional mode
      - Hold at SS (ps)
      - Hold at FF (ps)
    * - 0
-     - 432.4
-     - 642.4
-     - 239.7
-     - 132.2
+     - 462.2
+     - 655.8
+     - 234.5
+     - 128.7
    * - 1
-     - 502.0
-     - 687.5
-     - 183.0
-     - 93.3
+     - 524.6
+     - 695.5
+     - 171.9
+     - 90.7
    * - 2
-     - 580.5
-     - 737.5
-     - 133.2
-     - 63.2
+     - 598.7
+     - 742.0
+     - 125.9
+     - 61.4
    * - 3
-     - 641.3
-     - 774.7
-     - 104.7
-     - 45.8
+     - 650.0
+     - 775.9
+     - 92.1
+     - 42.3
    * - 4
-     - 324.6
-     - 589.7
-     - 295.5
-     - 165.9
+     - 353.1
+     - 598.3
+     - 294.4
+     - 161.2
    * - 5
-     - 392.1
-     - 636.1
-     - 236.4
-     - 126.9
+     - 427.3
+     - 646.2
+     - 230.0
+     - 123.1
    * - 6
-     - 481.6
-     - 687.0
-     - 185.2
-     - 92.8
+     - 506.4
+     - 693.9
+     - 177.6
+     - 88.1
    * - 7
-     - 550.2
-     - 730.0
-     - 124.5
-     - 55.8
+     - 581.4
+     - 739.4
+     - 116.8
+     - 56.1
 
 Client, functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -214,45 +214,45 @@ Client, functional mode
      - Hold at SS (ps)
      - Hold at FF (ps)
    * - 0
-     - 552.7
-     - 720.4
-     - 166.4
-     - 81.6
+     - 538.1
+     - 716.2
+     - 183.9
+     - 87.8
    * - 1
-     - 482.9
-     - 682.2
-     - 242.1
-     - 126.7
+     - 465.6
+     - 671.7
+     - 246.4
+     - 126.5
    * - 2
-     - 418.4
-     - 636.7
-     - 269.8
-     - 149.9
+     - 421.7
+     - 638.7
+     - 269.1
+     - 143.6
    * - 3
-     - 356.0
-     - 602.6
-     - 298.5
-     - 171.3
+     - 355.7
+     - 599.9
+     - 319.4
+     - 175.9
    * - 4
-     - 623.0
-     - 757.1
-     - 116.3
-     - 55.9
+     - 597.8
+     - 746.7
+     - 133.1
+     - 61.6
    * - 5
-     - 520.8
-     - 702.5
-     - 199.6
-     - 106.6
+     - 507.7
+     - 693.5
+     - 216.4
+     - 111.5
    * - 6
-     - 427.9
-     - 644.2
-     - 263.5
-     - 146.5
+     - 430.8
+     - 644.7
+     - 271.2
+     - 143.4
    * - 7
-     - 345.9
-     - 593.3
-     - 313.4
-     - 178.3
+     - 352.3
+     - 595.8
+     - 330.6
+     - 181.4
 
 Client ready, functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,45 +266,45 @@ Client ready, functional mode
      - Hold at SS (ps)
      - Hold at FF (ps)
    * - 0
-     - 325.3
-     - 593.7
-     - 230.1
-     - 116.0
+     - 364.6
+     - 622.8
+     - 232.3
+     - 110.8
    * - 1
-     - 263.4
-     - 555.0
-     - 282.4
-     - 146.8
+     - 296.2
+     - 585.3
+     - 279.3
+     - 140.4
    * - 2
-     - 199.6
-     - 518.8
-     - 324.6
-     - 173.4
+     - 215.7
+     - 537.6
+     - 331.8
+     - 173.8
    * - 3
-     - 132.4
-     - 476.3
-     - 377.1
-     - 206.3
+     - 148.6
+     - 492.5
+     - 391.1
+     - 211.4
    * - 4
-     - 305.5
-     - 586.8
-     - 211.6
-     - 105.7
+     - 378.0
+     - 632.5
+     - 214.3
+     - 101.0
    * - 5
-     - 278.7
-     - 568.1
-     - 269.3
-     - 139.7
+     - 307.8
+     - 593.6
+     - 265.3
+     - 131.5
    * - 6
-     - 204.7
-     - 523.2
-     - 320.0
-     - 170.2
+     - 241.3
+     - 548.5
+     - 316.7
+     - 165.8
    * - 7
-     - 129.7
-     - 474.3
-     - 374.3
-     - 204.2
+     - 146.9
+     - 497.3
+     - 395.0
+     - 213.0
 
 Request, functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -318,45 +318,45 @@ Request, functional mode
      - Hold at SS (ps)
      - Hold at FF (ps)
    * - 0
-     - 408.4
-     - 652.5
-     - 225.2
-     - 109.2
+     - 426.3
+     - 659.1
+     - 235.5
+     - 112.2
    * - 1
-     - 401.4
-     - 647.1
-     - 217.5
-     - 105.6
+     - 413.6
+     - 651.0
+     - 231.8
+     - 110.3
    * - 2
-     - 404.8
-     - 648.5
-     - 229.0
-     - 113.4
+     - 423.1
+     - 656.1
+     - 237.3
+     - 114.5
    * - 3
-     - 576.5
-     - 732.3
-     - 132.9
-     - 63.3
+     - 592.5
+     - 745.3
+     - 91.4
+     - 39.7
    * - 4
-     - 407.3
-     - 651.9
-     - 225.1
-     - 109.1
+     - 425.4
+     - 658.8
+     - 235.3
+     - 112.1
    * - 5
-     - 400.6
-     - 646.7
-     - 217.4
-     - 105.6
+     - 412.6
+     - 650.6
+     - 232.0
+     - 110.5
    * - 6
-     - 404.4
-     - 648.2
-     - 228.9
-     - 113.3
+     - 422.2
+     - 655.6
+     - 237.5
+     - 114.6
    * - 7
-     - 457.0
-     - 665.1
-     - 214.7
-     - 115.6
+     - 452.2
+     - 669.1
+     - 195.8
+     - 104.8
 
 Response, functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -370,45 +370,45 @@ Response, functional mode
      - Hold at SS (ps)
      - Hold at FF (ps)
    * - 0
-     - 552.0
-     - 709.6
-     - 126.4
-     - 63.0
+     - 499.3
+     - 693.7
+     - 135.9
+     - 65.5
    * - 1
-     - 544.2
-     - 705.9
-     - 118.9
-     - 57.3
+     - 495.9
+     - 692.0
+     - 122.1
+     - 56.7
    * - 2
-     - 555.8
-     - 713.7
-     - 122.6
-     - 58.8
+     - 501.6
+     - 696.3
+     - 132.6
+     - 62.4
    * - 3
-     - 642.8
-     - 771.3
-     - 113.7
-     - 48.2
+     - 663.6
+     - 780.5
+     - 99.6
+     - 43.5
    * - 4
-     - 552.4
-     - 710.7
-     - 127.6
-     - 63.7
+     - 499.1
+     - 693.6
+     - 137.3
+     - 66.4
    * - 5
-     - 544.5
-     - 707.1
-     - 120.2
-     - 58.1
+     - 495.8
+     - 691.9
+     - 123.5
+     - 57.6
    * - 6
-     - 556.3
-     - 714.8
-     - 124.0
-     - 59.7
+     - 501.3
+     - 696.2
+     - 134.1
+     - 63.2
    * - 7
-     - 464.9
-     - 677.9
-     - 206.6
-     - 105.1
+     - 490.9
+     - 690.3
+     - 197.2
+     - 103.2
 
 Reset, functional mode
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -422,43 +422,43 @@ Reset, functional mode
      - Hold at SS (ps)
      - Hold at FF (ps)
    * - 0
-     - 227.8
-     - 508.8
-     - 344.2
-     - 201.1
+     - 226.9
+     - 504.5
+     - 319.8
+     - 194.7
    * - 1
-     - 276.8
-     - 542.7
-     - 303.1
-     - 173.3
+     - 283.3
+     - 540.8
+     - 272.1
+     - 163.7
    * - 2
-     - 357.8
-     - 590.0
-     - 247.0
-     - 141.0
+     - 378.4
+     - 596.3
+     - 203.6
+     - 123.7
    * - 3
-     - 439.5
-     - 639.9
-     - 173.5
-     - 96.3
+     - 453.7
+     - 644.5
+     - 136.0
+     - 80.8
    * - 4
-     - 258.9
-     - 515.7
-     - 316.3
-     - 194.3
+     - 240.4
+     - 510.6
+     - 313.5
+     - 188.5
    * - 5
-     - 309.9
-     - 550.9
-     - 273.2
-     - 165.0
+     - 310.0
+     - 555.2
+     - 252.0
+     - 150.3
    * - 6
-     - 395.5
-     - 602.5
-     - 212.9
-     - 129.0
+     - 348.4
+     - 584.1
+     - 229.0
+     - 133.3
    * - 7
-     - 475.8
-     - 653.2
-     - 142.0
-     - 84.1
+     - 457.7
+     - 648.8
+     - 132.6
+     - 76.3
 
