@@ -183,9 +183,10 @@ words, not frames: frames are counted at their last word, and ``cli_sof`` is
 carried to the slice but not used.
 
 ``cli_ready`` is registered. It is 1 except during reset, during the start-up
-walk and while the client's port buffer is full. A word is accepted at every
-edge where ``cli_valid`` and ``cli_ready`` are both 1. An accepted word is
-either stored or dropped, never refused later.
+walk and for at most 4 edges in a row while the client's port buffer is full.
+A word is accepted at every edge where ``cli_valid`` and ``cli_ready`` are
+both 1. A word that has not been accepted may be withdrawn or changed. An
+accepted word is either stored or dropped, never refused later.
 
 Service ``s`` of the slice has a buffer of 16 words. Let ``written(s)`` count
 the words of service ``s`` stored since reset and ``read(s)`` the data words
@@ -565,7 +566,8 @@ slice output register.
 
 Here ``a`` is the edge at which the slice accepts the word
 (``cli_in_valid[0]`` and ``cli_in_ready[0]`` sampled 1), which is ``e + 1``
-for a word that the top accepts at edge ``e``. ``t`` is the position's T0,
+for a word that the top accepts at edge ``e``, or up to ``e + 5`` while the
+word waits in the client's port buffer. ``t`` is the position's T0,
 so ``t + 5`` is the first edge at which its word is on ``sub_out`` lane 0.
 
 From release 1.1 on, a read of register 0, 1 or 2 returns both of its
@@ -607,8 +609,8 @@ registered by the node of slice ``k`` at ``R = w + 5 - (k mod 4)``, because
 the request reaches column 3 first and every slice adds one register to the
 chain. For example, a read of slice 6 whose last word is accepted at edge
 200 is registered at 203 and clears at 204, so a frame whose word the top
-accepts at edge 201 is returned by that read, and one accepted at 202 by the
-next.
+accepts at edge 201 is returned by that read when the word does not wait in
+the port buffer, and one accepted at 202 by the next.
 
 A read clears only the register that it names, in the slice that it names.
 Register 3 holds constants, and reads of it or of a register above 4 clear
@@ -847,5 +849,6 @@ position by five edges. The feedthrough lanes and ``pos_out_*`` have no
 register.
 
 At the slice a client word is accepted at edge ``e + 1`` when the top accepts
-it at ``e``, so the bounds of the justification rule hold at the slice with
-``e`` taken one edge earlier.
+it at ``e``, or up to ``e + 5`` while it waits in the client's port buffer.
+The bounds of the justification rule hold at the slice with ``e`` taken one
+edge before the slice accepts the word.
