@@ -398,6 +398,10 @@ words 2 and 3 the data, upper half first.
    * - ``[7:0]``
      - Tag, returned in the response
 
+Swaps and top status reads ignore the slice number, which their response
+header still carries, and requests other than calendar writes and reads
+ignore the bank bit.
+
 .. list-table::
    :header-rows: 1
 
@@ -410,7 +414,8 @@ words 2 and 3 the data, upper half first.
      - Calendar write
      - 4
      - calendar word 0 to 255
-     - Writes four entries, entry ``j`` in bits ``[8j+7:8j]``
+     - Writes four entries, entry ``j`` in bits ``[8j+7:8j]``. Position
+       ``4a + j`` uses entry ``j`` of calendar word ``a``
    * - 2
      - Calendar read
      - 2
@@ -435,7 +440,8 @@ words 2 and 3 the data, upper half first.
      - Calendar swap
      - 1
      - none
-     - Swaps the active bank at the next multiframe start
+     - Swaps the active bank from the first position 0 whose T0 is 2 or
+       more edges after the edge that accepts the request's last word
    * - 7
      - Top status read
      - 2
@@ -468,6 +474,14 @@ and gets the response length of its opcode. Words beyond those needed are
 ignored, and so are bits ``[15:8]`` of the address word. A read's data is
 zero when ``error`` is 1. A swap is never an error.
 
+The response header is first offered (``cfg_out_valid`` sampled 1) 3 edges
+after the edge that accepts the request's last word for a top status read
+or a packet in error, and at most 18 edges after it for a request to a
+slice. The longest is that of a calendar access to the active bank, which
+waits for a cycle without a position in T1. A swap's header is offered 3
+edges after the T0 of the position 0 at which the bank changes. Each
+response word stays unchanged on ``cfg_out_*`` until it is taken.
+
 .. list-table::
    :header-rows: 1
 
@@ -496,8 +510,9 @@ Register 4 holds the underrun alarm from release 1.3 on, and a read of it
 clears the alarm alone. Up to release 1.2 register 4 reads as zero, like
 every register above 3.
 
-Top status register 0 holds the active bank and a multiframe count, and
-register 1 holds the design revision.
+Top status register 0 holds the active bank and a multiframe count as they
+stand after the edge that accepts the request's last word, and register 1
+holds the design revision.
 
 .. list-table::
    :header-rows: 1
@@ -528,7 +543,9 @@ and 1.2 read ``0x0000_0101`` there, and release 1.0 reads zero. Top status
 registers 2 to 255 read as zero, without error.
 
 Requests are handled one at a time, in order: ``cfg_in_ready`` stays low
-from the last word of a packet until its response has been accepted in full.
+from the last word of a packet until its response has been accepted in full,
+and is sampled 1 again from the edge after the one that takes the last
+response word.
 
 Status counters
 ---------------
