@@ -152,9 +152,9 @@ shorter pulse may or may not reset the block.
 Let edge ``r`` be the first edge at which ``rst_n`` is sampled high after a
 reset of at least the minimum length. The internal reset ends at ``r + 3``:
 the logic is still in reset at ``r + 2`` and runs from ``r + 3``. Each slice
-then walks its calendars and state memory for 256 cycles, writing unassigned
-entries and the initial state. During the walk every position counts as
-unassigned.
+then walks its calendars and state memory for 256 cycles, writing zero to
+every calendar word and the initial state to every state entry. During the
+walk every position counts as unassigned.
 
 .. list-table::
    :header-rows: 1
@@ -211,8 +211,9 @@ leaves in two consecutive valid ODU4 words, bits ``[31:16]`` first and then
 (lower 8 bits) of ``odu_data``. ``odu_just[k]`` holds for both halves.
 
 ``odu_valid`` is 1 in eight cycles of each burst. A multiframe has 2,048
-valid words. Between valid words ``odu_data``, ``odu_just``, ``odu_mfs`` and
-``odu_ts1`` are 0. ``odu_mfs`` is 1 with the upper half of the words of position 0.
+valid words. ``odu_data``, ``odu_just``, ``odu_mfs`` and ``odu_ts1`` are 0 in
+every cycle in which ``odu_valid`` is 0. ``odu_mfs`` is 1 with the upper half
+of the words of position 0.
 
 Tributary slot ``t`` (1 to 80) belongs to slice ``(t-1) mod 8``. The slot
 count runs on across multiframes. The first valid word after reset carries
