@@ -98,29 +98,83 @@ kit_dont_use
 
 # Misses on the routed layout
 eco_extract
+set slew_misses 0
 foreach mode {shift func} {
     eco_mode $mode
     lassign [eco_misses $eco(setup_margin) $eco(hold_margin)] setup_misses($mode) hold_misses($mode)
+    incr slew_misses [sta::max_slew_violation_count]
     stage_figure $stage_dir before_${mode}_setup_misses $setup_misses($mode)
     stage_figure $stage_dir before_${mode}_hold_misses $hold_misses($mode)
     stage_report_timing $stage_dir before_$mode ss
     stage_report_timing $stage_dir before_$mode ff
 }
+stage_figure $stage_dir before_slew_misses $slew_misses
 
-if {$setup_misses(func) + $hold_misses(func) + $setup_misses(shift) + $hold_misses(shift) == 0} {
+if {$setup_misses(func) + $hold_misses(func) + $setup_misses(shift) + $hold_misses(shift) + $slew_misses == 0} {
     stage_figure $stage_dir eco_cells 0
     stage_save $stage_dir $design
     exit
 }
 
+# Resized, moved, rewired and new cells are found against the state before
+# a round of repair, and only their nets are routed again.
+proc eco_snapshot {} {
+    set before {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set before [$inst getName] [eco_state $inst]
+    }
+    return $before
+}
+
+proc eco_route_touched {before} {
+    global stage_dir route
+    detailed_placement
+    check_placement -verbose
+    global_connect
+
+    # The touched nets lose their wires and are routed again.
+    set block [ord::get_db_block]
+    set changed 0
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [eco_state $inst]} {
+            continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+
+    detailed_route -output_drc $stage_dir/eco_drc.rpt -droute_end_iter $route(end_iteration) \
+        -or_seed $route(seed) -verbose 1
+    set markers 0
+    if {[file exists $stage_dir/eco_drc.rpt]} {
+        set file [open $stage_dir/eco_drc.rpt]
+        foreach line [split [read $file] \n] {
+            if {[string match "violation type:*" [string trim $line]]} {
+                incr markers
+            }
+        }
+        close $file
+    }
+    return [list $changed [dict size $touched] $markers]
+}
+
 # Repair
 # Shift hold goes first, then functional setup and hold, so the functional
-# constraints stay loaded. Resized, moved, rewired and new cells are found
-# against the state before the repair.
-set before {}
-foreach inst [[ord::get_db_block] getInsts] {
-    dict set before [$inst getName] [eco_state $inst]
-}
+# constraints stay loaded.
+set before [eco_snapshot]
 global_route -start_incremental
 set eco_changed 1
 if {$hold_misses(shift)} {
@@ -132,49 +186,33 @@ if {$setup_misses(func)} {
     repair_timing -setup -setup_margin $eco(setup_margin)
 }
 eco_repair_hold $eco(hold_margin)
-detailed_placement
-check_placement -verbose
-global_connect
-
-# The touched nets lose their wires and are routed again.
-set block [ord::get_db_block]
-set changed 0
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [eco_state $inst]} {
-        continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+lassign [eco_route_touched $before] changed touched markers
 stage_figure $stage_dir eco_cells $changed
-stage_figure $stage_dir eco_nets [dict size $touched]
-global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
-
-detailed_route -output_drc $stage_dir/eco_drc.rpt -droute_end_iter $route(end_iteration) \
-    -or_seed $route(seed) -verbose 1
-set markers 0
-if {[file exists $stage_dir/eco_drc.rpt]} {
-    set file [open $stage_dir/eco_drc.rpt]
-    foreach line [split [read $file] \n] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr markers
-        }
-    }
-    close $file
-}
+stage_figure $stage_dir eco_nets $touched
 stage_figure $stage_dir router_violations $markers
+
+# Slew after the hold buffers
+# A hold buffer on a long net adds its pin and wire to a driver that can
+# already be near the slew limit (memory write data across the bank
+# columns), and the repair above does not look at slew. Where the extracted
+# slew is over in either mode, the drivers get a round of their own.
+eco_extract
+set slew_misses 0
+foreach mode {shift func} {
+    eco_mode $mode
+    incr slew_misses [sta::max_slew_violation_count]
+}
+stage_figure $stage_dir slew_misses $slew_misses
+if {$slew_misses && !$markers} {
+    set before [eco_snapshot]
+    global_route -start_incremental
+    set eco_changed 1
+    repair_design -slew_margin $eco(slew_margin)
+    lassign [eco_route_touched $before] changed touched markers
+    stage_figure $stage_dir slew_cells $changed
+    stage_figure $stage_dir slew_nets $touched
+    stage_figure $stage_dir router_violations $markers
+}
 stage_report_area $stage_dir
 stage_save $stage_dir $design
 

@@ -152,6 +152,9 @@ set size_down(hold_floor) [expr {$hold_margin + 2}]
 # margin of the earlier stages, feedthroughs aside (see eco.tcl).
 set eco(setup_margin) 0
 set eco(hold_margin) $hold_margin
+# Slew is repaired 5% under the limit of 320 ps, since sign-off's
+# extraction and the flow's differ by a few ps on long nets.
+set eco(slew_margin) 5
 
 # Fill and layout files
 # Fill has no decap cells, because decaps added after routing can break
