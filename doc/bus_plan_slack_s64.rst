@@ -12,42 +12,42 @@ Worst slack by bus, functional mode
      - Hold at SS (ps, slice)
      - Hold at FF (ps, slice)
    * - Position
-     - 234.3 (4)
-     - 530.3 (4)
-     - 154.6 (3)
-     - 75.5 (3)
+     - 234.2 (4)
+     - 524.6 (4)
+     - 140.9 (3)
+     - 68.3 (3)
    * - Return
-     - 206.3 (4)
-     - 542.7 (4)
-     - 110.0 (7)
-     - 49.7 (7)
+     - 177.4 (4)
+     - 522.9 (4)
+     - 111.1 (7)
+     - 50.4 (7)
    * - Client
-     - 197.1 (7)
-     - 529.0 (7)
-     - 137.0 (4)
-     - 65.5 (4)
+     - 223.6 (7)
+     - 544.2 (7)
+     - 110.2 (4)
+     - 49.7 (4)
    * - Client ready
-     - 141.7 (3)
-     - 504.2 (3)
-     - 215.1 (4)
-     - 104.9 (4)
+     - 95.0 (3)
+     - 457.4 (3)
+     - 241.2 (4)
+     - 118.9 (4)
    * - Request
-     - 361.0 (1)
-     - 625.0 (1)
-     - 153.2 (3)
-     - 74.4 (3)
+     - 357.2 (1)
+     - 623.5 (1)
+     - 124.6 (3)
+     - 57.3 (3)
    * - Response
-     - 512.5 (7)
-     - 702.2 (7)
-     - 119.7 (3)
-     - 51.7 (3)
+     - 512.7 (7)
+     - 700.0 (7)
+     - 101.0 (3)
+     - 45.0 (3)
    * - Reset
-     - 277.4 (0)
-     - 534.0 (0)
-     - 164.6 (3)
-     - 94.3 (3)
+     - 226.5 (4)
+     - 516.7 (4)
+     - 140.6 (3)
+     - 80.5 (3)
 
-In this mode the whole block has 75.4 ps of setup slack at SS and 8.5 ps of hold slack at FF.
+In this mode the whole block has 79.9 ps of setup slack at SS and 8.4 ps of hold slack at FF.
 
 Worst slack by bus, scan shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -61,42 +61,42 @@ Worst slack by bus, scan shift mode
      - Hold at SS (ps, slice)
      - Hold at FF (ps, slice)
    * - Position
-     - 9293.3 (4)
-     - 9589.3 (4)
-     - 154.6 (3)
-     - 75.5 (3)
+     - 9293.2 (4)
+     - 9583.6 (4)
+     - 140.9 (3)
+     - 68.3 (3)
    * - Return
-     - 9265.3 (4)
-     - 9601.7 (4)
-     - 110.0 (7)
-     - 49.7 (7)
+     - 9236.4 (4)
+     - 9581.9 (4)
+     - 111.1 (7)
+     - 50.4 (7)
    * - Client
-     - 9256.1 (7)
-     - 9588.0 (7)
-     - 137.0 (4)
-     - 65.5 (4)
+     - 9282.6 (7)
+     - 9603.2 (7)
+     - 110.2 (4)
+     - 49.7 (4)
    * - Client ready
-     - 9200.7 (3)
-     - 9563.2 (3)
-     - 215.1 (4)
-     - 104.9 (4)
+     - 9154.0 (3)
+     - 9516.4 (3)
+     - 241.2 (4)
+     - 118.9 (4)
    * - Request
-     - 9420.0 (1)
-     - 9684.0 (1)
-     - 153.2 (3)
-     - 74.4 (3)
+     - 9416.2 (1)
+     - 9682.5 (1)
+     - 124.6 (3)
+     - 57.3 (3)
    * - Response
-     - 9571.5 (7)
-     - 9761.2 (7)
-     - 119.7 (3)
-     - 51.7 (3)
+     - 9571.7 (7)
+     - 9759.0 (7)
+     - 101.0 (3)
+     - 45.0 (3)
    * - Reset
-     - 9336.4 (0)
-     - 9593.0 (0)
-     - 164.6 (3)
-     - 94.3 (3)
+     - 9285.5 (4)
+     - 9575.7 (4)
+     - 140.6 (3)
+     - 80.5 (3)
 
-In this mode the whole block has 313.6 ps of setup slack at SS and 8.5 ps of hold slack at FF.
+In this mode the whole block has 255.6 ps of setup slack at SS and 8.4 ps of hold slack at FF.
 
 Position, functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -110,45 +110,45 @@ Position, functional mode
      - Hold at SS (ps)
      - Hold at FF (ps)
    * - 0
-     - 317.4
-     - 575.6
-     - 335.4
-     - 187.6
+     - 337.2
+     - 589.4
+     - 322.8
+     - 180.6
    * - 1
-     - 390.4
-     - 622.8
-     - 273.8
-     - 149.8
+     - 410.0
+     - 633.6
+     - 261.4
+     - 143.0
    * - 2
-     - 472.3
-     - 671.5
-     - 218.0
-     - 115.3
+     - 492.2
+     - 682.9
+     - 204.8
+     - 108.6
    * - 3
-     - 546.6
-     - 715.5
-     - 154.6
-     - 75.5
+     - 566.9
+     - 727.2
+     - 140.9
+     - 68.3
    * - 4
-     - 234.3
-     - 530.3
-     - 402.2
-     - 235.2
+     - 234.2
+     - 524.6
+     - 415.2
+     - 237.7
    * - 5
-     - 304.6
-     - 573.6
-     - 343.8
-     - 196.3
+     - 312.1
+     - 573.4
+     - 357.1
+     - 197.9
    * - 6
-     - 383.7
-     - 622.4
-     - 291.1
-     - 160.7
+     - 399.4
+     - 627.7
+     - 297.1
+     - 161.2
    * - 7
-     - 455.1
-     - 667.1
-     - 230.0
-     - 119.9
+     - 479.1
+     - 678.6
+     - 229.5
+     - 118.7
 
 Return, functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -162,45 +162,45 @@ Return, functional mode
      - Hold at SS (ps)
      - Hold at FF (ps)
    * - 0
-     - 273.6
-     - 576.0
-     - 211.7
-     - 112.0
+     - 250.8
+     - 563.5
+     - 237.7
+     - 126.8
    * - 1
-     - 426.3
-     - 654.0
-     - 153.1
-     - 76.5
+     - 379.3
+     - 632.6
+     - 176.4
+     - 88.8
    * - 2
-     - 538.5
-     - 715.5
-     - 122.2
-     - 58.6
+     - 492.9
+     - 694.6
+     - 119.8
+     - 57.3
    * - 3
-     - 588.7
-     - 745.9
-     - 115.1
-     - 51.6
+     - 565.5
+     - 733.6
+     - 114.0
+     - 51.4
    * - 4
-     - 206.3
-     - 542.7
-     - 322.7
-     - 173.9
+     - 177.4
+     - 522.9
+     - 349.9
+     - 188.9
    * - 5
-     - 277.4
-     - 582.2
-     - 229.1
-     - 120.8
+     - 295.3
+     - 591.3
+     - 235.7
+     - 127.1
    * - 6
-     - 438.0
-     - 664.3
-     - 163.1
-     - 83.3
+     - 383.6
+     - 636.2
+     - 167.4
+     - 87.1
    * - 7
-     - 571.7
-     - 733.9
-     - 110.0
-     - 49.7
+     - 550.2
+     - 719.0
+     - 111.1
+     - 50.4
 
 Client, functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -214,45 +214,45 @@ Client, functional mode
      - Hold at SS (ps)
      - Hold at FF (ps)
    * - 0
-     - 582.7
-     - 735.4
-     - 174.6
-     - 84.4
+     - 608.4
+     - 750.3
+     - 142.7
+     - 66.8
    * - 1
-     - 443.1
-     - 663.5
-     - 261.8
-     - 134.6
+     - 475.2
+     - 682.5
+     - 232.3
+     - 117.6
    * - 2
-     - 333.0
-     - 601.3
-     - 341.7
-     - 179.6
+     - 356.5
+     - 614.3
+     - 315.6
+     - 166.3
    * - 3
-     - 215.6
-     - 541.2
-     - 416.2
-     - 219.0
+     - 246.7
+     - 557.1
+     - 389.8
+     - 204.4
    * - 4
-     - 596.4
-     - 746.0
-     - 137.0
-     - 65.5
+     - 626.8
+     - 763.6
+     - 110.2
+     - 49.7
    * - 5
-     - 469.5
-     - 676.3
-     - 222.3
-     - 113.0
+     - 491.1
+     - 689.5
+     - 193.1
+     - 96.5
    * - 6
-     - 320.9
-     - 595.6
-     - 324.2
-     - 177.2
+     - 347.3
+     - 610.1
+     - 296.3
+     - 161.0
    * - 7
-     - 197.1
-     - 529.0
-     - 444.4
-     - 234.6
+     - 223.6
+     - 544.2
+     - 414.1
+     - 217.9
 
 Client ready, functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,45 +266,45 @@ Client ready, functional mode
      - Hold at SS (ps)
      - Hold at FF (ps)
    * - 0
-     - 353.8
-     - 613.8
-     - 229.7
-     - 110.7
+     - 353.7
+     - 612.5
+     - 253.9
+     - 125.4
    * - 1
-     - 303.8
-     - 587.4
-     - 327.9
-     - 165.5
+     - 230.7
+     - 545.4
+     - 358.7
+     - 182.4
    * - 2
-     - 174.2
-     - 519.7
-     - 443.7
-     - 224.7
+     - 172.6
+     - 506.3
+     - 423.1
+     - 219.5
    * - 3
-     - 141.7
-     - 504.2
-     - 407.2
-     - 211.6
+     - 95.0
+     - 457.4
+     - 476.8
+     - 253.0
    * - 4
-     - 440.1
-     - 659.2
-     - 215.1
-     - 104.9
+     - 376.9
+     - 621.4
+     - 241.2
+     - 118.9
    * - 5
-     - 278.5
-     - 573.6
-     - 307.5
-     - 154.7
+     - 263.3
+     - 564.9
+     - 332.5
+     - 169.0
    * - 6
-     - 215.7
-     - 544.2
-     - 347.2
-     - 177.5
+     - 128.3
+     - 494.5
+     - 436.2
+     - 223.3
    * - 7
-     - 190.4
-     - 525.4
-     - 420.8
-     - 221.0
+     - 132.0
+     - 476.0
+     - 479.1
+     - 255.7
 
 Request, functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -318,45 +318,45 @@ Request, functional mode
      - Hold at SS (ps)
      - Hold at FF (ps)
    * - 0
-     - 370.1
-     - 630.7
-     - 256.7
-     - 126.0
+     - 367.4
+     - 629.5
+     - 253.1
+     - 124.1
    * - 1
-     - 361.0
-     - 625.0
-     - 251.0
-     - 122.7
+     - 357.2
+     - 623.5
+     - 248.4
+     - 120.9
    * - 2
-     - 368.0
-     - 628.7
-     - 258.2
-     - 127.6
+     - 364.1
+     - 626.4
+     - 255.3
+     - 126.4
    * - 3
-     - 549.2
-     - 720.6
-     - 153.2
-     - 74.4
+     - 586.9
+     - 741.8
+     - 124.6
+     - 57.3
    * - 4
-     - 370.7
-     - 631.0
-     - 257.6
-     - 126.2
+     - 367.8
+     - 629.7
+     - 254.0
+     - 124.3
    * - 5
-     - 362.0
-     - 625.6
-     - 251.9
-     - 123.1
+     - 358.4
+     - 624.1
+     - 249.3
+     - 121.3
    * - 6
-     - 369.2
-     - 629.4
-     - 258.8
-     - 127.7
+     - 365.4
+     - 627.2
+     - 255.8
+     - 126.4
    * - 7
-     - 432.5
-     - 657.9
-     - 227.3
-     - 117.4
+     - 461.7
+     - 673.8
+     - 204.3
+     - 103.4
 
 Response, functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -370,45 +370,45 @@ Response, functional mode
      - Hold at SS (ps)
      - Hold at FF (ps)
    * - 0
-     - 569.6
-     - 724.6
-     - 143.8
-     - 69.1
+     - 565.9
+     - 722.7
+     - 140.7
+     - 67.7
    * - 1
-     - 563.4
-     - 721.1
-     - 134.9
-     - 63.6
+     - 560.8
+     - 719.3
+     - 131.3
+     - 62.1
    * - 2
-     - 570.6
-     - 726.0
-     - 142.0
-     - 67.3
+     - 567.6
+     - 724.7
+     - 138.1
+     - 65.0
    * - 3
-     - 645.0
-     - 772.9
-     - 119.7
-     - 51.7
+     - 653.2
+     - 777.4
+     - 101.0
+     - 45.0
    * - 4
-     - 569.7
-     - 724.5
-     - 142.7
-     - 68.5
+     - 566.0
+     - 722.6
+     - 139.6
+     - 67.0
    * - 5
-     - 563.8
-     - 721.2
-     - 133.7
-     - 62.9
+     - 561.2
+     - 719.4
+     - 130.0
+     - 61.3
    * - 6
-     - 570.7
-     - 725.9
-     - 140.9
-     - 66.6
+     - 567.7
+     - 724.6
+     - 137.0
+     - 64.4
    * - 7
-     - 512.5
-     - 702.2
-     - 190.0
-     - 94.3
+     - 512.7
+     - 700.0
+     - 181.0
+     - 90.7
 
 Reset, functional mode
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -422,43 +422,43 @@ Reset, functional mode
      - Hold at SS (ps)
      - Hold at FF (ps)
    * - 0
-     - 277.4
-     - 534.0
-     - 291.9
-     - 177.3
+     - 230.4
+     - 518.2
+     - 330.7
+     - 190.1
    * - 1
-     - 311.8
-     - 559.0
-     - 262.5
-     - 156.6
+     - 284.7
+     - 550.0
+     - 282.9
+     - 162.3
    * - 2
-     - 375.3
-     - 598.3
-     - 219.2
-     - 129.4
+     - 376.4
+     - 601.0
+     - 215.2
+     - 124.2
    * - 3
-     - 433.4
-     - 635.5
-     - 164.6
-     - 94.3
+     - 458.8
+     - 648.9
+     - 140.6
+     - 80.5
    * - 4
-     - 290.7
-     - 538.3
-     - 279.5
-     - 172.8
+     - 226.5
+     - 516.7
+     - 334.0
+     - 191.0
    * - 5
-     - 325.7
-     - 562.5
-     - 249.0
-     - 151.9
+     - 289.0
+     - 552.6
+     - 278.3
+     - 159.1
    * - 6
-     - 377.9
-     - 600.2
-     - 219.0
-     - 128.9
+     - 362.3
+     - 595.8
+     - 227.9
+     - 130.1
    * - 7
-     - 434.0
-     - 635.4
-     - 167.3
-     - 96.1
+     - 420.6
+     - 630.9
+     - 174.8
+     - 97.6
 
