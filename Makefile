@@ -178,7 +178,7 @@ flow-guard-bad: $(SLICE_BUILD)/place/$(SLICE).odb
 # Every view of both levels, the flat timing reports, the pin orders and the
 # spare tables, in one folder with its SHA-256 list. The release's own hash
 # list (signoff/release_1.5.sha256) comes from make release-sums.
-HANDOFF_NAME ?= release_1.5
+HANDOFF_NAME ?= release_1.5$(VARIANT_SUFFIX)
 HANDOFF ?= $(BUILD)/handoff/$(HANDOFF_NAME)
 SLICE_VIEWS_OUT := $(SLICE).gds $(SLICE).lef $(SLICE)_ss.lib $(SLICE)_tt.lib $(SLICE)_ff.lib $(SLICE).v \
     $(SLICE).spef $(SLICE)_func.sdc $(SLICE)_shift.sdc
