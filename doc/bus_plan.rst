@@ -9,7 +9,7 @@ columns, and no bus has a station: each word passes exactly the registers
 named below, whatever its slice. The plan's lane-indexed stations were kept
 in reserve and are not needed, since every bus keeps more than 140 ps of
 setup slack at SS and 39 ps of hold slack at FF after routing in release
-1.5 (run release_11).
+1.5 (run release_12).
 
 The slacks at the end are from the project's flat timing script
 (``scripts/flat_timing.tcl``) on the routed and extracted top with the
@@ -17,7 +17,7 @@ routed and extracted slice read into each of its eight places, in both
 modes, with 5% derates and the clock uncertainty. They are the tables of
 the layout of release 1.5, for each build. ``make signoff`` writes them
 again from its own flat run and fails when they differ from those below
-(run release_11).
+(run release_12).
 
 Buses
 -----

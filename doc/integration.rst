@@ -12,7 +12,7 @@ configuration channel uses the north edge. The block runs on one clock,
 ``clk``, at 1.0625 GHz (941 ps), and scan shift uses the same pin at
 100 MHz.
 
-Both levels are signed off in four releases.
+Both levels are signed off in six releases.
 
 .. list-table::
    :header-rows: 1
@@ -38,9 +38,18 @@ Both levels are signed off in four releases.
      - A metal-only change on the 1.2 layouts (an underrun alarm in slice
        status register 4, revision ``0x0000_0102``), made from spare cells
        on Metal1 to Metal4
+   * - 1.4
+     - f727b8d
+     - The function of 1.3 on a new layout of both levels, with clock gates
+       that lower the power
+   * - 1.5
+     - 9f81e59
+     - A new layout of both levels with a service whose buffer is full
+       starting whatever its threshold, an abstract that closes the block
+       to the chip's routing outside the keep-out, and slice SDC files
+       written by the timer, beside the 64-service build
 
-Sections Release 1.1, Release 1.2 and Release 1.3 say what changed for the
-chip. The
+Sections Release 1.1 to Release 1.5 say what changed for the chip. The
 figures below are those of release 1.0 from run release_1, ``make signoff``
 on a clean clone of the release commit, unless another run or release is
 named.
@@ -78,12 +87,16 @@ every routing layer, so the router can't put a wire there either. The
 project's floorplan check on the finished top finds no instance, pin or
 supply wire inside it and no routing layer left open (run release_1).
 
-The top's abstract draws the real shapes of the block and leaves the
-keep-out's blockages out, so no obstruction of the LEF lies in the keep-out
-and the PLL can be placed there. The LEF's size and the outline rectangle
-of the GDS (layer 235/0) still cover the whole die, as for any block, so
-the chip floorplan must allow the PLL to overlap the block's outline at
-that corner.
+The chip may not route over the block anywhere outside the keep-out. The
+block's extraction, flat timing and sign-off cover only its own wires, so
+the top's abstract obstructs M1 to M9 over the whole die less the
+keep-out, and a chip net can reach the block only at its pins. The
+keep-out itself holds no obstruction or pin shape of the LEF, so the PLL
+and its wiring can be placed there on any layer. The LEF's size and the
+outline rectangle of the GDS (layer 235/0) still cover the whole die, as
+for any block, so the chip floorplan must allow the PLL to overlap the
+block's outline at that corner. ``make abstract-check`` holds both
+abstracts to this, the slice's obstructing M1 to M6 over its whole die.
 
 Pins
 ----
@@ -222,7 +235,7 @@ so the chip tree must reach ``clk`` earlier than the chip registers that
 talk to the block by the insertion delay below. The top does the same with
 its slices.
 
-.. list-table:: Clock insertion from the ``clk`` pin (run release_1)
+.. list-table:: Clock insertion from the ``clk`` pin, release 1.5 (run release_12)
    :header-rows: 1
 
    * - Corner
@@ -232,32 +245,35 @@ its slices.
      - Slice tree from its own pin, mean (ps)
      - Worst clock slew (ps)
    * - SS
-     - 398.2
-     - -4.2 to +9.2
-     - +17.1 to +21.5
-     - 191.2
-     - 44.7
+     - 400.6
+     - -16.8 to +9.1
+     - +17.9 to +22.5
+     - 198.1
+     - 52.6
    * - TT
-     - 298.5
-     - -2.4 to +6.7
-     - +12.2 to +16.0
-     - 140.2
-     - 29.9
+     - 300.1
+     - -12.4 to +7.5
+     - +13.1 to +16.9
+     - 145.1
+     - 48.6
    * - FF
-     - 242.1
-     - -1.2 to +4.9
-     - +9.7 to +13.4
-     - 111.9
-     - 25.7
+     - 243.4
+     - -9.8 to +6.3
+     - +11.5 to +15.2
+     - 115.5
+     - 47.9
 
 For the slice offsets, a slice's registers are taken at the arrival on
-its pin plus the insertion of the slice's Liberty view (185.5 ps at SS,
-139.4 ps at TT and 113.7 ps at FF).
+its pin plus the insertion of the slice's Liberty view (190.2 ps at SS,
+142.9 ps at TT and 117.6 ps at FF). The top's figures are those of its
+finish stage (``final_clock.txt``), the slice tree's those of the slice's
+views.
 
 The slew limit is 60 ps at every pin of the tree, at every corner and in
-both modes. The worst slew at SS and TT is at the input of the root buffer
-beside the pin, with the ``BUFx4_ASAP7_75t_L`` that the constraints put on
-every input. A weaker driver in the chip raises it.
+both modes. The worst slew, 52.6 ps at SS, is at the input of a clock gate
+of the client strip (``clk_strip_gate_4``). The root buffer beside the pin
+sees the ``BUFx4_ASAP7_75t_L`` that the constraints put on every input,
+and a weaker driver in the chip raises its slew.
 
 Reset
 -----
@@ -399,12 +415,13 @@ rate, where it has a whole period of 10 ns.
 Hand-off folder
 ---------------
 
-``make handoff`` builds ``build/handoff/release_1.4/`` from the
+``make handoff`` builds ``build/handoff/release_1.5/`` from the
 hand-off views of both levels, the flat timing of both routed levels, the
 pin orders and shapes and the spare tables, with a ``SHA256SUMS`` file.
-Release 1.4 has the 1.3 function and the 1.3 pins on a new layout of both
-levels. The power baseline before it had its own folder
-(``power_baseline``, commit 06f8f04) and was not a release. The top GDS holds the slice GDS in each of its eight places, so it is complete
+Release 1.5 has the pins of 1.4 on a new layout of both levels. Release
+1.4's folder is built the same way on a clone of commit 5163cff. The power
+baseline before 1.4 had its own folder (``power_baseline``, commit 06f8f04)
+and was not a release. The top GDS holds the slice GDS in each of its eight places, so it is complete
 apart from the memories (see What rests on estimates).
 
 The folders of releases 1.2 and 1.3 are built on a clone of the 1.3
@@ -443,7 +460,7 @@ except the shape tables and the spare tables.
    * - ``ssm_slice/ssm_slice.spef``
      - Routed slice parasitics
    * - ``ssm_slice/ssm_slice_func.sdc``, ``ssm_slice_shift.sdc``
-     - Slice constraints of both modes, as in the repository
+     - Slice constraints of both modes as the timer read them
    * - ``icefall_ssm/icefall_ssm.gds``
      - Block layout with the eight slices and the kit cells merged in
    * - ``icefall_ssm/icefall_ssm.lef``
@@ -495,10 +512,10 @@ SDC files and the flat reports only. The flat reports time both routed
 levels, each with its extracted parasitics and the slice's read into each
 of its eight places, setup at SS and hold at FF.
 
-The slice SDC files source the sign-off command's SDC procedures
-(``sdc.tcl``), which place the port budgets at the mean clock arrival. The
-top SDC files were written by the timer with that reference resolved to a
-register clock pin, so they can be read without it.
+The SDC files of both levels were written by the timer from the finished
+layout, one mode a session, with the port budgets placed at the mean clock
+arrival and that reference resolved to a clock pin inside the level. They
+need no other file and define no procedure.
 
 Release 1.1
 -----------
@@ -806,6 +823,47 @@ clock to output of ``creq_out_op[1]`` (+85.0 ps at SS), the top's hold of
 ``cfg_in_data[10]`` (+80.3 ps at SS, the padding of the gated decoder's
 inputs) and the top's setup of ``rst_n`` (-163.1 ps at SS).
 
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of both levels from the RTL with one change of
+function and three changes to the hand-off. Ports, pins, outline, keep-out,
+floorplan, grid, bumps and spare islands are those of 1.4, and every spare
+is free.
+
+- Function: a service that is not primed now also starts when its buffer
+  is full, whatever its threshold (Icefall-SSM interface, section
+  Justification rule). In 1.4 a service with threshold 15 whose read count
+  was odd after an underrun held 15 unsent words, never rose above its
+  threshold and sent justification until software lowered the threshold
+  or reset the block. Thresholds below 15, and 15 with an even read count,
+  behave as before. The revision stays ``0x0000_0102``, so software cannot
+  tell 1.5 from 1.4 by it.
+- Abstract: the top's LEF obstructs M1 to M9 over the whole die less the
+  keep-out (section Outline and keep-out). In 1.4 it drew only the block's
+  own shapes, which left every gap between them open to the chip's router.
+- SDC: the slice's files are written by the timer from the finished slice,
+  as the top's are (section Hand-off folder). In 1.4 they were copies of
+  the repository's constraints, which a chip's timer can't read alone.
+- Bus plan and insertion: the slack tables of the Icefall-SSM bus plan and
+  the insertion table of section Clock are those of the 1.5 layout, and
+  ``make signoff`` fails when the bus plan's tables differ from its own
+  flat run.
+
+The scan chains keep their count and ports. The slice's four chains are
+1,705 to 1,912 flops long (1.4: 1,789 to 1,880), so a load of the longest
+chain takes 1,912 shift cycles. The Liberty views keep every pin of 1.3.
+At SS the slice's minimum period is 875.9 ps and the top's 814.8
+ps (1.4: 853.0 and 812.9 ps). The largest moves against 1.3 are the slice's
+clock to output of ``creq_out_valid`` (+87.3 ps at SS), the slice's hold of
+``slice_id[2]`` (+85.8 ps at SS) and the top's setup of ``rst_n`` (-100.2
+ps at SS), all within the port budgets of section Port budgets and loads.
+In steady traffic the block draws 226.08 mW at TT in the power
+window and each slice 27.77 mW (1.4: 226.94 and 27.86 mW).
+
+The 64-service build takes the same changes in its own layout (section The
+64-service build).
+
 What rests on estimates
 -----------------------
 
@@ -872,19 +930,23 @@ The 64-service build
 The same sources also build the block for at most 64 client services a
 slice (``make VARIANT=s64``). Its levels are ``ssm_slice_s64`` and
 ``icefall_ssm_s64``, and every view carries those names, so both builds
-can stand in one library. Ports, pins, revision, latency, throughput and
-port budgets are those of release 1.4. The die is 522.288 x 217.62 µm,
-the keep-out x 439.744 to 522.288 µm and y 0 to 137.7 µm, and the ODU4
+can stand in one library. Ports, revision, latency, throughput and port
+budgets are those of the 128-service build. The die is 522.288 x 217.62
+µm, the keep-out x 439.744 to 522.288 µm and y 0 to 137.7 µm, and the ODU4
 output and the configuration channel sit on the same edges as in 1.4. The
 pins follow the order of 1.4 along each edge at their own offsets, which
-``signoff/pin_orders_s64`` gives. The build has had its first full pass
-(run s64_pass_1, 204.24 mW in the power window) and is not yet released.
+``signoff/pin_orders_s64`` gives. Release 1.5 signs it off at both levels
+with the changes of section Release 1.5 (run release_12_s64, 203.10 mW
+in the power window), and ``make handoff VARIANT=s64`` collects its views
+as for the 128-service build. Its abstract obstructs the die less its own
+keep-out in the same way. Its views have no hash list of their own.
 
 Open items
 ----------
 
 Nothing was on the sign-off pending list at any release, and nothing is
-on it for release 1.4. The pending rows of the 64-service build are
+on it for the 128-service build of release 1.5. The pending rows of the
+64-service build are
 given in the README. These weaknesses are listed and not waived:
 
 .. list-table::
@@ -911,33 +973,34 @@ given in the README. These weaknesses are listed and not waived:
      - No port sees them (design review, rows U1 to U5). The sign-off
        command's own draws pass at both levels.
    * - Slice control mutants
-     - 18 of 20 caught in 1.4 (limit 70%)
+     - 18 of 20 caught in 1.4 and 1.5 (limit 70%)
      - Two hold a calendar gate's request term at 1, which only opens the
        gate more often (design review, row 1.4-U2).
    * - A skid gate held closed
      - Port 5's was missed by every top run of 1.4
      - No top run of 1.4 stalled lane 5 (design review, row 1.4-U1). The
        benches of release 1.5 stall every lane, and every skid gate held
-       closed is caught (run s64_pass_1).
+       closed is caught (runs release_12 and release_12_s64).
    * - Memory clock advance
-     - 19.3 to 35.2 ps in 1.4 against an aim of 40 ps (calendars 19.4 and
-       22.3 ps, aim 15 ps)
+     - 23.1 to 35.3 ps in 1.5 against an aim of 40 ps (calendars 27.1 and
+       27.9 ps, aim 15 ps), 19.3 to 35.2 ps in 1.4
      - The gate delays each memory branch, and nets higher up the tree
        exceed the branch slew aim. The slice needed fewer hold buffers than
        the baseline all the same.
    * - Flat hold, functional
-     - +8.1 ps in 1.4, +3.5 ps in the baseline, +7.4 ps in 1.2 and 1.3
+     - +8.1 ps in 1.4 and 1.5, +3.5 ps in the baseline, +7.4 ps in 1.2 and
+       1.3
      - Positive. The gated decoder's and skid words' data inputs are
        padded to 11 ps at the top.
    * - Flat setup, functional
      - +11.5 ps in 1.0, +11.0 ps in 1.1, +28.6 ps in 1.2 and 1.3, +57.9 ps
-       in the baseline, +43.5 ps in 1.4
-     - Positive. In 1.4 the worst path runs from ``cli_valid[4]`` into port
-       4's lane register.
+       in the baseline, +43.5 ps in 1.4, +50.3 ps in 1.5
+     - Positive. In 1.5 the worst path runs from ``rst_n`` into the first
+       stage of the reset synchronizer.
    * - Spare cells
-     - 1.3 used 13 in the slice and 6 at the top; those of 1.4 are all
-       free
-     - A metal-only change on the 1.4 layout would start from new net
+     - 1.3 used 13 in the slice and 6 at the top; those of 1.4 and 1.5 are
+       all free
+     - A metal-only change on the 1.5 layout would start from new net
        names, as section Release 1.3 describes for 1.2.
 
 The sign-off command's antenna check is not applicable at either level,
