@@ -2,7 +2,7 @@ Icefall-SSM release history
 ===========================
 
 Icefall-SSM has kept the outline of RTL freeze and the pins of release 1.0
-through every release. Release 1.4 is the released design, and its figures
+through every release. Release 1.5 is the released design, and its figures
 are in the Icefall-SSM README. This history keeps what each release changed,
 the run that signed it off, its figures and how it is rebuilt.
 
@@ -40,6 +40,12 @@ the run that signed it off, its figures and how it is rebuilt.
      - f727b8d
      - Clock gates that lower the power, at the function of 1.3
      - release_10
+   * - 1.5
+     - 9f81e59
+     - A full buffer starts a service whatever its threshold, a closed
+       top abstract and the slice's constraints written by the timer, on a
+       new layout, with the 64-service build beside it
+     - release_12 and release_12_s64
 
 Release 1.0
 -----------
@@ -536,6 +542,66 @@ slice control mutants that only open a calendar gate more often survive the
 sign-off command's draw (design review, rows 1.4-U1 and 1.4-U2). Both are
 listed for the step after the release, when the benches open again.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit 9f81e59. It mends one fault of function and three of
+the hand-off, in both builds, and lays out both levels of both builds
+anew:
+
+- A service that is not primed now also starts when its buffer is full,
+  whatever its threshold (commit cbe5ec6). Space is freed a row of two
+  words at a time, so while a service's read count is odd its buffer is
+  full at 15 unsent words, and in 1.4 a threshold of 15 was then never
+  exceeded. The slice bench's ``full`` case (commit 6f08084) fails on the
+  1.4 engine and passes on 1.5.
+- The top's abstract obstructs M1 to M9 over the die less the keep-out
+  (commit 93bdeb9), held by ``make abstract-check``.
+- The slice's hand-off SDC files are written by the timer (commit 6a83dc7).
+- The bus plan's slack tables are those of the 1.5 layouts, and ``make
+  signoff`` compares them with its own flat run (commits c009fad,
+  23588d5, 9f81e59).
+- The routed slice ECO repairs slew where the extracted slew is over
+  (commit 7ed4415). A first candidate, run release_11 on commit 23588d5,
+  found three pins of the 64-service slice over the slew limit at SS in
+  the sign-off command's electrical check and was stopped. The
+  128-service slice has no such pin and its views are unchanged by the
+  ECO's new round.
+
+Run release_12, ``make signoff`` of the 128-service build on a clean clone
+of 9f81e59 beside the lock with an empty ``build`` and an empty HOME, ended
+``signoff default: PASS, 64 checks`` in 84 minutes, with ``SIGNOFF PASS``
+at ``ssm_slice`` (28 passed) and ``icefall_ssm`` (29 passed), and every
+power goal of the release passed (3 of 3 in the slice, 6 of 6 at the top). Run release_12_s64, ``make signoff VARIANT=s64`` on a
+second clean clone beside it, ended ``signoff s64: PASS, 59 checks`` in 56 minutes, with ``SIGNOFF PASS``
+at ``ssm_slice_s64`` (27 passed) and ``icefall_ssm_s64`` (29 passed). Both levels of each
+build were signed off with ``--record``, since the slice bench's
+overflow run now holds the ``full`` case. The views of the 128-service
+build equal ``signoff/release_1.5.sha256``, which was written from a build
+of the same sources before the run (run record ``runs/release_12.rst``).
+
+.. list-table:: Release 1.5 against release 1.4 (runs release_12 and release_10)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - Slice and top setup and hold at sign-off
+     - +50.1/+7.9 ps and +58.3/+8.6 ps
+     - +50.3/+7.5 ps and +60.9 ps setup, +8.5 ps hold
+   * - Flat setup at SS and hold at FF, functional and shift
+     - +43.5/+8.1 ps and +287.9/+8.1 ps
+     - +50.3/+8.1 ps and +297.9/+8.1 ps
+   * - Slice and block power in the window
+     - 27.86 mW and 226.94 mW
+     - 27.77 mW and 226.08 mW
+   * - Slice cells at synthesis and placed, utilization
+     - 18,688 and 21,585, 51.97%
+     - 18,736 and 21,582, 51.88%
+   * - Slice port registers about their mean at SS
+     - 21.5 ps
+     - 27.1 ps
+
 Targets and results of releases 1.0 to 1.3
 -------------------------------------------
 
@@ -720,6 +786,11 @@ Since the freeze the RTL has changed in these ways:
 
 Rebuilding earlier releases
 ---------------------------
+
+Release 1.4 is rebuilt from commit 5163cff, whose sources also hold the
+64-service build: on a clean clone, ``make handoff-slice handoff-top`` and
+``make release-sums-check`` (1.4 by default there) ended ``release_sums: PASS, 8 files
+equal`` in run rebuild_5 (6 minutes 30 seconds with six threads).
 
 Releases 1.2 and 1.3 are rebuilt together from the 1.3 release commit,
 958075b, which builds 1.2 and the 1.3 metal-only change on it. Clone it

@@ -2243,11 +2243,13 @@ Release 1.5: the 64-service build
 
 Release 1.5 adds a second build of the block for chips that carry at most
 64 client services in each ODUflex. It is the same RTL with ``SERVICES`` =
-64, built with smaller memories into a smaller outline. Function, ports,
-revision (``0x0000_0102``), pipeline, latency and throughput are those of
-release 1.4, and the 128-service build stays the released 1.4 design. This
-section describes the build as its first full pass left it (run
-s64_pass_1). Its closure and release follow.
+64, built with smaller memories into a smaller outline. Ports, revision
+(``0x0000_0102``), pipeline, latency and throughput are those of release
+1.4. In both builds a service that is not primed now also starts on a full
+buffer (section Justification), the top's abstract closes the die less the
+keep-out to the chip's routing, and the slice's hand-off constraints are
+written by the timer. Both builds were laid out anew and signed off at the
+same commit (runs release_12 and release_12_s64).
 
 Builds and names
 ~~~~~~~~~~~~~~~~
@@ -2288,9 +2290,9 @@ small memories at any value but 64. ``make elaboration-sizes`` shows it at
 63, 64, 96, 128 and 129 services with each memory choice (9 of 9 cases,
 four seconds).
 
-Synthesis of the 128-service build with these sources gives the netlists
-of release 1.4 byte for byte, and the layout of both levels again equals
-``signoff/release_1.4.sha256`` in all eight files.
+The defines leave the 128-service build as it was: before the change of
+the start rule, synthesis and layout of that build with these sources gave
+the views of release 1.4 byte for byte (run rebuild_5, commit 5163cff).
 
 Memories
 ~~~~~~~~
@@ -2418,57 +2420,57 @@ four spare islands on a 2 by 2 grid over the top region, the density of
 1.4's six, and one in the west strip for each pair of client ports, eight
 in all.
 
-Timing and power of the first pass
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Timing and power
+~~~~~~~~~~~~~~~~
 
-Both levels were laid out from synthesis to GDS on the 1.4 flow with the
-settings above, and the sign-off command passed whole at both (run
-s64_pass_1). Power is read at TT in the window of steady traffic of each
-level's workload run. The 64-service top's window (48,251.2 to 51,450.6 ns)
-is earlier than 1.4's, because its bench now stalls every client lane
-after the window.
+Both levels are laid out from synthesis to GDS on the flow of the
+128-service build with the settings above, and the sign-off command passed
+whole at both in release 1.5 (run release_12_s64). Power is read at TT in
+the window of steady traffic of each level's workload run. The 64-service
+top's window (48,251.2 to 51,450.6 ns) is earlier than the 128-service top's,
+because it has half as many services to prime before it.
 
-.. list-table:: The 64-service build beside release 1.4 (runs s64_pass_1 and release_10)
+.. list-table:: The 64-service build beside the 128-service build, release 1.5 (runs release_12_s64 and release_12)
    :header-rows: 1
 
    * - Figure
      - 64 services
-     - 1.4 (128 services)
+     - 128 services
    * - Slice setup and hold, sign-off
-     - +54.8 ps, +8.6 ps
-     - +50.1 ps, +7.9 ps
+     - +51.7 ps, +8.9 ps
+     - +50.3 ps, +7.5 ps
    * - Top setup and hold, sign-off
-     - +86.1 ps, +8.6 ps
-     - +58.3 ps, +8.6 ps
+     - +91.3 ps setup, +8.2 ps hold
+     - +60.9 ps setup, +8.5 ps hold
    * - Flat, functional (SS setup, FF hold)
-     - +71.4 ps, +8.5 ps
-     - +43.5 ps, +8.1 ps
+     - +79.9 ps, +8.4 ps
+     - +50.3 ps, +8.1 ps
    * - Flat, shift
-     - +290.2 ps, +8.5 ps
-     - +287.9 ps, +8.1 ps
+     - +255.6 ps, +8.4 ps
+     - +297.9 ps, +8.1 ps
    * - Static IR drop, slice and top
-     - 0.364% and 0.912%
-     - 0.206% and 0.790%
+     - 0.364% and 0.905%, worse rail
+     - 0.206% and 0.788%, worse rail
    * - Slice power in the window
-     - 25.04 mW (8.54 mW without the 16.5 mW memory budget)
-     - 27.86 mW (9.36 mW without the 18.5 mW budget)
+     - 24.86 mW (8.36 mW without the 16.5 mW memory budget)
+     - 27.77 mW (9.27 mW without the 18.5 mW budget)
    * - Slice by class: clock tree, sequential, combinational, memory Liberty
-     - 0.77, 0.91, 1.63 and 5.24 mW
-     - 1.08, 1.07, 2.01 and 5.20 mW
+     - 0.77, 0.91, 1.45 and 5.24 mW
+     - 1.07, 1.07, 1.93 and 5.20 mW
    * - Block power in the window
-     - 204.24 mW (top's own logic 3.92 mW)
-     - 226.94 mW (top's own logic 4.04 mW)
+     - 203.10 mW (top's own logic 4.18 mW)
+     - 226.08 mW (top's own logic 3.96 mW)
    * - Clock slew, worst pin at SS (own check)
-     - 50.5 ps in the slice and at the top
-     - 48.6 ps and 49.1 ps
+     - 50.7 ps in the slice and 45.5 ps at the top
+     - 45.0 ps and 52.6 ps
    * - Slice cells placed, utilization
-     - 13,164, 51.72%
-     - 21,585, 51.97%
+     - 12,786, 51.39%
+     - 21,582, 51.88%
    * - Scan chains
-     - slice 987 to 1,071 flops, top 340 to 812
-     - slice 1,789 to 1,880, top 340 to 812
+     - slice 987 to 1,076 flops, top 340 to 812
+     - slice 1,705 to 1,912, top 340 to 812
 
-The power study's tables of both levels are in ``doc/power/s64_pass_1``.
+The power study's tables of both levels are in ``doc/power/release_1.5_s64``.
 The memories' Liberty power hardly changes, since the kit gives the small
 macros the same energy an edge as the large ones. The saving is in the
 per-service registers and in the 2 mW of budget that the limits no longer

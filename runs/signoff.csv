@@ -25,20 +25,20 @@ icefall_ssm,bench_window_words_slice4,1024
 icefall_ssm,bench_window_words_slice5,1024
 icefall_ssm,bench_window_words_slice6,1024
 icefall_ssm,bench_window_words_slice7,1024
-icefall_ssm,cell_area_um2,1744.13
+icefall_ssm,cell_area_um2,1748.45
 icefall_ssm,core_area_um2,177477
 icefall_ssm,die_area_um2,178477
 icefall_ssm,excepted_endpoints,4
 icefall_ssm,exceptions,6
-icefall_ssm,hold_slack_ns,0.008622
+icefall_ssm,hold_slack_ns,0.008485
 icefall_ssm,max_delays_ns,0.941
 icefall_ssm,period_ns,0.941
-icefall_ssm,power_mw,226.939
-icefall_ssm,setup_slack_ns,0.058312
+icefall_ssm,power_mw,226.083
+icefall_ssm,setup_slack_ns,0.060905
 icefall_ssm,synth_cells,5385
 icefall_ssm,timed_endpoints,11752
-icefall_ssm,top_logic_power_mw,4.03758
-icefall_ssm,wire_length_um,126478
+icefall_ssm,top_logic_power_mw,3.95719
+icefall_ssm,wire_length_um,126012
 icefall_ssm_s64,bench_cycles,59793
 icefall_ssm_s64,bench_latency_max_cycles,11
 icefall_ssm_s64,bench_latency_spread_cycles,0
@@ -65,19 +65,19 @@ icefall_ssm_s64,bench_window_words_slice4,1024
 icefall_ssm_s64,bench_window_words_slice5,1024
 icefall_ssm_s64,bench_window_words_slice6,1024
 icefall_ssm_s64,bench_window_words_slice7,1024
-icefall_ssm_s64,cell_area_um2,1817.66
+icefall_ssm_s64,cell_area_um2,1909.46
 icefall_ssm_s64,core_area_um2,112862
 icefall_ssm_s64,die_area_um2,113660
 icefall_ssm_s64,excepted_endpoints,4
 icefall_ssm_s64,exceptions,6
-icefall_ssm_s64,hold_slack_ns,0.00858
+icefall_ssm_s64,hold_slack_ns,0.008168
 icefall_ssm_s64,max_delays_ns,0.941
 icefall_ssm_s64,period_ns,0.941
-icefall_ssm_s64,power_mw,204.236
-icefall_ssm_s64,setup_slack_ns,0.086118
+icefall_ssm_s64,power_mw,203.1
+icefall_ssm_s64,setup_slack_ns,0.091339
 icefall_ssm_s64,synth_cells,5385
 icefall_ssm_s64,timed_endpoints,11752
-icefall_ssm_s64,wire_length_um,110931
+icefall_ssm_s64,wire_length_um,113543
 ssm_slice,bench_block_payload_gbps,81.92
 ssm_slice,bench_cycles,5723
 ssm_slice,bench_primed_words,914
@@ -97,19 +97,19 @@ ssm_slice,bench_window_requests,0
 ssm_slice,bench_window_services,128
 ssm_slice,bench_window_start_ns,2005.05
 ssm_slice,bench_window_words_per_cycle,0.3012
-ssm_slice,cell_area_um2,4192.76
+ssm_slice,cell_area_um2,4177.91
 ssm_slice,core_area_um2,15519.7
 ssm_slice,die_area_um2,15939.6
 ssm_slice,excepted_endpoints,0
 ssm_slice,exceptions,2
-ssm_slice,hold_slack_ns,0.0079
+ssm_slice,hold_slack_ns,0.007504
 ssm_slice,period_ns,0.941
-ssm_slice,power_mw,27.8627
-ssm_slice,power_without_memory_budget_mw,9.36274
-ssm_slice,setup_slack_ns,0.050113
-ssm_slice,synth_cells,18688
+ssm_slice,power_mw,27.7658
+ssm_slice,power_without_memory_budget_mw,9.26578
+ssm_slice,setup_slack_ns,0.050313
+ssm_slice,synth_cells,18736
 ssm_slice,timed_endpoints,31178
-ssm_slice,wire_length_um,192965
+ssm_slice,wire_length_um,193829
 ssm_slice_s64,bench_block_payload_gbps,81.92
 ssm_slice_s64,bench_cycles,5657
 ssm_slice_s64,bench_primed_words,501
@@ -129,15 +129,15 @@ ssm_slice_s64,bench_window_requests,0
 ssm_slice_s64,bench_window_services,64
 ssm_slice_s64,bench_window_start_ns,2005.05
 ssm_slice_s64,bench_window_words_per_cycle,0.3012
-ssm_slice_s64,cell_area_um2,2444.21
+ssm_slice_s64,cell_area_um2,2412.96
 ssm_slice_s64,core_area_um2,9447.84
 ssm_slice_s64,die_area_um2,9776.06
 ssm_slice_s64,excepted_endpoints,0
 ssm_slice_s64,exceptions,2
-ssm_slice_s64,hold_slack_ns,0.008567
+ssm_slice_s64,hold_slack_ns,0.008916
 ssm_slice_s64,period_ns,0.941
-ssm_slice_s64,power_mw,25.0394
-ssm_slice_s64,setup_slack_ns,0.054836
-ssm_slice_s64,synth_cells,11032
+ssm_slice_s64,power_mw,24.8649
+ssm_slice_s64,setup_slack_ns,0.051654
+ssm_slice_s64,synth_cells,10958
 ssm_slice_s64,timed_endpoints,18286
-ssm_slice_s64,wire_length_um,119252
+ssm_slice_s64,wire_length_um,121891
