@@ -515,7 +515,8 @@ of its eight places, setup at SS and hold at FF.
 The SDC files of both levels were written by the timer from the finished
 layout, one mode a session, with the port budgets placed at the mean clock
 arrival and that reference resolved to a clock pin inside the level. They
-need no other file and define no procedure.
+need no other file and define no procedure, and ``make sdc-check`` holds
+them to SDC commands and object queries alone.
 
 Release 1.1
 -----------

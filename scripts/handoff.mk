@@ -265,6 +265,26 @@ abstract-check-bad:
 	    echo "abstract-check-bad: the open strip or the pin in the keep-out was not found"; exit 1; \
 	fi
 
+# Hand-off constraints
+# The SDC files of both levels hold SDC commands and object queries alone,
+# so that a chip's timer reads them with nothing else. The repository's own
+# slice constraints, which call procedures of the sign-off command, must be
+# refused.
+HANDOFF_SDCS = $(foreach mode,func shift,$(SLICE_HANDOFF_VIEWS)/$(SLICE)_$(mode).sdc $(TOP_HANDOFF_VIEWS)/$(TOP)_$(mode).sdc)
+
+.PHONY: sdc-check sdc-check-bad
+
+sdc-check:
+	$(PYTHON) scripts/sdc_check.py $(HANDOFF_SDCS)
+
+sdc-check-bad:
+	mkdir -p $(BUILD)/sdc_bad
+	status=0; $(PYTHON) scripts/sdc_check.py constraints/slice/func.sdc > $(BUILD)/sdc_bad/sdc_check.log 2>&1 || status=$$?; \
+	cat $(BUILD)/sdc_bad/sdc_check.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'source is not an SDC command' $(BUILD)/sdc_bad/sdc_check.log; then \
+	    echo "sdc-check-bad: the repository's slice constraints were not refused"; exit 1; \
+	fi
+
 # Release hashes
 # SHA-256 of both levels' netlists, LEF and GDS, with paths relative to the
 # build folder. release-sums writes the list from BUILD, and

@@ -147,6 +147,7 @@ own_checks() {
     step pin_orders '^pin_order: ' '' make pin-orders
     step bus_plan '^bus_plan_tables: ' '' make bus-plan-tables
     step abstracts '^abstract_check: (PASS|FAIL)' '' make abstract-check
+    step handoff_sdc '^sdc_check: (PASS|FAIL)' '' make sdc-check
     if [[ -z $VARIANT ]]; then
         # Every pin order and shape of both levels stays that of 1.1.
         step pin_orders_kept '^pin_orders_kept: ' '' make pin-orders-kept
@@ -164,11 +165,11 @@ own_checks() {
 # default build: at 64 services the run of ingress_ready_unguarded passes,
 # so its assertion is never reached there.
 bad_targets_default="flow-guard-bad check-floorplan-bad measure-bad scan-bad-case fourstate-bad-case
-    flat-timing-bad clock-slew-bad pin-order-bad bus-plan-tables-bad abstract-check-bad latency-bad assertions-bad release-sums-bad
+    flat-timing-bad clock-slew-bad pin-order-bad bus-plan-tables-bad abstract-check-bad sdc-check-bad latency-bad assertions-bad release-sums-bad
     liberty-compare-bad spare-check-bad spare-scan-bad pin-orders-kept-bad power-study-bad elaboration-sizes-bad"
 bad_targets_s64="flow-guard-bad check-floorplan-bad check-floorplan-stacked-bad measure-bad scan-bad-case
     fourstate-bad-case flat-timing-bad clock-slew-bad pin-order-bad pin-orders-kept-bad pin-orders-derivative-bad
-    bus-plan-tables-bad abstract-check-bad latency-bad spare-check-bad spare-scan-bad power-study-bad"
+    bus-plan-tables-bad abstract-check-bad sdc-check-bad latency-bad spare-check-bad spare-scan-bad power-study-bad"
 
 bad_inputs() {
     local target failed=() targets=$1
@@ -271,7 +272,7 @@ sign_off_build() {
 
     # Summary, one line a check
     local own="flat_func flat_shift scan_shift fourstate_rtl fourstate_gates floorplan_slice floorplan_top
-        measure_slice measure_top clock_slew_slice clock_slew_top pin_orders bus_plan abstracts pin_orders_kept"
+        measure_slice measure_top clock_slew_slice clock_slew_top pin_orders bus_plan abstracts handoff_sdc pin_orders_kept"
     local steps="layout signoff_slice signoff_top latency power_study $own spare_check spare_tables bad_inputs
         gates_closed"
     if [[ -z $VARIANT ]]; then
