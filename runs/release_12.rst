@@ -148,7 +148,7 @@ parasitics at SS:
    u_engine.u_state.u_read_gate.u_cell          u_engine.u_state.u_macro/rclk               597.8    662.9     23.1      417.8         425.5 (ren_in)
 
 ``make sdc-check``, added to ``make signoff`` after these runs (commit
-after ff2655a), was run by hand on the hand-off folders of both runs: each
+24413cf), was run by hand on the hand-off folders of both runs: each
 ended ``sdc_check: PASS, 4 files, 9620 commands, SDC commands and object
 queries alone``. Its bad input, the repository's slice constraints, is
 refused (``source is not an SDC command``, 33 lines).
