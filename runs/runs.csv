@@ -97,3 +97,4 @@ signoff,release_11,23588d5,,,,,,,,"first release 1.5 candidate, make signoff of 
 signoff,release_12_s64,9f81e59,0,0,8.9,0,0,2474.4,51.39,"make signoff VARIANT=s64 of release 1.5 on a clean clone beside the lock, --record: PASS, 59 checks, 56 minutes; SIGNOFF PASS ssm_slice_s64 (+51.7/+8.9 ps, 24.86 mW, IR 0.364%) and icefall_ssm_s64 (+91.3/+8.2 ps, 203.10 mW, own logic 4.18 mW, IR 0.905%, mutants 30/30 and 19/20); flat +79.9/+8.4 ps"
 rebuild,rebuild_6,1933fe0,,,,,,,,"release 1.5 (128 services) rebuilt on a clean clone of main, 6 threads, 4 min 32 s: release_sums PASS, 8 of 8 files equal signoff/release_1.5.sha256"
 signoff,release_12,9f81e59,0,0,7.5,0,0,4259.3,51.88,"make signoff of release 1.5 (128 services) on a clean clone beside the lock, --record: PASS, 64 checks, 84 minutes; SIGNOFF PASS ssm_slice (+50.3/+7.5 ps, 27.77 mW in the window, 9.27 without the memory budget, IR 0.21%) and icefall_ssm (+60.9/+8.5 ps, 226.08 mW, own logic 3.96 mW, IR 0.79%, mutants 30/30 and 19/20); flat +50.3/+8.1 ps; release_sums 8 of 8 equal release_1.5.sha256"
+ci,ci_trial19,1df19b6,,,,,,,,".ci/run on a clean clone of main beside the lock with an empty HOME, at low priority, alone on the machine: 17 of 17 steps passed in 743 s, the slice bench's full case among them"
