@@ -618,8 +618,9 @@ A bench run is named as ``bench:run`` (``ssm_tb`` is the top bench,
        (its RTL freeze) and goes into the specification's limits of both
        derivative levels as ``die_area_um2`` goals: 113,660 µm² for the
        die and 9,776 µm² for the slice.
-     - Run s64_pass_1 gives the outline. The goals are not yet in the
-       limits, which the project does not edit. Listed as pending
+     - Run s64_pass_1 gives the outline. The specification's limits hold
+       the goals, at most 113,661 and 9,777 µm², and run release_13_s64
+       passes them at both levels
    * - 1.5-U1
      - An extra mutant draw of the 64-service slice (``--seed 2``): bit 6
        of ``in_sid`` stuck at 0 where the ingress picks its store slot, and

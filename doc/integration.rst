@@ -936,9 +936,11 @@ budgets are those of the 128-service build. The die is 522.288 x 217.62
 µm, the keep-out x 439.744 to 522.288 µm and y 0 to 137.7 µm, and the ODU4
 output and the configuration channel sit on the same edges as in 1.4. The
 pins follow the order of 1.4 along each edge at their own offsets, which
-``signoff/pin_orders_s64`` gives. Release 1.5 signs it off at both levels
-with the changes of section Release 1.5 (run release_12_s64, 203.10 mW
-in the power window), and ``make handoff VARIANT=s64`` collects its views
+``signoff/pin_orders_s64`` gives. The specification's limits of both its
+levels hold the outline as a goal: at most 113,661 µm² for the die and
+9,777 µm² for the slice. Release 1.5 signs it off at both levels with the
+changes of section Release 1.5 and with those goals (run release_13_s64,
+203.10 mW in the power window), and ``make handoff VARIANT=s64`` collects its views
 as for the 128-service build. Its abstract obstructs the die less its own
 keep-out in the same way. Its views have no hash list of their own.
 
@@ -946,8 +948,8 @@ Open items
 ----------
 
 Nothing was on the sign-off pending list at any release, and nothing is
-on it for the 128-service build of release 1.5. The pending rows of the
-64-service build are
+on it for the 128-service build of release 1.5. The one pending row of the
+64-service build, an assertion case that its slice runs do not reach, is
 given in the README. These weaknesses are listed and not waived:
 
 .. list-table::

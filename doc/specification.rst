@@ -2539,5 +2539,6 @@ from the routed slice at 52%. It never grows.
    * - Top region
      - x 439.744 to 521.748 µm, y 139.700 to 217.080 µm
 
-The specification's limits of both levels take the die area of 113,660 µm²
-and the slice area of 9,776 µm² as goals before the build's closure.
+The specification's limits of both levels hold the outline as a goal: a
+die area of at most 113,661 µm² and a slice area of at most 9,777 µm², the
+figures above rounded up.
