@@ -100,3 +100,4 @@ signoff,release_12,9f81e59,0,0,7.5,0,0,4259.3,51.88,"make signoff of release 1.5
 ci,ci_trial19,1df19b6,,,,,,,,".ci/run on a clean clone of main beside the lock with an empty HOME, at low priority, alone on the machine: 17 of 17 steps passed in 743 s, the slice bench's full case among them"
 signoff,release_13_s64,5fb8817,0,0,8.9,0,0,2474.4,51.39,"make signoff VARIANT=s64 on a clean clone beside the lock, --record, with the die_area_um2 goals of the specification's 64-service limits: PASS, 60 checks, 60 minutes; goals pass at 9,776.1 um2 (at most 9,777) and 113,660.3 um2 (at most 113,661); SIGNOFF PASS ssm_slice_s64 (28 passed) and icefall_ssm_s64 (29 passed), every recorded figure equal to release_12_s64 (+51.7/+8.9 and +91.3/+8.2 ps, 203.10 mW); flat +79.9/+8.4 ps"
 signoff,release_13,5fb8817,0,0,7.5,0,0,4259.3,51.88,"make signoff of the 128-service build on a clean clone beside the lock, --record, beside release_13_s64: PASS, 65 checks (make sdc-check among them), 90 minutes; SIGNOFF PASS ssm_slice and icefall_ssm, every recorded figure equal to release_12 (+50.3/+7.5 and +60.9/+8.5 ps, 226.08 mW); flat +50.3/+8.1 ps; release_sums 8 of 8 equal release_1.5.sha256"
+ci,ci_trial20,fa28032,,,,,,,,".ci/run on a clean clone of main beside the lock with an empty HOME, at low priority, alone on the machine: 17 of 17 steps passed in 755 s, the lock compare with the 64-service outline goals among them"
